@@ -1,0 +1,141 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+=========================
+Unzha-RRE design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. They worked concrete cases through it and reported only faults that
+they could show. A second reading of the plan added cases S1 to S4. The table
+gives each failing case, its severity, the fix or the reason for none, and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered stall holds the canceller in the cycle after a wrap, so a
+       sample already in the product register reaches its sum one cycle late
+       and its update lands in cycle 11, at every stall.
+     - high
+     - The stall is made only at the replay unpack as a slot without a sample
+       (plan 2.2). No sample that has left the record output registers waits.
+       The accumulators are not behind the stall gates.
+     - Latency measurement over passes with stalls and skips
+       (``scripts/measure_latency``), RTL and gate level.
+   * - R2
+     - A full window at +1/128 gives 4,128 bits (516 words) and overwrites
+       words 0 to 3 of the output record while the decoder holds
+       ``out_ready`` low.
+     - high
+     - A pass ends after exactly ``seq_window_len`` bits. Slots continue past
+       the window and bits past sample 4,095 are erasures. Windows past
+       4,096 are refused.
+     - Runs ``full_p128`` and ``full_m128`` (``out_ready`` low through the last
+       pass, then case ``end_skip``).
+   * - R3
+     - With the integral saturated, the proportional term still tracks the
+       offset, so an offset of 1/60 gives about 69 stalls. Dither at the wrap
+       point alternates stalls and skips.
+     - high
+     - The whole phase step saturates at 1/128, and the wrap has 1/8 of
+       hysteresis on each side (plan 5.4 and 5.5). At most 33 slips a pass.
+     - Runs ``offset_p64``, ``offset_m64`` and ``wrap``, each with its pass
+       length.
+   * - R4
+     - A ring write taken while the core is in reset runs after the reset
+       ends. A short core reset can clear an acknowledge that the ring never
+       saw, so the command runs twice.
+     - high
+     - The core's reset state crosses into ``ring_clk``, the ring refuses
+       updates while it sees the core in reset, and ``core_rst_n`` lasts at
+       least four ring periods (plan 11.2).
+     - Run ``ring_resets`` (core reset in each cycle of a ring write and a
+       ring read, access in the first cycle after the reset).
+   * - R5
+     - In the cycles after a core reset ``seq_busy`` reads 0 while the core is
+       still in reset, so a ``seq_start`` or a ``cap_first`` pair is lost.
+     - medium
+     - ``seq_busy`` is high until the core's reset is released. After a reset
+       capture writes only from a pair with ``cap_first``.
+     - Run ``resets``.
+   * - R6
+     - The last capture word reaches the record in the edge that the first
+       replay read wants when ``seq_start`` comes in the cycle of the last
+       pair.
+     - medium
+     - Capture is refused from the cycle in which ``seq_start`` is taken, and
+       earlier pairs are written before the first replay read (interface
+       2.2 and 7).
+     - Run ``race`` (``seq_start`` in the cycle of the last pair and the three
+       after, replayed samples checked against the model).
+   * - R7
+     - The canceller update pairs the error with the newest neighbor samples,
+       while the cursor lies about four samples later, so the update can take
+       the wrong sign.
+     - medium
+     - The update vector is the neighbor sample five places behind each tap
+       (plan 4.2), in the update path only.
+     - Run ``crosstalk`` (one neighbor alone, coefficients against the
+       model).
+   * - R8
+     - Sizing the outline before the scan swap starts placement at about
+       54.5% instead of 53%.
+     - medium
+     - Starting utilization counts the netlist as first placed, with scan
+       flops.
+     - Floorplan check in CI (``scripts/check_layout``), 53% plus or minus
+       0.5.
+   * - R9
+     - Choosing ``CANCEL_TAPS`` by the cell estimate may read as logic added to
+       reach a size.
+     - medium, not adopted
+     - The requirements accept 2 to 4 taps, and each tap cancels crosstalk
+       over one more sample, so every value serves the function.
+     - Run record of the first synthesis, with the counts at 3 taps and at
+       the value set.
+   * - S1
+     - Sign-error LMS on both the equalizer and a fully adapted target lowers
+       the sum of their squared norms on every sample, so both shrink toward
+       zero over the passes and good bits fall below the erasure threshold.
+     - high
+     - t1 is a configured constant that sets the gain, and only t0 adapts
+       (plan 7.2).
+     - Run ``norm`` (four noisy passes, coefficient norm checked).
+   * - S2
+     - A read that starts during a retry loses its ``cap_first`` pair to the
+       refusal, and its later pairs would be written from sample 0 without a
+       flag.
+     - high
+     - The ``cap_first`` rule holds after every refusal, not only after a
+       reset, and capture reopens in the cycle after ``seq_done`` (interface
+       2.2).
+     - Run ``refusals``.
+   * - S3
+     - A reset of one domain clears the command or read data of a transfer
+       whose request or acknowledge the other domain has already sampled, so
+       a wrong register can be written or zeros read as valid.
+     - high
+     - The command and read-data holding registers have no reset and load
+       only when a transfer starts (plan 11.2, interface 5.2).
+     - Run ``ring_resets``.
+   * - S4
+     - A sample that arrives on a skip first enters an output one cycle
+       later, so with the registered error sign in cycle 9 its update lands
+       in cycle 11.
+     - high
+     - Cycle 9 accumulates directly: each accumulator forms plus and minus
+       its step and the error sign registered after cycle 8 selects (plan
+       2.4). Sample slots take 9 cycles and skips 10.
+     - Latency measurement, reporting sample and skip slots apart.

@@ -1,0 +1,526 @@
+.. ===========================================================================
+.. plan.rst : Unzha-RRE datasheet and specification
+.. ===========================================================================
+
+=====================================
+Unzha-RRE read retry engine datasheet
+=====================================
+
+1. Design
+=========
+
+Unzha-RRE replays four captured reads of a failed code row and delivers
+detected bits with reliabilities to the product-code decoder of the archival
+optical drive controller. The front end captures the target track, the inner
+and outer neighbor tracks and the adjacent layer into four sample records. A
+retry then replays the records through a crosstalk canceller, timing recovery,
+an adaptive equalizer and a PRML detector, up to four times over one window,
+and writes the bits of the last pass into an output record that the decoder
+drains over a valid/ready stream.
+
+The block is one flat IHP SG13G2 macro, ``rre``, clocked by ``core_clk`` at
+8.47 ns (118 MHz) at the slow corner (1.08 V, 125 C). The register ring runs
+on ``ring_clk`` at 50 ns and is asynchronous to ``core_clk``. Five single-port
+SRAMs hold the samples and the results. The ports and registers are specified
+in the interface specification (doc/interface.rst). This document is the
+specification of everything behind them, and the reference model in
+``model/`` implements it bit for bit.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The data flow runs from the west edge to the east edge. Each unit below is
+one module in its own file.
+
+=================== ==========================================================
+Module              Function
+=================== ==========================================================
+``rre``             top level
+``rre_capture``     sample pair packing, record write addresses, read state
+``rre_record``      wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist (four copies)
+``rre_replay``      window reads, record output registers, unpack, slots
+``rre_canceller``   crosstalk canceller, ``CANCEL_TAPS`` taps per neighbor
+``rre_timing``      interpolator, timing error detector, PI loop, phase
+``rre_equalizer``   7-tap equalizer
+``rre_detector``    target levels, 6-state Viterbi detector, reliability
+``rre_output``      bit packing, output record writes, drain stream
+``rre_result``      wrapper of RM_IHPSG13_1P_512x32_c2_bm_bist
+``rre_control``     retry and pass sequencing, window snapshot
+``rre_ring``        register ring segment on ``ring_clk``
+``rre_regs``        configuration and status registers
+``rre_round``       round half up with a compound adder, then saturate
+``rre_clock_gate``  wrapper of sg13g2_slgcp_1
+``rre_sync``        two-flop synchronizer
+``rre_reset_sync``  reset synchronizer with scan bypass
+=================== ==========================================================
+
+The coefficient accumulators sit in the unit whose taps they drive
+(canceller, equalizer and detector), and all three take the same registered
+error sign.
+
+2.2 Slots
+---------
+
+A replay pass issues one slot per cycle from its first to its last slot,
+with no idle cycle between them. A slot is one of four kinds.
+
+========= ================ ================ =================================
+Kind      Takes a sample   Makes an output  Use
+========= ================ ================ =================================
+sample    yes              yes              normal operation
+skip      yes              no               phase wrapped up (section 5.5)
+stall     no               yes              phase wrapped down (section 5.5)
+idle      no               no               outside a pass
+========= ================ ================ =================================
+
+A slot that takes a sample carries the next sample of each of the four
+records, its past-end flag (section 9.3) and the phase register's value in
+the slot's cycle. The stall is made only here, at the replay unpack, as a
+slot that carries no sample. Nothing that has left the record output
+registers ever waits.
+
+2.3 Stage table
+---------------
+
+Cycle 0 is the cycle in which the slot's samples are selected out of the
+record output registers into the slot register R0. Stage k runs in cycle k of
+the slot and loads register Rk at the end of that cycle. The table is exact:
+the reference model uses the same registers.
+
+===== ==================================================================
+Cycle Stage
+===== ==================================================================
+0     lane select from the record output registers into R0 (slot)
+1     canceller products, exact (R1)
+2     canceller sum, round, saturate, output r (R2)
+3     interpolator coefficient look-up and products (R3)
+4     interpolator sum, round, saturate, output z (R4)
+5     equalizer products (R5), timing error detector (R5)
+6     equalizer sum, round, saturate, output y (R6), phase loop update
+7     error candidates y minus each level, branch metrics (R7)
+8     ACS, tentative decision from the best state, error sign (R8)
+9     every coefficient accumulator adds or subtracts its step
+===== ==================================================================
+
+Coefficients are read in the cycle of the stage that uses them: the
+canceller's in cycle 1, the equalizer's in cycle 5 and the detector's t0 in
+cycle 7, each as the accumulator register holds it during that cycle. An
+accumulator loads at the end of cycle 9 of the slot whose error it takes, so
+the update of slot s is first used by the canceller products of slot s+9, the
+equalizer products of slot s+5 and the levels of slot s+3.
+
+2.4 Adaptation latency
+----------------------
+
+The adaptation latency of a sample is counted from cycle 0 of its slot to the
+cycle in which an accumulator takes the first update whose error the sample
+entered. A sample enters the error of the first output whose interpolator
+window holds it. For a sample slot that is cycle 9. For a sample that arrives
+on a skip slot, the first output that holds it is made one cycle later, by
+the next slot, so its latency is 10. A stall repeats the window and does not
+delay any sample. The limit is 10 cycles and the design meets it with no
+spare cycle on the skip path.
+
+Cycle 9 closes in one cycle because each accumulator forms its value plus
+and minus its step in the same cycle, and the error sign registered in R8
+selects between them. The R8 sign register is replicated so that each copy
+drives a bounded number of accumulator bits.
+
+3. Arithmetic
+=============
+
+3.1 Rounding and saturation
+---------------------------
+
+Products are exact. Every tap sum is rounded half up to its output width and
+then saturated. For a sum S with F fraction bits the result is
+floor((S + 2^(F-1)) / 2^F), saturated to the signed range of the output
+width. In the RTL the final carry-propagate add of each sum is a compound
+adder that forms the kept part's sum and sum plus one, and the carry out of
+the discarded bits (with the half added) selects between them
+("Architectural Design for Hardware Implementations of Parallelized
+Floating-point Rounding Algorithm", sections II and III). ``rre_round``
+implements this for every tap sum.
+
+Arithmetic shifts right (>>>) round toward minus infinity. ``sat_n(v)``
+clamps v to the signed n-bit range.
+
+3.2 Widths
+----------
+
+The table below gives every datapath width. All values are two's complement.
+
+================================ ======= ===========================================
+Quantity                         Bits    Scale and range
+================================ ======= ===========================================
+sample x                         8       record sample
+canceller coefficient c          8       value/128, acc[17:10]
+canceller output r               8       sample units
+interpolator coefficient H       9       value/128, from a table
+interpolator output z            10      two per sample unit
+equalizer coefficient w          12      value/1024, acc[17:6]
+equalizer output y               10      same units as z
+target coefficient t0, t1        10      same units as y, t0 = acc[17:8]
+level L, error candidate E       13      y minus a level
+branch metric B                  10      min(abs(E), 1023)
+path metric PM                   14      modulo 2^14
+coefficient accumulator          18      saturating
+phase register PH                16      1/16384 sample, holds -2048 to 18432
+integral I                       15      saturating at -8192 and 8191
+timing error e_t                 12
+================================ ======= ===========================================
+
+4. Crosstalk canceller
+======================
+
+4.1 Cancellation
+----------------
+
+``CANCEL_TAPS`` (T, 2 to 4) taps act on each neighbor read j (inner, outer,
+layer). Tap i (0 to T-1) multiplies the neighbor sample x_j[n-i], where n is
+the newest sample. The target is delayed by one sample, so tap 1 is the
+cursor:
+
+   S = 128 * x_t[n-1] - sum over j, i of c_{j,i} * x_j[n-i]
+
+   r[n] = sat_8(floor((S + 64) / 128))
+
+Cycle 1 forms the 3T products exactly into R1 together with x_t[n-1]. Cycle
+2 sums and rounds. The neighbor delay lines and the target delay register
+shift at the end of cycle 1 of every slot that takes a sample, and hold on
+other slots. On a stall or idle slot R1 and R2 keep their data.
+
+A neighbor whose enable bit is 0 in the configuration has its delay line
+clock gated, contributes no products and takes no updates, so its
+coefficients stay at their initial value of 0.
+
+4.2 Update pairing
+------------------
+
+The sign-error update of c_{j,i} pairs the error with the neighbor sample
+that lies at the cursor of the output that made the error. The interpolator
+places its output about 1.5 samples behind its newest input and the
+equalizer's main tap is 3 outputs behind its newest, so the cursor lags the
+newest sample of an error's span by 5 samples beyond the canceller's own
+cursor. The update vector of canceller output r[n] is therefore
+
+   U_{j,i}[n] = x_j[n-i-5]
+
+taken from the neighbor delay line (T + 5 samples deep) in cycle 1 and
+carried with r[n]. This lag sits in the update path only and adds no
+pipeline stage.
+
+5. Timing recovery
+==================
+
+5.1 Interpolator
+----------------
+
+The interpolator window W[0..3] holds the four newest canceller outputs,
+r[m-3] to r[m], at positions -1, 0, 1 and 2. In cycle 3 a slot that takes a
+sample first shifts r[m] into the window (W' = W[1..3], r), and other slots
+use the window as it stands (W' = W). The products in cycle 3 are
+H_k(q) * W'[k] for k = 0 to 3, and W takes W' at the end of the cycle. In
+cycle 4:
+
+   z = sat_10(floor((sum_k H_k(q) * W'[k] + 32) / 64))
+
+The output z is valid for sample and stall slots. A skip slot shifts the
+window and makes no output. The window also holds the past-end flag and the
+canceller update vector of its newest entry, and a valid z carries both.
+
+5.2 Interpolator coefficients
+-----------------------------
+
+The phase index is q = (PH + 256) >>> 9, the phase rounded half up to 1/32
+of a sample, which lies in -4 to 36 for every phase that a slot can carry.
+H_k(q) is the cubic Lagrange coefficient for the position mu = q/32 between
+positions 0 and 1, multiplied by 128 and rounded half up:
+
+   H_0 = -mu(mu-1)(mu-2)/6      H_1 = (mu+1)(mu-1)(mu-2)/2
+   H_2 = -(mu+1)mu(mu-2)/2      H_3 = (mu+1)mu(mu-1)/6
+
+Each fits in 9 bits (at q = -4 the set is 6, 134, -15, 3). The table
+has 41 rows and is printed by ``model/rre_model.py --table``.
+
+5.3 Timing error detector
+-------------------------
+
+With a(v) = +1 for v >= 0 and -1 otherwise, each valid z after the first of a
+pass gives in cycle 5
+
+   e_t = a(z) * z_prev - a(z_prev) * z
+
+where z_prev is the previous valid z of the pass. The register z_prev and its
+valid bit are cleared at the start of a pass.
+
+5.4 Phase loop
+--------------
+
+The loop updates in cycle 6 of every slot whose e_t is valid. With the shifts
+kp and ki from the configuration:
+
+   I'    = sat(I + ((e_t <<< 6) >>> ki), -8192, 8191)
+   step  = sat((e_t >>> kp) + (I' >>> 6), -128, 128)
+   P     = PH + step
+
+A shift of 15 disables its term (no integral change, or no proportional
+part). The whole step, integral and proportional parts together, saturates at
+1/128 of a sample.
+
+5.5 Wrap, skip and stall
+------------------------
+
+The phase wraps with hysteresis in the same cycle:
+
+* P > 18432 (above 1 + 1/8): PH = P - 16384 and a skip is pending.
+* P < -2048 (below -1/8): PH = P + 16384 and a stall is pending.
+* otherwise PH = P.
+
+A pending slip is applied to the next slot that the unpack issues in the
+pass: a pending stall makes it a stall slot, a pending skip makes it a skip
+slot. A slip still pending when the pass has issued its last
+output-producing slot is dropped. The step limit keeps two slips from being
+pending together. A stall slot carries the wrapped phase, so the interpolator repeats its
+window one sample later. Because PH and the pending flags load at the end of
+cycle 6, slot s's loop update first affects slot s+7. The step limit of
+1/128 gives at most 33 slips in a pass of 4,096 outputs, and the 1/4 of
+hysteresis keeps dither at the wrap point from adding more.
+
+At the start of every pass PH takes PHASE_INIT and the pending flags clear.
+The integral I is set to 0 when a retry starts and carries from pass to pass.
+
+6. Equalizer
+============
+
+The equalizer window Z[0..6] holds the seven newest valid z, Z[0] newest. In
+cycle 5 a valid z shifts in first (Z' = z, Z[0..5]), the products are
+w_i * Z'[i], and Z takes Z' at the end of the cycle. In cycle 6:
+
+   y = sat_10(floor((sum_i w_i * Z'[i] + 512) / 1024))
+
+The main tap is w_3. The window Z' is the update vector of y and is carried
+with it to cycle 9, together with the canceller update vector of z.
+
+7. Detector
+===========
+
+7.1 Trellis
+-----------
+
+Bits b are mapped to b' = -1 for 0 and +1 for 1. A state holds the three
+newest bits (oldest first). The (1,7) code forbids the patterns 010 and 101,
+which leaves six states and ten branches. The state numbers below fix every
+tie rule.
+
+======= ====== ===================================
+State   Bits   Predecessors (first wins a tie)
+======= ====== ===================================
+0       000    000 (0000), 100 (1000)
+1       001    000 (0001), 100 (1001)
+2       011    001 (0011)
+3       100    110 (1100)
+4       110    011 (0110), 111 (1110)
+5       111    011 (0111), 111 (1111)
+======= ====== ===================================
+
+7.2 Levels and branch metrics
+-----------------------------
+
+The target is symmetric (t0 t1 t1 t0). A branch with pattern abcd expects
+L = t0*(a'+d') + t1*(b'+c'). The ten branches use seven levels.
+
+===== ================= ==========================
+Level Value             Patterns
+===== ================= ==========================
+L0    -2t0 - 2t1        0000
+L1    -2t1              0001, 1000
+L2    -2t0 + 2t1        0110
+L3    0                 0011, 1100
+L4    2t0 - 2t1         1001
+L5    2t1               0111, 1110
+L6    2t0 + 2t1         1111
+===== ================= ==========================
+
+In cycle 7 every valid y gives E_j = y - L_j and B_j = min(abs(E_j), 1023) for
+the seven levels, using t0 as it stands in that cycle. Cycle 7 also decides,
+for each state, its better outgoing branch by B (a tie takes bit 0); states
+001 and 110 have one outgoing branch.
+
+t1 is a configuration constant (TARGET register) and never adapts. Only t0
+adapts. With both target taps free, sign-error LMS on the equalizer and the
+target shrinks both toward zero; the fixed t1 sets the gain.
+
+7.3 ACS and tentative decision
+------------------------------
+
+Path metrics are 14-bit and wrap. A metric a is below b when (a - b) modulo
+2^14 is 2^13 or more. In cycle 8:
+
+* PM'(s) = PM(p) + B(p to s) modulo 2^14 for the better predecessor p, with
+  the first listed predecessor on a tie. Each survivor register takes its
+  predecessor's, shifted one place, with the state's newest bit in bit 0.
+* The best state s* is the lowest-numbered state of lowest PM as it stood
+  before this update. The tentative branch is s*'s better outgoing branch from
+  cycle 7, and the error sign is the sign of that branch's E_j (1 for E < 0).
+  The gradient g = a' + d' of that branch (-2, 0 or 2) is registered with it.
+
+The lowest metric is found in state order, and a later state is taken only
+when its metric is below the best so far. Path metrics and survivors clear
+to 0 at the start of every pass.
+
+7.4 Bit release, reliability and erasure
+----------------------------------------
+
+Survivors are 16 bits deep. Step k is the k-th valid y of a pass (from 0).
+After step k's ACS, the best state of the updated metrics (same rule) gives
+the bit of step k - 15 from bit 15 of its survivor. Bit n of the pass is
+released after step n + 15, so a pass needs window length + 15 steps.
+
+The reliability of bit n uses its own step's metrics. With M1 and M0 the
+lowest PM' after step n among states whose newest bit is 1 and 0,
+D = min(abs(M1 - M0), 4095), the difference taken as a signed 14-bit value.
+The bit is an erasure, with code 0, when D < ERASE_THRESHOLD or when step n's
+y is past the end (section 9.3). Otherwise its code is
+min(7, max(1, D >> REL_SHIFT)). An erased bit keeps its detected value.
+
+8. Adaptation
+=============
+
+Every valid R8 updates every accumulator in cycle 9, including the first
+outputs of a pass while the windows fill and the steps past the end, with s = +1 when the
+error sign is 0 (E >= 0) and -1 otherwise. Accumulators saturate to 18 bits.
+A step shift of 15 freezes its group.
+
+================= ====================================================== =========================
+Group             Update                                                 Initial value at a retry
+================= ====================================================== =========================
+canceller c_{j,i} acc + s * ((U_{j,i} <<< 10) >>> sh_c)                  0
+equalizer w_i     acc - s * ((Z'_i <<< 6) >>> sh_e)                      w_3 = EQ_MAIN, others 0
+target t0         acc + s * ((g <<< 8) >>> sh_t)                         TARGET_INIT
+================= ====================================================== =========================
+
+The coefficients carry from pass to pass within a retry. Each accumulate
+closes in one cycle (section 2.4).
+
+9. Replay and passes
+====================
+
+9.1 Windows
+-----------
+
+A retry covers the window from sample seq_window_first for seq_window_len
+detected bits, in seq_passes + 1 passes. Every pass starts with the window's
+first sample, sets the canceller delay lines, the target delay, the
+interpolator window (with its past-end flags and update vectors) and the
+equalizer window to 0, clears the path metrics and survivors, and loads PH
+from PHASE_INIT.
+Coefficients and the integral carry over.
+
+9.2 Pass length
+---------------
+
+A pass issues output-producing slots (sample and stall) until it has issued
+seq_window_len + 15 of them, plus the skip slots that the loop asks for in
+between. It then waits until its last slot has left cycle 9 before the next
+pass starts, so no update of one pass overlaps the next. A pass ends after
+exactly seq_window_len detected bits, whatever the slips. Only the last pass
+writes the output record, so it never holds more than 4,096 bits.
+
+The longest pass is 4,096 + 15 + 33 skip slots plus the fill of the record
+output registers, the pipeline drain and the output write, about 4,170
+cycles against the limit of 4,200.
+
+9.3 Reads past the record
+-------------------------
+
+When the loop has skipped, slots continue past the window's last sample. A
+slot for a sample index above 4,095 carries 0 in all four records and sets
+its past-end flag, and every bit whose step's y has that flag on its newest
+sample is an erasure.
+
+10. Memories
+============
+
+The five SRAMs are kit macros behind wrappers, with byte masks tied to ones,
+BIST inputs to zero and A_DLY to one. In scan mode their MEN input is held
+low.
+
+================================= ========================================= ============== ==========================
+Instance                          Macro                                     Size (um)      Use
+================================= ========================================= ============== ==========================
+``u_rec_target`` ... ``layer``    RM_IHPSG13_1P_512x64_c2_bm_bist           784.48 x 191.34 4,096 samples, 8 a word
+``u_result``                      RM_IHPSG13_1P_512x32_c2_bm_bist           416.64 x 191.34 4,096 bits, 8 a word
+================================= ========================================= ============== ==========================
+
+Sample 8w + l of a record sits in bits 8l+7 to 8l of word w. The records are
+read in lockstep, one word every eight samples taken, into the record output
+registers. Each DOUT bit goes straight into its record output register, which
+is clock gated by its load enable, so nothing else sits on the 6.4 to 6.7 ns
+read path. The macro holds DOUT until its next read, so the next word is read
+ahead and waits at DOUT across any stall.
+
+11. Clocks, resets and modes
+============================
+
+11.1 Clocks and modes
+---------------------
+
+The clocks and modes below are fixed.
+
+====== ========== ========== ==============================
+Mode   core_clk   ring_clk   Case analysis
+====== ========== ========== ==============================
+func   8.47 ns    50 ns      scan_en 0, scan_mode 0
+shift  50 ns      50 ns      scan_en 1, scan_mode 1
+====== ========== ========== ==============================
+
+11.2 Resets
+-----------
+
+Each reset is asserted asynchronously and released through its own
+two-flop synchronizer, so the logic leaves reset at the second rising edge of
+its clock after the port rises. In scan mode the synchronizers are bypassed
+by the ports.
+
+================ ========================================= ================================================
+Reset            Minimum length (both clocks running)      Clears
+================ ========================================= ================================================
+``core_rst_n``   4 ring_clk periods and 3 core_clk cycles  core domain, core half of the ring handshake
+``ring_rst_n``   3 ring_clk periods                        ring segment, ring half of the handshake
+================ ========================================= ================================================
+
+The core reset's length covers the ring's view of it: the core's reset state
+crosses into ``ring_clk`` through two flops, the ring sees it within three
+ring periods and drops any outstanding request before the core leaves reset.
+
+A reset of one domain alone returns that domain's half of every handshake to
+idle, and the other domain drops the request or acknowledge that the reset
+left behind. The command and read-data holding registers of the handshake have
+no reset and change only when a new transfer starts, so a transfer that a
+reset cuts either completes with its own command and data or has no effect.
+The SRAM contents survive a reset, but the records' complete flags clear.
+
+11.3 Scan
+---------
+
+Scan is full, with 8 chains. Chain 0 holds the ``ring_clk`` flops and chains
+1 to 7 the ``core_clk`` flops. The flops are swapped to scan flops after the
+floorplan and stitched by location after the first global placement. No chain
+ends on the first stage of a synchronizer. In scan mode the reset
+synchronizers are bypassed, the clock gates are opened by ``scan_en`` on their
+SCE pins, and the SRAMs are disabled.
+
+12. Floorplan and clocking
+==========================
+
+To be completed from the first placement.
+
+13. Verification
+================
+
+The testbench runs are listed in the interface specification, section on
+verification.
