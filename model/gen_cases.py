@@ -356,7 +356,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="writes tests/cases")
     parser.add_argument("names", nargs="*", help="case groups: " + " ".join(CASES))
-    parser.add_argument("--taps", type=int, default=3, help="CANCEL_TAPS")
+    parser.add_argument("--taps", type=int, default=4, help="CANCEL_TAPS")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     arguments = parser.parse_args()
     for name in arguments.names:

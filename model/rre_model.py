@@ -650,7 +650,7 @@ def main():
     parser.add_argument("case", nargs="?", help="case folder")
     parser.add_argument("--table", action="store_true", help="print the interpolator table")
     parser.add_argument("--trace", type=int, metavar="N", help="trace pass N")
-    parser.add_argument("--taps", type=int, default=3, help="CANCEL_TAPS")
+    parser.add_argument("--taps", type=int, default=4, help="CANCEL_TAPS")
     arguments = parser.parse_args()
 
     if arguments.table:
