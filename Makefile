@@ -1,0 +1,88 @@
+# =============================================================================
+# Makefile : Unzha-RRE synthesis, equivalence and sign-off targets
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP       := rre
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC       := constraints/rre.sdc
+SIGNOFF   := signoff/rre.toml
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# A stamp is rewritten only when the sha256 of its inputs changes, so a step
+# reruns when their content changes and not when their dates do.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: synth eq early early-synth bench clean FORCE
+
+FORCE:
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_DIR       ?= build/synth
+CANCEL_TAPS     ?=
+SYNTH_BY_MODULE ?= 0
+
+synth: $(SYNTH_DIR)/rre.v $(SYNTH_DIR)/rre.sdc
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_VERSION) taps=$(CANCEL_TAPS) by_module=$(SYNTH_BY_MODULE),$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) design.json)
+
+$(SYNTH_DIR)/rre.v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_STEP)
+
+$(SYNTH_DIR)/rre.sdc: $(SYNTH_DIR)/rre.v
+	cp $(SDC) $@
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# EQ_SCAN=1 for a netlist with stitched scan chains
+EQ_NETLIST ?= $(SYNTH_DIR)/rre.v
+EQ_SCAN    ?= 0
+EQ_HINTS   ?= $(SYNTH_DIR)/stages
+EQ_DIR     ?= build/eq/$(basename $(notdir $(EQ_NETLIST)))
+
+eq: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_VERSION) taps=$(CANCEL_TAPS) scan=$(EQ_SCAN),$(EQ_NETLIST) $(RTL_FILES) tools/eq_job.py)
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	$(EQUIV_STEP)
+	cp $< $@
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+PLACED_DEF ?= build/layout/placed.def
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+
+early-synth: $(SYNTH_DIR)/rre.v
+	signoff run $(SIGNOFF) --early $(SYNTH_DIR)/rre.v
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff_bench
+
+# =============================================================================
+# Housekeeping
+# =============================================================================
+
+clean::
+	rm -rf build/synth build/eq build/signoff_bench
