@@ -11,7 +11,8 @@ Unzha-RRE design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it. They worked concrete cases through it and reported only faults that
-they could show. A second reading of the plan added cases S1 to S4. The table
+they could show. A second reading of the plan added cases S1 to S4, and the first
+measurement of the RTL added S5. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -139,3 +140,14 @@ the test or run that covers it.
        its step and the error sign registered after cycle 8 selects (plan
        2.4). Sample slots take 9 cycles and skips 10.
      - Latency measurement, reporting sample and skip slots apart.
+   * - S5
+     - The canceller delayed the target by one sample to make tap 1 its
+       cursor, so a target sample entered an output only with the sample
+       that the next slot took: 10 cycles on a sample slot, and 11 when a
+       skip or a stall came next. The adaptation latency measurement showed
+       it on the first RTL.
+     - high
+     - The neighbor reads run one sample ahead of the target, which is used
+       in the slot that brings it (plan 4.1 and 10).
+     - Latency measurement. This change to the architecture was checked by
+       that measurement and the testbench, and has had no separate review.

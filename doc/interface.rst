@@ -99,7 +99,9 @@ last pass writes ceil(seq_window_len / 8) words to the output record, and
 released, and from the cycle after ``seq_start`` is taken until the cycle
 after the last word has been accepted on the stream. The first slot of a
 retry comes four cycles after the cycle in which ``seq_start`` is taken, and
-each later pass starts 15 cycles after the previous pass's last slot. The throughput figure is the
+each later pass starts 15 cycles after the previous pass's last slot. When
+``seq_window_first`` modulo 8 is 7, the neighbor reads start in the
+window's second word and each pass starts one cycle later. The throughput figure is the
 number of cycles from the cycle in which ``seq_start`` is taken to the cycle
 of ``seq_done``, divided by the number of passes. It is at most 4,200.
 

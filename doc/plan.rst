@@ -124,10 +124,16 @@ the next slot, so its latency is 10. A stall repeats the window and does not
 delay any sample. The limit is 10 cycles and the design meets it with no
 spare cycle on the skip path.
 
+A sample counts as held by the window even at a phase that gives it a
+coefficient of 0. At q = 0 (section 5.2) the two newest window entries have
+no weight and at q = 32 the newest, so such a sample changes no accumulator
+until one or two outputs later, although its slot's update lands in cycle 9. The latency is
+a property of the pipeline and is measured that way (section 13).
+
 Cycle 9 closes in one cycle because each accumulator forms its value plus
 and minus its step in the same cycle, and the error sign registered in R8
-selects between them. The R8 sign register is replicated so that each copy
-drives a bounded number of accumulator bits.
+selects between them. The sign drives only that last select, which leaves
+about 2.5 ns for its buffer tree, so the R8 sign register is not copied.
 
 3. Arithmetic
 =============
@@ -180,18 +186,20 @@ timing error e_t                 12
 ----------------
 
 ``CANCEL_TAPS`` (T, 2 to 4) taps act on each neighbor read j (inner, outer,
-layer). Tap i (0 to T-1) multiplies the neighbor sample x_j[n-i], where n is
-the newest sample. The target is delayed by one sample, so tap 1 is the
-cursor:
+layer). The slot that takes target sample n carries neighbor sample n+1 of
+each neighbor read, so the neighbor reads run one sample ahead of the target
+and tap 1 is the cursor. Tap i (0 to T-1) multiplies x_j[n+1-i]:
 
-   S = 128 * x_t[n-1] - sum over j, i of c_{j,i} * x_j[n-i]
+   S = 128 * x_t[n] - sum over j, i of c_{j,i} * x_j[n+1-i]
 
    r[n] = sat_8(floor((S + 64) / 128))
 
-Cycle 1 forms the 3T products exactly into R1 together with x_t[n-1]. Cycle
-2 sums and rounds. The neighbor delay lines and the target delay register
-shift at the end of cycle 1 of every slot that takes a sample, and hold on
-other slots. On a stall or idle slot R1 and R2 keep their data.
+The target sample is used in the slot that brings it, so it enters r[n]
+without waiting for a later sample. Cycle 1 forms the 3T products exactly
+into R1 together with x_t[n]. Cycle 2 sums and rounds. The neighbor delay
+lines shift at the end of cycle 1 of every slot that takes a sample, and
+hold on other slots. On a stall or idle slot R1 and R2 keep their data. A
+neighbor sample above index 4,095 is 0.
 
 A neighbor whose enable bit is 0 in the configuration has its delay line
 clock gated, contributes no products and takes no updates, so its
@@ -205,12 +213,13 @@ that lies at the cursor of the output that made the error. The interpolator
 places its output about 1.5 samples behind its newest input and the
 equalizer's main tap is 3 outputs behind its newest, so the cursor lags the
 newest sample of an error's span by 5 samples beyond the canceller's own
-cursor. The update vector of canceller output r[n] is therefore
+cursor. The update vector of canceller output r[n] is therefore the neighbor
+sample five places behind each tap's own sample:
 
-   U_{j,i}[n] = x_j[n-i-5]
+   U_{j,i}[n] = x_j[n-i-4]
 
-taken from the neighbor delay line (T + 5 samples deep) in cycle 1 and
-carried with r[n]. This lag sits in the update path only and adds no
+taken from the neighbor delay line (T + 5 samples deep) and carried with
+r[n]. This lag sits in the update path only and adds no
 pipeline stage.
 
 5. Timing recovery
@@ -243,7 +252,9 @@ positions 0 and 1, multiplied by 128 and rounded half up:
    H_0 = -mu(mu-1)(mu-2)/6      H_1 = (mu+1)(mu-1)(mu-2)/2
    H_2 = -(mu+1)mu(mu-2)/2      H_3 = (mu+1)mu(mu-1)/6
 
-Each fits in 9 bits (at q = -4 the set is 6, 134, -15, 3). The table
+Each fits in 9 bits (at q = -4 the set is 6, 134, -15, 3). A phase outside
+the table, which only a PHASE_INIT outside its range can give, selects
+coefficients of 0. The table
 has 41 rows and is printed by ``model/rre_model.py --table``.
 
 5.3 Timing error detector
@@ -414,11 +425,13 @@ closes in one cycle (section 2.4).
 
 A retry covers the window from sample seq_window_first for seq_window_len
 detected bits, in seq_passes + 1 passes. Every pass starts with the window's
-first sample, sets the canceller delay lines, the target delay, the
+first sample, sets the canceller delay lines, the
 interpolator window (with its past-end flags and update vectors) and the
 equalizer window to 0, clears the path metrics and survivors, and loads PH
 from PHASE_INIT.
-Coefficients and the integral carry over.
+Coefficients and the integral carry over. Because the delay lines start at
+0, the first slot's cursor tap sees 0 in place of the neighbor sample at
+the window's first index.
 
 9.2 Pass length
 ---------------
@@ -458,7 +471,8 @@ Instance                          Macro                                     Size
 
 Sample 8w + l of a record sits in bits 8l+7 to 8l of word w. The records are
 read in lockstep, one word every eight samples taken, into the record output
-registers. Each DOUT bit goes straight into its record output register, which
+registers. The three neighbor records' output registers load one slot
+before the target's, since the neighbor reads run one sample ahead. Each DOUT bit goes straight into its record output register, which
 is clock gated by its load enable, so nothing else sits on the 6.4 to 6.7 ns
 read path. The macro holds DOUT until its next read, so the next word is read
 ahead and waits at DOUT across any stall.

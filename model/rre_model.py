@@ -307,7 +307,6 @@ def run_pass(records, config, window_first, window_len, accumulators, trace=None
     target, inner, outer, layer = records
 
     # Windows and trellis emptied
-    target_delay = 0
     lines = [[0] * (taps + 4) for _ in range(3)]
     no_update = tuple([0] * taps)
     zero_vector = (no_update, no_update, no_update)
@@ -374,17 +373,22 @@ def run_pass(records, config, window_first, window_len, accumulators, trace=None
             if index < RECORD_SAMPLES:
                 past = 0
                 x_target = target[index]
-                x_new = (inner[index], outer[index], layer[index])
             else:
                 past = 1
                 x_target = 0
+
+            # Neighbors one sample ahead
+            ahead = index + 1
+            if ahead < RECORD_SAMPLES:
+                x_new = (inner[ahead], outer[ahead], layer[ahead])
+            else:
                 x_new = (0, 0, 0)
 
             while cancel_next < len(updates) and updates[cancel_next][0] <= slot - CANCEL_LAG:
                 apply_cancel(accumulators, updates[cancel_next], active, sh_c)
                 cancel_next += 1
 
-            total = 128 * target_delay
+            total = 128 * x_target
             vector = []
             for j in range(3):
                 if enable[j]:
@@ -400,7 +404,6 @@ def run_pass(records, config, window_first, window_len, accumulators, trace=None
                     vector.append(no_update)
             vector = tuple(vector)
             r = sat_bits((total + 64) >> 7, 8)
-            target_delay = x_target
             if row is not None:
                 row["index"] = index
                 row["x"] = (x_target,) + x_new

@@ -158,9 +158,8 @@ module rre_canceller #(
     assign product[j] = neighbor_product;
   end
 
-  // target delay
+  // R1 target
   logic              target_clk;
-  logic signed [7:0] target_delay;
   logic signed [7:0] product_target;
   logic              product_past_end;
 
@@ -173,16 +172,13 @@ module rre_canceller #(
 
   always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_delay     <= '0;
       product_target   <= '0;
       product_past_end <= 1'b0;
     end else if (pass_start) begin
-      target_delay     <= '0;
       product_target   <= '0;
       product_past_end <= 1'b0;
     end else begin
-      target_delay     <= slot_target;
-      product_target   <= target_delay;
+      product_target   <= slot_target;
       product_past_end <= slot_past_end;
     end
   end
@@ -252,8 +248,8 @@ module rre_canceller #(
     .result    (cancelled)
   );
 
-  // In cycle 2 the delay lines have shifted once and x_j[n-i-5] sits at i + 5.
-  // The update vector therefore needs no copy in cycle 1.
+  // In cycle 2 the delay lines have shifted in x_j[n+1], so x_j[n-i-4] sits
+  // at i + 5 and the update vector needs no copy in cycle 1.
   logic output_clk;
 
   rre_clock_gate u_output_gate (

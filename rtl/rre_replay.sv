@@ -32,11 +32,12 @@ module rre_replay (
 
   localparam logic [12:0] FLUSH_SLOTS = 13'd15;
 
-  typedef enum logic [1:0] {
-    IDLE        = 2'd0,
-    FIRST_WORD  = 2'd1,
-    SECOND_WORD = 2'd2,
-    ISSUE       = 2'd3
+  typedef enum logic [2:0] {
+    IDLE          = 3'd0,
+    FIRST_WORD    = 3'd1,
+    SECOND_WORD   = 3'd2,
+    NEIGHBOR_WORD = 3'd3,
+    ISSUE         = 3'd4
   } state_t;
 
   state_t      state;
@@ -48,13 +49,16 @@ module rre_replay (
   // Slot kind
   // -------------------------------------------------------------------------
 
-  logic       issue;
-  logic       take;
-  logic       out;
-  logic       last_slot;
-  logic [2:0] lane;
-  logic       past_end;
-  logic       load_word;
+  logic        issue;
+  logic        take;
+  logic        out;
+  logic        last_slot;
+  logic [2:0]  lane;
+  logic        past_end;
+  logic [2:0]  neighbor_lane;
+  logic        neighbor_past_end;
+  logic        load_target;
+  logic        load_neighbor;
 
   assign issue      = (state == ISSUE);
   assign take       = issue & ~stall_pending;
@@ -64,15 +68,24 @@ module rre_replay (
   assign lane       = sample_index[2:0];
   assign past_end   = sample_index[12];
 
+  // neighbor sample n+1 beside target sample n
+  assign neighbor_lane     = lane + 3'd1;
+  assign neighbor_past_end = past_end | (&sample_index[11:0]);
+
   // -------------------------------------------------------------------------
   // Record reads
   // -------------------------------------------------------------------------
 
-  // The next word waits at DOUT, which holds until the next read. Reads stop
-  // after word 511, and samples past the record read as zero.
-  assign load_word    = (state == SECOND_WORD) | (take & lane == 3'd7);
-  assign read_enable  = (state == FIRST_WORD) | (load_word & ~read_word[9]);
-  assign read_address = read_word[8:0];
+  // The next word waits at DOUT, which holds until the next read. The
+  // neighbor registers take it one slot before the target register, so the
+  // read that replaces it waits for the target. Reads stop after word 511,
+  // and samples past the record read as zero.
+  assign load_target   = (state == SECOND_WORD) | (take & lane == 3'd7);
+  assign load_neighbor = (state == SECOND_WORD & lane != 3'd7)
+                       | (state == NEIGHBOR_WORD)
+                       | (take & neighbor_lane == 3'd7);
+  assign read_enable   = (state == FIRST_WORD) | (load_target & ~read_word[9]);
+  assign read_address  = read_word[8:0];
 
   // -------------------------------------------------------------------------
   // Pass state
@@ -93,7 +106,13 @@ module rre_replay (
       if (state == FIRST_WORD) begin
         state <= SECOND_WORD;
       end
+      // A window that starts at lane 7 waits one more cycle for its first
+      // slot, because its first neighbor sample lies in the second word,
+      // which reaches DOUT only as the target register loads the first.
       if (state == SECOND_WORD) begin
+        state <= (lane == 3'd7) ? NEIGHBOR_WORD : ISSUE;
+      end
+      if (state == NEIGHBOR_WORD) begin
         state <= ISSUE;
       end
       if (last_slot) begin
@@ -119,15 +138,17 @@ module rre_replay (
   logic [3:0][63:0] record_dout;
   logic [3:0][63:0] record_word;
   logic [3:0]       record_clk;
+  logic [3:0]       record_load;
 
   assign record_dout = {layer_word, outer_word, inner_word, target_word};
+  assign record_load = {load_neighbor, load_neighbor, load_neighbor, load_target};
 
   for (genvar index = 0; index < 4; index++) begin : g_record
     logic [63:0] word_held;
 
     rre_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load_word),
+      .enable    (record_load[index]),
       .scan_en   (scan_en),
       .gated_clk (record_clk[index])
     );
@@ -150,8 +171,10 @@ module rre_replay (
   logic [3:0][7:0] lane_sample;
   logic            sample_clk;
 
-  for (genvar index = 0; index < 4; index++) begin : g_lane
-    assign lane_sample[index] = past_end ? 8'd0 : record_word[index][8*lane +: 8];
+  assign lane_sample[0] = past_end ? 8'd0 : record_word[0][8*lane +: 8];
+
+  for (genvar index = 1; index < 4; index++) begin : g_lane
+    assign lane_sample[index] = neighbor_past_end ? 8'd0 : record_word[index][8*neighbor_lane +: 8];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
