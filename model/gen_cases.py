@@ -6,11 +6,11 @@
 
     python3 model/gen_cases.py [--taps N] [--out DIR] [GROUP ...]
 
-A group (workload, offsets, wrap, full, race, crosstalk, norm, short)
-writes only its own cases. A case folder holds records.hex, config.hex,
-seq.hex, expect.hex, coef.hex and info.txt. The bit error rate in info.txt
-compares the detected bits with the channel's own bits at the best
-alignment, and counts erased bits by their detected value.
+A group (workload, offsets, wrap, full, race, crosstalk, norm, settings,
+short) writes only its own cases. A case folder holds records.hex,
+config.hex, seq.hex, expect.hex, coef.hex and info.txt. The bit error
+rate in info.txt compares the detected bits with the channel's own bits at
+the best alignment, and counts erased bits by their detected value.
 """
 
 import argparse
@@ -30,6 +30,10 @@ NOMINAL_NOISE     = 4.0
 NOMINAL_PHASE     = 0.25
 WRAP_LOCK         = 2048
 ALIGN_SPAN        = 48
+
+# TIMING of the +-1/128 cases (ki 5, kp 0), which drives the integral into
+# its top and bottom rails many times a pass
+FULL_TIMING       = 0x0050
 
 
 # -----------------------------------------------------------------------------
@@ -104,6 +108,19 @@ def lock_phase(trace):
 
 def equalizer_norms(taps):
     return sum(abs(w) for w in taps), math.sqrt(sum(w * w for w in taps))
+
+
+def integral_rails(reads, writes, first, length, passes, taps):
+    """Loop updates of each pass that leave the integral on its top and bottom rail."""
+    items = []
+    for number in range(passes + 1):
+        result = model.run_retry(reads["records"], dict(writes), first, length, passes, taps,
+                                 trace_pass=number)
+        trace = result["passes"][number]["trace"]
+        top = sum(1 for row in trace if row.get("integral") == model.INTEGRAL_MAX)
+        bottom = sum(1 for row in trace if row.get("integral") == model.INTEGRAL_MIN)
+        items.append(("pass%d_integral_rails" % number, "%d %d" % (top, bottom)))
+    return items
 
 
 # -----------------------------------------------------------------------------
@@ -218,7 +235,9 @@ def case_full_windows(out, taps):
     for name, offset, seed in (("full_p128", 1 / 128, 131), ("full_m128", -1 / 128, 132)):
         channel = nominal(offset=offset)
         reads = make_reads(channel, seed)
-        emit(out, name, channel, seed, reads, [], 0, 4096, 1, taps)
+        writes = [(model.REG_TIMING, FULL_TIMING)]
+        emit(out, name, channel, seed, reads, writes, 0, 4096, 1, taps,
+             extra=lambda result: integral_rails(reads, writes, 0, 4096, 1, taps))
 
     # The loop starts just below its lock point and on the wrap threshold,
     # so it skips at once and again under the offset, whatever its gain.
@@ -334,6 +353,27 @@ def case_norm(out, taps):
     emit(out, "norm", channel, 161, reads, [], 0, 4096, 3, taps, extra=report)
 
 
+def case_settings(out, taps):
+    # Every configuration register away from its reset value. The target
+    # starts far from the channel's, which keeps the path metrics of states
+    # 011 and 111 close and exercises the best-state scan order.
+    channel = nominal()
+    reads = make_reads(channel, 181)
+    writes = [
+        (model.REG_CANCEL,      0x0095),
+        (model.REG_EQUALIZER,   0x000B),
+        (model.REG_EQ_MAIN,     0x0440),
+        (model.REG_TARGET,      0x0036),
+        (model.REG_TARGET_INIT, 0x0050),
+        (model.REG_DETECTOR,    0x0039),
+        (model.REG_ERASE,       0x0010),
+        (model.REG_TIMING,      0x008F),
+        (model.REG_PHASE_INIT,  0x1000),
+    ]
+    emit(out, "settings", channel, 181, reads, writes, 517, 1014, 2, taps,
+         extra=[("last_word_bits", 1014 % 8)])
+
+
 def case_short(out, taps):
     for name, first, length, seed in (("refusals", 100, 200, 171), ("resets", 0, 64, 172)):
         channel = nominal()
@@ -349,6 +389,7 @@ CASES = {
     "race":      case_race,
     "crosstalk": case_crosstalk,
     "norm":      case_norm,
+    "settings":  case_settings,
     "short":     case_short,
 }
 

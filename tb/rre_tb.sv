@@ -753,6 +753,11 @@ module rre_tb;
   string       request_what      = "";
   bit          request_pending   = 1'b0;
 
+  // Data of the last completed read, unknown after a ring reset or a cut
+  // transfer
+  logic [15:0] last_read_data    = 16'h0000;
+  bit          last_read_known   = 1'b0;
+
   initial forever begin
     logic [23:0] frame;
     logic [15:0] data;
@@ -763,6 +768,9 @@ module rre_tb;
       REQUEST_WRITE: begin
         ring_transfer({1'b1, request_address, request_data}, frame);
         check_frame(frame, 1'b0, $sformatf("write of %02h", request_address));
+        if (last_read_known && frame[15:0] !== last_read_data)
+          fail($sformatf("write of %02h: status frame data %04h, last read returned %04h",
+                         request_address, frame[15:0], last_read_data));
         if (request_address == ADDR_STATUS)
           flags_expected = flags_expected & ~request_data[4:0];
         else if (request_taken && request_address >= 2 && request_address <= 10)
@@ -773,7 +781,9 @@ module rre_tb;
       REQUEST_READ, REQUEST_EXPECT: begin
         ring_transfer({1'b0, request_address, 16'($urandom)}, frame);
         check_frame(frame, 1'b1, $sformatf("read of %02h", request_address));
-        data = frame[15:0];
+        data            = frame[15:0];
+        last_read_data  = data;
+        last_read_known = 1'b1;
         if (request_operation == REQUEST_EXPECT && request_address <= 10 &&
             (data & FIELD_MASK[request_address]) !== (request_data & FIELD_MASK[request_address]))
           fail($sformatf("%s: register %02h reads %04h, %04h expected", request_what,
@@ -788,7 +798,9 @@ module rre_tb;
       default: begin
         ring_transfer({1'b0, ADDR_STATUS, 16'($urandom)}, frame);
         check_frame(frame, 1'b1, "read of STATUS");
-        data = frame[15:0];
+        data            = frame[15:0];
+        last_read_data  = data;
+        last_read_known = 1'b1;
         if (data[4:0] !== flags_expected)
           fail($sformatf("%s: STATUS flags %05b, %05b expected", request_what, data[4:0], flags_expected));
         if (request_complete >= 0 && data[11:8] !== 4'(request_complete))
@@ -942,11 +954,16 @@ module rre_tb;
     ready_mode = READY_LOW;
   endtask
 
-  task automatic run_case(input string name, input int mode, input int gap_percent);
+  // The workload run skips the readback, which would only dilute its
+  // activity for power
+  task automatic run_case(input string name, input int mode, input int gap_percent,
+                          input bit readback);
     load_case(name, 1'b1);
     prepare_case(gap_percent);
     run_retry(mode);
     check_status(4'hF, 0, $sformatf("case %s done", name));
+    if (readback)
+      check_coefficients();
   endtask
 
   // -------------------------------------------------------------------------
@@ -964,8 +981,10 @@ module rre_tb;
       abort_retry();
       model_core_reset();
     end
-    if (ring)
-      ring_rst_n = 1'b0;
+    if (ring) begin
+      ring_rst_n      = 1'b0;
+      last_read_known = 1'b0;
+    end
     release_at = clear_of_edges($realtime + length);
     #(release_at - $realtime);
     if (core)
@@ -1125,6 +1144,74 @@ module rre_tb;
     capture_stop = 1'b0;
   endtask
 
+  // Scan mode with scan_en low: the reset ports act on the logic directly,
+  // and the disabled records must keep what was captured before.
+  task automatic scan_mode_resets();
+    logic [23:0] frame;
+    real         release_at;
+    $display("STEP core and ring resets in scan mode, and captures that the records must not take");
+    prepare_case(10);
+    @(negedge core_clk);
+    wait_idle();
+    scan_mode = 1'b1;
+
+    // captures into every record
+    for (int r = 0; r < 4; r++)
+      capture_garbage(1'b1, r, 64);
+
+    // core reset, taken and released without the synchronizer
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    abort_retry();
+    model_core_reset();
+    #(core_period_ns / 4.0);
+    if (seq_busy !== 1'b1)
+      fail("seq_busy low with core_rst_n low in scan mode");
+    release_at = clear_of_edges($realtime + core_reset_length());
+    #(release_at - $realtime);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (seq_busy !== 1'b0)
+      fail("seq_busy high in the first cycle after core_rst_n rose in scan mode");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      ring_frame(frame);
+      if (frame[FRAME_CORE_UP] && !frame[FRAME_IN_PROGRESS])
+        break;
+    end
+
+    // ring reset, taken and released without the synchronizer
+    ring_load(24'hFFFFFF);
+    ring_rst_n      = 1'b0;
+    last_read_known = 1'b0;
+    #(RING_PERIOD_NS / 4.0);
+    if (ring_out !== 1'b0)
+      fail("ring_out not 0 with ring_rst_n low in scan mode");
+    release_at = clear_of_edges($realtime + 3.0 * RING_PERIOD_NS);
+    #(release_at - $realtime);
+    ring_rst_n = 1'b1;
+    first_ring_access(1, frame);
+    if (frame[FRAME_REFUSED_RESET] !== 1'b1 || frame[FRAME_REFUSED_BUSY] !== 1'b0)
+      fail($sformatf("update at the first ring edge after a ring reset in scan mode: frame %06h, REFUSED_RESET alone expected",
+                     frame));
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      ring_frame(frame);
+      if (frame[FRAME_CORE_UP] && !frame[FRAME_IN_PROGRESS])
+        break;
+    end
+    if (!frame[FRAME_CORE_UP] || frame[FRAME_IN_PROGRESS])
+      fail($sformatf("resets in scan mode: ring does not see the core idle and out of reset (%06h)", frame));
+
+    // retry on the records as captured before scan mode
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    apply_config();
+    check_case_config();
+    run_retry(READY_RANDOM);
+    check_coefficients();
+    check_status(0, 0, "retry after scan mode");
+  endtask
+
   task automatic test_resets();
     load_case("resets", 1'b1);
 
@@ -1139,9 +1226,50 @@ module rre_tb;
     for (int phase = PHASE_CAPTURE; phase <= PHASE_DRAIN; phase++)
       for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
         reset_scenario(phase, kind);
+    scan_mode_resets();
 
     $display("STEP resets case after the resets");
-    run_case("resets", READY_RANDOM, 10);
+    run_case("resets", READY_RANDOM, 10, 1'b1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Status frames during a read
+  // -------------------------------------------------------------------------
+
+  // A frame captured k ring edges after the update of a read holds the data
+  // of the previous read until READ_VALID shows that this one completed.
+  task automatic read_frame_timing();
+    logic [15:0] old_data;
+    logic [15:0] new_data;
+    logic [23:0] early;
+    logic [23:0] frame;
+    for (int k = 1; k <= 5; k++) begin
+      register_read(ADDR_ID, old_data);
+      ring_load({1'b0, ADDR_EQ_MAIN, 16'($urandom)});
+      ring_step(1'b0, 1'b0, 1'b1, 1'($urandom));
+      ring_idle();
+      repeat (k - 1) @(negedge ring_clk);
+      ring_frame(early);
+
+      // data of the completed read
+      for (int attempt = 0; attempt < 10; attempt++) begin
+        ring_frame(frame);
+        if (!frame[FRAME_IN_PROGRESS])
+          break;
+        repeat (4) @(negedge ring_clk);
+      end
+      new_data = frame[15:0];
+      if (frame[FRAME_IN_PROGRESS])
+        fail("read of EQ_MAIN still in progress after ten frames");
+      if ((new_data & FIELD_MASK[ADDR_EQ_MAIN]) !== register_model[ADDR_EQ_MAIN])
+        fail($sformatf("read of EQ_MAIN returned %04h, %04h expected", new_data, register_model[ADDR_EQ_MAIN]));
+
+      if (early[FRAME_READ_VALID] ? early[15:0] !== new_data : early[15:0] !== old_data)
+        fail($sformatf("frame captured %0d ring edges after a read update: READ_VALID %0b, data %04h (previous read %04h, this read %04h)",
+                       k, early[FRAME_READ_VALID], early[15:0], old_data, new_data));
+      last_read_data  = new_data;
+      last_read_known = 1'b1;
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -1189,6 +1317,8 @@ module rre_tb;
         first_ring_access(core ? 1 : 3, first_frame);
       end
     join
+    if (!write)
+      last_read_known = 1'b0;
 
     // first update after the reset
     if (first_frame[FRAME_REFUSED_RESET] !== 1'b1 || first_frame[FRAME_REFUSED_BUSY] !== 1'b0)
@@ -1369,6 +1499,9 @@ module rre_tb;
     if (frame[23:21] !== 3'b000 || frame[FRAME_CORE_UP] !== 1'b1)
       fail($sformatf("ring_capture with ring_shift loaded %06h, not the status frame", frame));
 
+    $display("STEP status frames captured while a ring read runs");
+    read_frame_timing();
+
     // records
     $display("STEP capture with gaps");
     prepare_case(20);
@@ -1482,11 +1615,14 @@ module rre_tb;
 
   task automatic test_crosstalk();
     string lines [$];
-    run_case("crosstalk", READY_HIGH, 0);
-    check_coefficients();
+    run_case("crosstalk", READY_HIGH, 0, 1'b1);
     print_info("crosstalk", "residual", lines);
     if (lines.size() == 0)
       fail("crosstalk: info.txt gives no residual crosstalk figure");
+
+    // outer neighbor off, every register changed, six bits in the last word
+    $display("STEP settings: three passes with the outer neighbor off and every register changed");
+    run_case("settings", READY_RANDOM, 5, 1'b1);
   endtask
 
   task automatic test_norm();
@@ -1498,8 +1634,7 @@ module rre_tb;
     longint      sum_squares;
     int          coefficient;
     int          checked;
-    run_case("norm", READY_HIGH, 0);
-    check_coefficients();
+    run_case("norm", READY_HIGH, 0, 1'b1);
 
     // bounds on the readback
     print_info("norm", "bound_", lines);
@@ -1578,28 +1713,28 @@ module rre_tb;
     case (test_name)
       "workload": begin
         $display("RUN workload: full window, 4 passes, out_ready high, for throughput and power activity");
-        run_case("workload", READY_HIGH, 0);
+        run_case("workload", READY_HIGH, 0, 1'b0);
       end
       "offset_p64": begin
         $display("RUN offset_p64: throughput at a frequency offset of +1/64, beyond the loop's tracking range");
-        run_case("offset_p64", READY_HIGH, 0);
+        run_case("offset_p64", READY_HIGH, 0, 1'b1);
       end
       "offset_m64": begin
         $display("RUN offset_m64: throughput at a frequency offset of -1/64, beyond the loop's tracking range");
-        run_case("offset_m64", READY_HIGH, 0);
+        run_case("offset_m64", READY_HIGH, 0, 1'b1);
       end
       "wrap": begin
         $display("RUN wrap: throughput with the phase held at the wrap point");
-        run_case("wrap", READY_HIGH, 0);
+        run_case("wrap", READY_HIGH, 0, 1'b1);
       end
       "full_p128", "full_m128": begin
-        $display("RUN %s: full window at %s1/128 with out_ready low until seq_done, then a window ending at sample 4095",
+        $display("RUN %s: full window at %s1/128 with the integral driven to its rail and out_ready low until seq_done, then a window ending at sample 4095",
                  test_name, pick(test_name == "full_p128", "+", "-"));
-        run_case(test_name, READY_AFTER_DONE, 0);
-        run_case("end_skip", READY_RANDOM, 5);
+        run_case(test_name, READY_AFTER_DONE, 0, 1'b1);
+        run_case("end_skip", READY_RANDOM, 5, 1'b1);
       end
       "resets": begin
-        $display("RUN resets: core, ring and both resets at minimum length during capture, retry and drain");
+        $display("RUN resets: core, ring and both resets at minimum length during capture, retry and drain, then in scan mode");
         test_resets();
       end
       "ring_resets": begin
@@ -1611,7 +1746,7 @@ module rre_tb;
         test_race();
       end
       "crosstalk": begin
-        $display("RUN crosstalk: crosstalk from one neighbor, output and coefficient readback");
+        $display("RUN crosstalk: crosstalk from one neighbor, then three passes under changed settings");
         test_crosstalk();
       end
       "refusals": begin
