@@ -1,0 +1,24 @@
+// ===========================================================================
+// sg13g2_slgcp_1.sv : behavioral clock gate for simulation only
+// ===========================================================================
+
+// This model stands in for the kit cell of the same name in simulation,
+// because the kit's cell library does not parse in Verilator.
+module sg13g2_slgcp_1 (
+  input  logic GATE,
+  input  logic SCE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
