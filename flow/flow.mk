@@ -1,0 +1,87 @@
+# =============================================================================
+# flow.mk : floorplan and placement targets
+# =============================================================================
+
+LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_DIR     ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/rre.v
+LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/rre.sdc
+LAYOUT_RESULTS  = $(LAYOUT_DIR)/results/ihp-sg13g2/rre/base
+
+# The netlist comes from synthesis, so the flow's own synthesis step is
+# bypassed. Its two outputs are copied in by layout-inputs and marked as up
+# to date with -o.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_DIR) \
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+  LAYOUT_SDC=$(LAYOUT_SDC) \
+  OPENROAD_EXE=$(ROUTER_EXE) \
+  NUM_CORES=8 \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-inputs floorplan global-place place layout-check layout-check-bad layout-image
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# The flow's own make rules follow dates and miss most hook scripts, so a
+# change in the content of any input removes the first database and every
+# stage runs again.
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(LAYOUT_ROOT)/flow/*.tcl) \
+                $(LAYOUT_ROOT)/flow/config.mk
+
+layout-inputs:
+	@test -x "$(ROUTER_EXE)" || { echo "the router is not set"; exit 1; }
+	@test -f $(LAYOUT_NETLIST) || { echo "no netlist $(LAYOUT_NETLIST)"; exit 1; }
+	@test -f $(LAYOUT_SDC) || { echo "no SDC $(LAYOUT_SDC)"; exit 1; }
+	@mkdir -p $(LAYOUT_RESULTS)
+	@sha256sum $(LAYOUT_INPUTS) > $(LAYOUT_RESULTS)/inputs.sha256.new
+	@if cmp -s $(LAYOUT_RESULTS)/inputs.sha256.new $(LAYOUT_RESULTS)/inputs.sha256; then \
+	  rm $(LAYOUT_RESULTS)/inputs.sha256.new; \
+	else \
+	  cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
+	  cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $(LAYOUT_RESULTS)/1_synth.*; \
+	  mv $(LAYOUT_RESULTS)/inputs.sha256.new $(LAYOUT_RESULTS)/inputs.sha256; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+floorplan: layout-inputs
+	$(ORFS) floorplan
+
+global-place: layout-inputs
+	$(ORFS) $(LAYOUT_RESULTS)/3_3_place_gp.odb
+
+place: layout-inputs
+	$(ORFS) place
+	cp $(LAYOUT_RESULTS)/detail_place.def $(LAYOUT_DIR)/placed.def
+
+# -----------------------------------------------------------------------------
+# Checks and picture
+# -----------------------------------------------------------------------------
+
+CHECK_ENV = CHECK_DEF=$(LAYOUT_RESULTS)/detail_place.def \
+            CHECK_START_DEF=$(LAYOUT_RESULTS)/stitched.def \
+            CHECK_CONFIG=$(LAYOUT_ROOT)/flow/config.mk
+
+layout-check: place
+	$(CHECK_ENV) $(ROUTER_EXE) -no_init -exit $(LAYOUT_ROOT)/scripts/check_layout.tcl
+
+layout-check-bad: place
+	tclsh $(LAYOUT_ROOT)/tests/check_layout_bad.tcl $(ROUTER_EXE) \
+	  $(LAYOUT_RESULTS)/detail_place.def $(LAYOUT_RESULTS)/stitched.def \
+	  $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_DIR)/check_bad
+
+# The router draws no pictures, so OpenROAD reads the placed DEF for it.
+layout-image: place
+	IMAGE_DEF=$(LAYOUT_RESULTS)/detail_place.def IMAGE_FILE=$(LAYOUT_ROOT)/doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_image.tcl
+
+clean::
+	rm -rf $(LAYOUT_DIR)
