@@ -81,6 +81,23 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff_bench
 
 # =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The placed netlist carries the stitched scan chains.
+PLACED_NETLIST = build/layout/results/ihp-sg13g2/rre/base/detail_place.v
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci
+	$(MAKE) synth
+	$(MAKE) layout-check
+	$(MAKE) layout-check-bad
+	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
+	$(MAKE) early
+	python3 scripts/measure_latency
+
+# =============================================================================
 # Housekeeping
 # =============================================================================
 
