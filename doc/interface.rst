@@ -190,25 +190,25 @@ configuration is fixed for a whole retry. STATUS can be written at any time.
 Unlisted addresses read 0 and ignore writes. Reset values are those of the
 table.
 
-======= =============== ====== ========= ====================================================
-Address Name            Access Reset     Fields
-======= =============== ====== ========= ====================================================
-0x00    ID              RO     0x5252    identification
-0x01    STATUS          RO/W1C 0x0000    sticky flags 4:0, live state 12:8 (section 6.1)
-0x02    CANCEL          RW     0x00A7    enables 2:0 (inner, outer, layer), sh_c 7:4
-0x03    EQUALIZER       RW     0x000C    sh_e 3:0
-0x04    EQ_MAIN         RW     0x0400    initial w_3, 11:0
-0x05    TARGET          RW     0x0040    t1, 9:0
-0x06    TARGET_INIT     RW     0x0020    initial t0, 9:0
-0x07    DETECTOR        RW     0x0048    sh_t 3:0, REL_SHIFT 7:4
-0x08    ERASE           RW     0x0004    ERASE_THRESHOLD 11:0
-0x09    TIMING          RW     0x0090    kp 3:0, ki 7:4
-0x0A    PHASE_INIT      RW     0x0000    PH at every pass start
-0x10+4j+i CANCEL_COEF   RO     0         c_{j,i}, sign-extended (j 0 inner, 1 outer, 2 layer)
-0x20+i  EQ_COEF         RO     -         w_i, sign-extended, i 0 to 6
-0x27    T0              RO     -         t0, sign-extended
-0x28    INTEGRAL        RO     0         I, sign-extended
-======= =============== ====== ========= ====================================================
+========= =========== ======= ======= ====================================================
+Address   Name        Access  Reset   Fields
+========= =========== ======= ======= ====================================================
+0x00      ID          RO      0x5252  identification
+0x01      STATUS      RO/W1C  0x0000  sticky flags 4:0, live state 12:8 (section 6.1)
+0x02      CANCEL      RW      0x00A7  enables 2:0 (inner, outer, layer), sh_c 7:4
+0x03      EQUALIZER   RW      0x000C  sh_e 3:0
+0x04      EQ_MAIN     RW      0x0400  initial w_3, 11:0
+0x05      TARGET      RW      0x0040  t1, 9:0
+0x06      TARGET_INIT RW      0x0020  initial t0, 9:0
+0x07      DETECTOR    RW      0x0048  sh_t 3:0, REL_SHIFT 7:4
+0x08      ERASE       RW      0x0004  ERASE_THRESHOLD 11:0
+0x09      TIMING      RW      0x0090  kp 3:0, ki 7:4
+0x0A      PHASE_INIT  RW      0x0000  PH at every pass start
+0x10+4j+i CANCEL_COEF RO      0       c_{j,i}, sign-extended (j 0 inner, 1 outer, 2 layer)
+0x20+i    EQ_COEF     RO      -       w_i, sign-extended, i 0 to 6
+0x27      T0          RO      -       t0, sign-extended
+0x28      INTEGRAL    RO      0       I, sign-extended
+========= =========== ======= ======= ====================================================
 
 The reset values detect the reference model's nominal channel (case
 ``workload``) with a bit error rate of about 0.05%. The canceller and

@@ -462,12 +462,12 @@ The five SRAMs are kit macros behind wrappers, with byte masks tied to ones,
 BIST inputs to zero and A_DLY to one. In scan mode their MEN input is held
 low.
 
-================================= ========================================= ============== ==========================
-Instance                          Macro                                     Size (um)      Use
-================================= ========================================= ============== ==========================
-``u_rec_target`` ... ``layer``    RM_IHPSG13_1P_512x64_c2_bm_bist           784.48 x 191.34 4,096 samples, 8 a word
-``u_result``                      RM_IHPSG13_1P_512x32_c2_bm_bist           416.64 x 191.34 4,096 bits, 8 a word
-================================= ========================================= ============== ==========================
+=============================== =============================== ================ =========================
+Instance                        Macro                           Size (um)        Use
+=============================== =============================== ================ =========================
+``u_rec_target`` to ``layer``   RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34  4,096 samples, 8 a word
+``u_result``                    RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34  4,096 bits, 8 a word
+=============================== =============================== ================ =========================
 
 Sample 8w + l of a record sits in bits 8l+7 to 8l of word w. The records are
 read in lockstep, one word every eight samples taken, into the record output
@@ -531,10 +531,102 @@ SCE pins, and the SRAMs are disabled.
 12. Floorplan and clocking
 ==========================
 
-To be completed from the first placement.
+12.1 Outline
+------------
+
+The outline is sized from the netlist as it is first placed, with every flop
+counted at the area of its scan flop, and holds the standard cells and the
+five macros at 53% of the core area. The die has a width to height ratio of
+3:2, and the core lies about 10 um inside it on every side. The table gives
+the sizes of the placed netlist at ``CANCEL_TAPS`` = 4, which are fixed at
+RTL freeze.
+
+========================================== ================
+Quantity                                   Value
+========================================== ================
+standard-cell area, scan flops counted     416,672 um2
+macro area                                 680,130 um2
+core area at 53%                           2.069 mm2
+core                                       1765.92 x 1171.80 um
+die                                        1786.08 x 1194.48 um
+band between the record rows               789.12 um high
+south channel between the records          196.96 um wide
+========================================== ================
+
+12.2 Macros and pins
+--------------------
+
+The records sit in the four corners, flush with the core edges, with their
+pins facing the band: ``u_rec_target`` (north-west) and ``u_rec_inner``
+(north-east) in R0, ``u_rec_outer`` (south-west) and ``u_rec_layer``
+(south-east) in MX. ``u_result`` (R0) lies against the east edge just above
+the stream pins, so its pins face down toward them. Every macro has a 20 um
+halo, and the rows stop 22 um from each macro so that the last rail still
+gets its via stack. The capture pins are on Metal3 at the middle of the west
+edge and the stream pins at the middle of the east edge. The 57 south pins
+are on Metal2 at a 2.4 um pitch in the south channel, which is 157 um wide
+between the halos, with ``core_clk`` at its centre.
+
+12.3 Power grid and layers
+--------------------------
+
+Signals route on Metal2 to Metal5 and reach Metal1 only at cell pins. The
+grid has Metal1 rails and vertical TopMetal1 straps at a 50.4 um pitch,
+which are the block's supply pins. Metal5 straps run only over the SRAMs,
+across their Metal4 supply pins, because in the cell rows they would cut the
+via stacks from Metal1 to TopMetal1. TopMetal2 is not used.
+
+12.4 Scan
+---------
+
+The 3,079 flops form 8 chains stitched by location: chain 0 holds the 74
+``ring_clk`` flops and chains 1 to 7 hold 465 or 466 ``core_clk`` flops each.
+``scan_en`` is buffered as a tree.
+
+12.5 Clocking
+-------------
+
+The ``core_clk`` tree starts in the south channel and is built from the
+centre of the band. The SRAM clock pins get their own branch, about 0.5 ns
+ahead of the registers' mean arrival, which helps the read path and the hold
+requirement of the SRAM inputs. The ring domain has its own small tree next
+to the south pins. The trees are built after placement.
 
 13. Verification
 ================
 
-The testbench runs are listed in the interface specification, section on
-verification.
+The testbench (``tb/rre_tb.sv``) drives the ports only and compares the
+output words and coefficient readbacks with the reference model's cases in
+``tests/cases``. Its runs are listed below.
+
+============== ================================================================
+Run            Covers
+============== ================================================================
+workload       four passes of a full window, throughput and power activity
+offset_p64     offset of +1/64, beyond the loop's range (R3)
+offset_m64     offset of -1/64 (R3)
+wrap           phase held at the wrap point (R3)
+full_p128      +1/128, ``out_ready`` low through the last pass, then a window
+               ending at sample 4,095 while the loop skips (R2)
+full_m128      -1/128, as above (R2)
+resets         each reset alone and both, in mid-traffic, at minimum length,
+               with an access in the first cycle after; resets in scan mode
+               (R4, R5)
+ring_resets    either reset in each cycle of a ring write and a ring read (R4,
+               S3)
+race           ``seq_start`` in the cycle of the last capture pair and the three
+               after (R6)
+crosstalk      one neighbor alone, canceller taps against the model (R7), and
+               the settings case with every register away from its reset
+refusals       refused requests and their flags, capture during a retry (S2),
+               random back-pressure
+norm           four noisy passes, coefficient norm held (S1)
+============== ================================================================
+
+The adaptation latency is measured by ``scripts/measure_latency``. Two copies
+of the design differ in one target sample, and the script times the sample's
+slot, the first interpolator output whose window holds it and the first
+accumulator that differs. The window-to-accumulator time of samples with a
+nonzero weight stands in for samples that the phase gives no weight (section
+2.4). The equalizer step shift is set to 6 in both copies so that a single
+sample always moves an accumulator.

@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. runs.rst : table of the runs that decided something
+.. ===========================================================================
+
+==============
+Unzha-RRE runs
+==============
+
+Each row is a run of the flow or of a check whose result changed the design
+or the flow. The record of each run is in this folder under its number.
+Timing is the worst setup slack (WNS) and its total (TNS) at the slow corner
+in ``func``, with derates and uncertainty and ideal clocks before the tree.
+
+==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
+Run  What                           Stage        WNS (ns)  TNS (ns) Hold   Overflow DRC   Area (um2)   Result
+==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
+r01  tap count study                synthesis    -         -        -      -        -     363,496      CANCEL_TAPS = 4
+r02  latency, first RTL             simulation   -         -        -      -        -     -            10/11 cycles, fails
+r03  latency after finding S5       simulation   -         -        -      -        -     -            9/10 cycles, passes
+r04  mutants, first bench           bench        -         -        -      -        -     -            24 of 30, fails
+r05  mutants after new tests        bench        -         -        -      -        -     -            30 of 30, passes
+r06  first placement, 4 taps        placement    +0.100    0.000    n/a    n/a      n/a   416,672      53.00% start
+==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
+
+Area is the standard-cell area (r01 before scan, r06 with scan flops
+counted). Hold, overflow and DRC are not measured before the tree and the
+router.
