@@ -579,7 +579,7 @@ via stacks from Metal1 to TopMetal1. TopMetal2 is not used.
 12.4 Scan
 ---------
 
-The 3,079 flops form 8 chains stitched by location: chain 0 holds the 74
+The 3,332 flops form 8 chains stitched by location: chain 0 holds the 74
 ``ring_clk`` flops and chains 1 to 7 hold 465 or 466 ``core_clk`` flops each.
 ``scan_en`` is buffered as a tree.
 

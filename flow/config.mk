@@ -71,6 +71,22 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_ROOT)/flow/placed.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds clock nets too, so no cluster is larger.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 150
+export PRE_CTS_TCL            = $(LAYOUT_ROOT)/flow/clock_prepare.tcl
+export POST_CTS_TCL           = $(LAYOUT_ROOT)/flow/clock_tree.tcl
+
+# Port budgets follow the tree, so timing is repaired in POST_CTS_TCL after
+# the SDC is read again. The flow unsets SDC_FILE before that step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC            = $(LAYOUT_SDC)
+export HOLD_SLACK_MARGIN      = 0.1
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
