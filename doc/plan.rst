@@ -201,6 +201,11 @@ lines shift at the end of cycle 1 of every slot that takes a sample, and
 hold on other slots. On a stall or idle slot R1 and R2 keep their data. A
 neighbor sample above index 4,095 is 0.
 
+``CANCEL_TAPS`` is 4. The first synthesis gave 19,818, 22,089 and 24,428
+cells at 2, 3 and 4 taps, all below the planned 31,000, so the count nearest
+the plan was taken (run record r01). Every tap cancels crosstalk over one
+more sample.
+
 A neighbor whose enable bit is 0 in the configuration has its delay line
 clock gated, contributes no products and takes no updates, so its
 coefficients stay at their initial value of 0.
