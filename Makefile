@@ -89,7 +89,7 @@ PLACED_NETLIST = build/layout/results/ihp-sg13g2/rre/base/detail_place.v
 
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) synth
 	$(MAKE) layout-check
 	$(MAKE) layout-check-bad
