@@ -45,8 +45,7 @@ The test command, which `.ci/run` calls on a clean checkout, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks,
-synthesis, the layout flow through detailed placement with its checks
+checks, synthesis, the layout flow through detailed placement with its checks
 (`make layout-check`, and `make layout-check-bad`, which must see the check
 fail on bad inputs), the equivalence of the placed scan netlist to the RTL,
 `signoff run --early` on the placed DEF and `scripts/measure_latency`. Single
