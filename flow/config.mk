@@ -75,8 +75,9 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_ROOT)/flow/placed.tcl
 # -----------------------------------------------------------------------------
 
 # The Liberty fanout limit of 8 binds clock nets too, so no cluster is larger.
+# CTS_BUF_DISTANCE is left unset, because the tree builder raises any value
+# to 151 um and the trunk then grew from 9 to 24 levels and 1.9 ns.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 150
 export PRE_CTS_TCL            = $(LAYOUT_ROOT)/flow/clock_prepare.tcl
 export POST_CTS_TCL           = $(LAYOUT_ROOT)/flow/clock_tree.tcl
 
@@ -92,5 +93,19 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 # Metal1 holds the rails and the cell pins, so signal routing starts on Metal2
 # and the router still reaches the Metal1 pins. TopMetal2 belongs to the top.
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_ROOT)/flow/global_routed.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_ROOT)/flow/routed.tcl
+
+# Decap cells break the kit's M1.b rule, so only plain fill goes in.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The ECO times the routed layout with nominal extraction, while sign-off
+# takes 12% less wire RC at the fast corner, so hold keeps a small margin.
+export ECO_SETUP_MARGIN      = 0.0
+export ECO_HOLD_MARGIN       = 0.05

@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : floorplan and placement targets
+# flow.mk : layout targets up to GDS and sign-off
 # =============================================================================
 
 LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -21,7 +21,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-inputs floorplan global-place place layout-check layout-check-bad layout-image
+.PHONY: layout-inputs floorplan global-place place cts global-route route eco final \
+        layout-check layout-check-bad layout-image signoff
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -62,6 +63,29 @@ place: layout-inputs
 	$(ORFS) place
 	cp $(LAYOUT_RESULTS)/detail_place.def $(LAYOUT_DIR)/placed.def
 
+cts: place
+	$(ORFS) cts
+
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+# The ECO takes the place of the density fill, which this block does not use,
+# so the flow's own final steps run on its database.
+eco: route
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_1_fill.odb
+
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
+	$(ORFS) finish
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp $(LAYOUT_RESULTS)/6_final.v   $(LAYOUT_DIR)/final.v
+
 # -----------------------------------------------------------------------------
 # Checks and picture
 # -----------------------------------------------------------------------------
@@ -78,10 +102,24 @@ layout-check-bad: place
 	  $(LAYOUT_RESULTS)/detail_place.def $(LAYOUT_RESULTS)/stitched.def \
 	  $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_DIR)/check_bad
 
-# The router draws no pictures, so OpenROAD reads the placed DEF for it.
-layout-image: place
-	IMAGE_DEF=$(LAYOUT_RESULTS)/detail_place.def IMAGE_FILE=$(LAYOUT_ROOT)/doc/layout.png \
+# The router draws no pictures, so OpenROAD reads the final DEF for it.
+layout-image: final
+	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_ROOT)/doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_image.tcl
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Each entry is one of the project's own checks, an executable run from the
+# root without arguments. Every check runs, and any failure fails the target.
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory final
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean::
 	rm -rf $(LAYOUT_DIR)

@@ -11,6 +11,13 @@ read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
-# With the layers drawn the picture is mostly rails and cell internals, and
-# several times larger, so only the outlines of cells and macros are kept.
-save_image -width 600 -display_option {Layers/* false} $::env(IMAGE_FILE)
+# With every layer drawn the picture is mostly rails, fill and cell internals,
+# so only Metal4 and Metal5 are kept, without the supply nets and fill cells.
+save_image -width 600 \
+  -display_option {Layers/* false} \
+  -display_option {Layers/Metal4 true} \
+  -display_option {Layers/Metal5 true} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(IMAGE_FILE)

@@ -1,0 +1,93 @@
+# =============================================================================
+# clock_tree.tcl : SRAM branch, constraints and repair after the tree
+# =============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Clock roots
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a clock of few registers without a tree, which
+# sign-off fails, so each clock port must drive one buffer of its own tree.
+foreach port {core_clk ring_clk} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] findITerm CLK] ne "NULL"} {
+    error "$port drives [llength $loads] pins and no tree buffer"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM branch
+# -----------------------------------------------------------------------------
+
+set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+  error "the core_clk root [$root getName] is not a buffer"
+}
+set root_net [[$root findITerm X] getNet]
+
+# The SRAM clock pins go back on core_clk behind the root buffer, which lies
+# at the clock pin, and get a small tree of their own there.
+set sram_pins {}
+foreach name $::sram_clocks {
+  [[$block findInst $name] findITerm A_CLK] connect $root_net
+  lappend sram_pins [get_pins $name/A_CLK]
+}
+lassign [$root getLocation] root_x root_y
+set dbu      [$block getDbUnitsPerMicron]
+set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set branch   [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sram_pins -location $location \
+                -buffer_name sram_clock -net_name sram_clock]
+set branch_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $branch]/X]]]
+clock_tree_synthesis -clk_nets $branch_net -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# The branch starts about 0.8 ns ahead of the registers. Buffers are added in
+# front of it, one at a time, until the SRAM clock pins arrive about 0.5 ns
+# ahead of the registers' mean at the slow corner.
+estimate_parasitics -placement
+set target [expr {[mean [dict values [clock_arrivals core_clk slow]]] - 0.5}]
+set branch_input [get_pins [get_full_name $branch]/A]
+for {set count 0} {$count < 8} {incr count} {
+  set sram_arrival [mean [lmap pin $sram_pins {pin_arrival $pin core_clk slow}]]
+  if {$target - $sram_arrival < 0.05} {
+    break
+  }
+  set delay [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $branch_input -location $location \
+               -buffer_name sram_clock_delay -net_name sram_clock_delay]
+  set branch_input [get_pins [get_full_name $delay]/A]
+  estimate_parasitics -placement
+}
+puts "SRAM branch: $count delay buffers"
+
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Constraints with the tree
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean arrival, which the SDC
+# measures on the tree, so it is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+# -----------------------------------------------------------------------------
+# Report and snapshot
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage cts
+
+write_def $::env(RESULTS_DIR)/4_cts.def
