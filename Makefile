@@ -98,6 +98,29 @@ ci:
 	python3 scripts/measure_latency
 
 # =============================================================================
+# Own sign-off scripts
+# =============================================================================
+
+# Each script checks a target that the sign-off command does not measure.
+FINAL_DIR     = build/layout
+FINAL_RESULTS = $(FINAL_DIR)/results/ihp-sg13g2/rre/base
+FINAL_DESIGN  = CHECK_DESIGN=$(FINAL_DIR)/final.def CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef CHECK_CLOCK_TREE=1
+
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	SIMULATOR="$(SIMULATOR)" scripts/scan_shift $(FINAL_DIR)/final.v \
+	    --report $(FINAL_DIR)/reports/ihp-sg13g2/rre/base/scan_chains.rpt || status=1; \
+	SIMULATOR="$(SIMULATOR)" scripts/four_state || status=1; \
+	SIMULATOR="$(SIMULATOR)" scripts/four_state --netlist $(FINAL_DIR)/final.v || status=1; \
+	python3 scripts/measure_latency || status=1; \
+	scripts/latency_netlist $(FINAL_DIR)/final.v || status=1; \
+	$(FINAL_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/loop_slack.tcl || status=1; \
+	$(FINAL_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(FINAL_DIR)/final.gds || status=1; \
+	exit $$status
+
+# =============================================================================
 # Housekeeping
 # =============================================================================
 
