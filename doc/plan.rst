@@ -558,7 +558,23 @@ band between the record rows               789.12 um high
 south channel between the records          196.96 um wide
 ========================================== ================
 
-12.2 Macros and pins
+12.2 RTL freeze
+---------------
+
+The RTL is frozen from this revision on, with the outline below fixed in
+the flow settings (``FROZEN_CORE_SIZE``). It is the outline that 53%
+starting utilization gives for the four-tap netlist with scan flops
+counted (finding R8). A later RTL change needs a reason from a report, a
+review or a failing test.
+
+============ ================= =================
+Outline      Width x height    Area
+============ ================= =================
+die          1786.08 x 1194.48 2.133 mm2
+core         1765.92 x 1171.80 2.069 mm2
+============ ================= =================
+
+12.3 Macros and pins
 --------------------
 
 The records sit in the four corners, flush with the core edges, with their
@@ -572,7 +588,7 @@ edge and the stream pins at the middle of the east edge. The 57 south pins
 are on Metal2 at a 2.4 um pitch in the south channel, which is 157 um wide
 between the halos, with ``core_clk`` at its centre.
 
-12.3 Power grid and layers
+12.4 Power grid and layers
 --------------------------
 
 Signals route on Metal2 to Metal5 and reach Metal1 only at cell pins. The
@@ -581,21 +597,29 @@ which are the block's supply pins. Metal5 straps run only over the SRAMs,
 across their Metal4 supply pins, because in the cell rows they would cut the
 via stacks from Metal1 to TopMetal1. TopMetal2 is not used.
 
-12.4 Scan
+12.5 Scan
 ---------
 
 The 3,332 flops form 8 chains stitched by location: chain 0 holds the 74
 ``ring_clk`` flops and chains 1 to 7 hold 465 or 466 ``core_clk`` flops each.
 ``scan_en`` is buffered as a tree.
 
-12.5 Clocking
+12.6 Clocking
 -------------
 
 The ``core_clk`` tree starts in the south channel and is built from the
 centre of the band. The SRAM clock pins get their own branch, about 0.5 ns
 ahead of the registers' mean arrival, which helps the read path and the hold
 requirement of the SRAM inputs. The ring domain has its own small tree next
-to the south pins. The trees are built after placement.
+to the south pins. After the tree the SDC is read again with the tree built, so port budgets
+count from the propagated mean arrival, and timing is repaired at the slow
+and fast corners. On the final layout the ``core_clk`` registers see 1.42 to
+1.60 ns of insertion at the slow corner (0.18 ns of skew), the SRAM pins
+0.93 to 0.94 ns, and the ``ring_clk`` registers 0.52 ns.
+
+The record output registers are not placed in rows along the record pin
+edges, as first planned. Their read paths keep 1.19 to 1.51 ns of slack
+after routing without it, so no placement guidance is used.
 
 13. Verification
 ================

@@ -46,6 +46,9 @@ export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.
 # The core is sized by outline.tcl from the netlist with scan flops counted,
 # so neither CORE_UTILIZATION nor DIE_AREA is set here.
 export PRE_FLOORPLAN_TCL    = $(LAYOUT_ROOT)/flow/outline.tcl
+
+# Core width and height fixed at RTL freeze, in um
+export FROZEN_CORE_SIZE     = 1765.92 1171.80
 export MAKE_TRACKS          = $(LAYOUT_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL        = $(LAYOUT_ROOT)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(LAYOUT_ROOT)/flow/floorplan.tcl

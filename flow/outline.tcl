@@ -90,6 +90,15 @@ set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect * $core_
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
+# The outline is fixed at RTL freeze, so a frozen core size wins over the
+# computed one, which is still reported.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  set computed_width  $core_width
+  set computed_height $core_height
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+  puts [format "computed core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+    $computed_width $computed_height $core_width $core_height]
+}
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
