@@ -20,8 +20,10 @@ r03  latency after finding S5       simulation   -         -        -      -    
 r04  mutants, first bench           bench        -         -        -      -        -     -            24 of 30, fails
 r05  mutants after new tests        bench        -         -        -      -        -     -            30 of 30, passes
 r06  first placement, 4 taps        placement    +0.100    0.000    n/a    n/a      n/a   416,672      53.00% start
+r07  first whole sign-off           GDS          +1.012    0.000    +0.063 0        0     453,039      all pass but record
+r08  own scripts, final layout      GDS          -         -        -      -        -     -            all pass
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
-counted). Hold, overflow and DRC are not measured before the tree and the
+counted, r07 after the tree and repair). Hold, overflow and DRC are not measured before the tree and the
 router.

@@ -9,34 +9,40 @@ product-code decoder. It is hardened as one flat IHP SG13G2 macro, `rre`, at
 118 MHz (8.47 ns at the slow corner, 1.08 V, 125 C), with five single-port
 SRAMs and a 20 MHz register ring.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The block is not signed off: no routed layout and no whole sign-off run exist
-yet. The figures below are from commit a8323c8 (runs r01 to r06 in `runs/`).
+RTL is frozen, with the outline of the table below (doc/plan.rst, section
+12.2). The first whole sign-off run on the GDS passed every check but
+`record`, which needs a first recorded run (runs/r07_signoff.rst). The block
+is not signed off until a whole run gives SIGNOFF PASS. The figures are from
+commit e5ee3a0, runs r01 to r08 in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 31,000, at most 62,000 | 24,336 cells and 5 SRAMs after synthesis | r01 |
-| Setup at 8.47 ns, slow corner | met after routing | +0.100 ns after placement, ideal clocks, 5% derates and uncertainty | r06 |
-| Setup and hold after the clock tree, both corners | met | not run | |
-| Outline | 3:2 at 53% starting utilization | die 1786.08 x 1194.48 um (1.495), 52.98% | r06 |
-| Pass length | at most 4,200 cycles | 4,128 cycles, longest bench run | bench |
-| Adaptation latency, RTL | at most 10 cycles | 9 on sample slots, 10 on skip slots | r03 |
-| Adaptation latency, gate level | at most 10 cycles | not run | |
-| Loop accumulate | one cycle | one cycle by design; worst placed path into an accumulator +0.100 ns | r06 |
-| Static IR drop | 3% per rail, workload | 3.95% on VSS, estimate at placement with default activity | r06 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1 | r06 |
+| Cells | about 31,000, at most 62,000 | 24,336 cells and 5 SRAMs after synthesis, 28,598 placed | r01, r07 |
+| Setup at 8.47 ns, slow corner, OCV | met | +1.012 ns after routing, extracted | r07 |
+| Hold, slow and fast corners | met | +0.239 ns slow, +0.063 ns fast | r07 |
+| Outline | 3:2 at 53% starting utilization | die 1786.08 x 1194.48 um, core 1765.92 x 1171.80 um, 52.98% | r06 |
+| Pass length | at most 4,200 cycles | 4,143 cycles, longest bench run | r07 |
+| Adaptation latency, RTL and gate level | at most 10 cycles | 9 on sample slots, 10 on skip slots, both | r03, r08 |
+| Loop accumulate | one cycle | phase +1.180 ns, canceller +1.262, equalizer +1.090, t0 +1.380 | r08 |
+| Static IR drop | 3% per rail, workload | 0.04%, fed over the TopMetal1 pins | r07 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1, no TopMetal2 | r07, r08 |
+| Clocks | built trees | core_clk skew 0.160 ns, SRAM branch 0.55 ns early, slew 54.6 ps | r07, r08 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | r07 |
+| Power | reported | 24.5 mW on the workload, typical corner | r07 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | r05 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 97.3% of branches | r05 |
-| Equivalence | placed netlist equal to the RTL | equal, scan held off | r06 |
 
-The latency is measured as the plan defines it (doc/plan.rst, section 2.4).
-At the interpolator phases that give a new sample no weight, the first
+The latency is measured as the plan defines it (section 2.4). At the
+interpolator phases that give a new sample no weight, the first
 accumulator that the sample changes comes up to 11 cycles after its slot;
 runs/r02_latency_canceller.rst gives both figures. The offset runs at
 1/64 and 1/128 lie beyond the timing loop's range and slip only a few times
 a pass, so the worst case of 33 skips (about 4,170 cycles) is not reached by
-any bench run.
+any bench run. The timing loop locks only on small offsets (the nominal
+case has 1/2000). The block has one level, so flat timing across a
+hierarchy does not apply.
 
 ## Building and testing
 
@@ -49,8 +55,11 @@ checks, synthesis, the layout flow through detailed placement with its checks
 (`make layout-check`, and `make layout-check-bad`, which must see the check
 fail on bad inputs), the equivalence of the placed scan netlist to the RTL,
 `signoff run --early` on the placed DEF and `scripts/measure_latency`. Single
-steps are `make synth`, `make place`, `make eq`, `make early`, `make bench`
-and `make layout-image`. `python3 model/gen_cases.py` regenerates the test
+steps are `make synth`, `make place`, `make final` (to GDS), `make eq`,
+`make early`, `make bench`, `make own-checks` and `make layout-image`.
+`make signoff` rebuilds from synthesis to GDS, runs the whole sign-off and
+the project's own scripts (scan shift, four-state, latency on RTL and
+netlist, loop slack, clock report, TopMetal2), and takes over an hour. `python3 model/gen_cases.py` regenerates the test
 cases in `tests/cases` from the reference model.
 
 ## Tools
