@@ -53,4 +53,5 @@ Notes of the run that limit what it shows:
 * The block has one level, so flat timing across a hierarchy does not
   apply.
 
-A second whole run with ``--record`` writes ``runs/signoff.csv`` (r09).
+A second whole run with ``--record`` wrote ``runs/signoff.csv`` and gave
+SIGNOFF PASS (r09).

@@ -1,0 +1,15 @@
+name,figure,value
+rre,bench_pass_cycles,4128
+rre,cell_area_um2,453039
+rre,core_area_um2,2.06931e+06
+rre,die_area_um2,2.13344e+06
+rre,excepted_endpoints,7104
+rre,exceptions,15
+rre,hold_slack_ns,0.062724
+rre,max_delays_ns,58.47
+rre,period_ns,8.47
+rre,power_mw,24.4861
+rre,setup_slack_ns,1.01232
+rre,synth_cells,24336
+rre,timed_endpoints,20418
+rre,wire_length_um,1.41249e+06

@@ -12,10 +12,11 @@ SRAMs and a 20 MHz register ring.
 ![Routed layout](doc/layout.png)
 
 RTL is frozen, with the outline of the table below (doc/plan.rst, section
-12.2). The first whole sign-off run on the GDS passed every check but
-`record`, which needs a first recorded run (runs/r07_signoff.rst). The block
-is not signed off until a whole run gives SIGNOFF PASS. The figures are from
-commit e5ee3a0, runs r01 to r08 in `runs/`.
+12.2). A whole sign-off run on the GDS gave SIGNOFF PASS, and the project's
+own scripts passed on the same layout (runs/r09_signoff_record.rst and
+runs/r08_own_checks.rst). `make signoff` has not yet been run from a clean
+checkout in one command. The figures are from commit e5ee3a0, runs r01 to
+r09 in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
