@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000
+cells = 49000                  # ceiling: twice the 24,428 cells of the four-tap netlist
 
 [limits]
 ir_drop_pct = 3                # per rail, sustained replay workload
@@ -81,3 +81,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_max_pass_cycles"
 max    = 4200
+
+# Outline fixed at RTL freeze: die 1786.08 x 1194.48 um (3:2, 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min    = 2132400
+max    = 2134500
