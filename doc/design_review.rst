@@ -12,7 +12,8 @@ Unzha-RRE design review
 The plan was reviewed against the requirements by reviewers who had no part
 in it. They worked concrete cases through it and reported only faults that
 they could show. A second reading of the plan added cases S1 to S4, and the first
-measurement of the RTL added S5. The table
+measurement of the RTL added S5. A review of the layout and of the loop's
+gains added L1 to L4. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -151,3 +152,18 @@ the test or run that covers it.
        in the slot that brings it (plan 4.1 and 10).
      - Latency measurement. This change to the architecture was checked by
        that measurement and the testbench, and has had no separate review.
+   * - L1
+     - The timing loop had no stated lock range, and its reset TIMING of
+       0x0090 locked only on small offsets: on the nominal channel, after
+       output 1,024 of the first pass, the worst of eight starting phases
+       reads a bit error rate of 0.057 at +1/1000, 0.14 at +1/333 and 0.43
+       at +1/200.
+       Every offset run of the bench was unlocked, so the bound of 33 slips
+       rested on the construction alone.
+     - high
+     - The datasheet states a lock criterion and the range it gives (plan
+       5.6). The reset TIMING is 0x0021 (kp 1, ki 2), which locks from
+       -1/286 to +1/286. The old value does not lock at +1/1000.
+     - Run record r10 and ``model/lock_range.py --expect 286``. Cases
+       ``lock_p286`` and ``lock_m286`` in runs ``offset_p64`` and
+       ``offset_m64``, locked, 15 slips a pass.

@@ -202,7 +202,7 @@ Address   Name        Access  Reset   Fields
 0x06      TARGET_INIT RW      0x0020  initial t0, 9:0
 0x07      DETECTOR    RW      0x0048  sh_t 3:0, REL_SHIFT 7:4
 0x08      ERASE       RW      0x0004  ERASE_THRESHOLD 11:0
-0x09      TIMING      RW      0x0090  kp 3:0, ki 7:4
+0x09      TIMING      RW      0x0021  kp 3:0, ki 7:4
 0x0A      PHASE_INIT  RW      0x0000  PH at every pass start
 0x10+4j+i CANCEL_COEF RO      0       c_{j,i}, sign-extended (j 0 inner, 1 outer, 2 layer)
 0x20+i    EQ_COEF     RO      -       w_i, sign-extended, i 0 to 6
@@ -213,8 +213,11 @@ Address   Name        Access  Reset   Fields
 The reset values detect the reference model's nominal channel (case
 ``workload``) with a bit error rate of about 0.05%. The canceller and
 equalizer steps are small enough that the first lock-in does not pull them
-away, and TIMING sets a proportional shift of 0 with an integral shift of 9,
-so the phase step sits at its limit on most outputs. CANCEL_COEF reads 0 for
+away. TIMING sets a proportional shift of 1 and an integral shift of 2,
+which gives the widest lock range of the datasheet's criterion (plan,
+section 5.6). The proportional part then exceeds the step limit on most
+outputs, so the loop steps by 1/128 of a sample and the integral sets the
+mean step. CANCEL_COEF reads 0 for
 taps at or above ``CANCEL_TAPS``. PHASE_INIT must lie in -2048 to 18432, and
 the target step sh_t in 0 to 9 or at 15 (at 10 to 14 the gradient of +2
 rounds to no step while -2 still steps, so t0 would drift down).

@@ -309,6 +309,42 @@ hysteresis keeps dither at the wrap point from adding more.
 At the start of every pass PH takes PHASE_INIT and the pending flags clear.
 The integral I is set to 0 when a retry starts and carries from pass to pass.
 
+5.6 Lock range
+--------------
+
+The loop counts as locked at a frequency offset when, from a retry start with
+the integral at 0, the bit error rate of the first pass over outputs 1,024 to
+4,031 is at most twice the zero-offset figure, at each of eight starting
+phases 1/8 of a sample apart. The last 64 outputs are left out because a
+positive offset runs them past the record. The figures below are taken on
+the nominal channel of case ``workload`` with four seeds, and
+``model/lock_range.py`` measures them for any TIMING value.
+
+The reset TIMING of 0x0021 (kp 1, ki 2) locks from -1/286 to +1/286 of a
+sample per output (about 0.35%). This is the widest range of both signs
+among kp 0 to 8 with ki 0 to 5, and kp 0 with ki 6, 7 and 9, and the lowest
+zero-offset error rate (0.073%) breaks the tie with kp 0, ki 2. Outside the
+range the loop may still lock from most starting phases, but at +1/273
+three phases of the eight hang and at 1/200 both signs fail. The former reset value
+0x0090 did not lock at +1/1000.
+
+The following table gives the bench cases at the edges of the range, each a
+retry of two passes at the reset setting.
+
+=========== ========== ====== ============ ===============================
+Case        Offset     Slips  Slots a pass Bit errors after output 1,024
+=========== ========== ====== ============ ===============================
+lock_p286   +1/286     15     4,125        0 in each pass
+lock_m286   -1/286     15     4,111        0 in each pass
+=========== ========== ====== ============ ===============================
+
+Over the 32 starts of the range measurement the most slips at +1/286 are 16,
+in a pass of 4,126 slots. The run ``offset_p64`` of the bench, which holds
+``lock_p286``, measures 4,141 cycles for its longest pass.
+
+The step limit still bounds a pass at 33 slips by construction, but no
+locked case comes near it.
+
 6. Equalizer
 ============
 
@@ -450,7 +486,9 @@ writes the output record, so it never holds more than 4,096 bits.
 
 The longest pass is 4,096 + 15 + 33 skip slots plus the fill of the record
 output registers, the pipeline drain and the output write, about 4,170
-cycles against the limit of 4,200.
+cycles against the limit of 4,200. A locked loop slips at most 16 times in a
+pass (section 5.6), and the longest pass of the bench is 4,143 cycles
+(case ``full_p128``, whose integral sits on its rail).
 
 9.3 Reads past the record
 -------------------------

@@ -31,6 +31,10 @@ NOMINAL_PHASE     = 0.25
 WRAP_LOCK         = 2048
 ALIGN_SPAN        = 48
 
+# Lock range of the reset TIMING, +-1/LOCK_EDGE
+LOCK_EDGE         = 286
+LOCK_FROM         = 1024
+
 # TIMING of the +-1/128 cases (ki 5, kp 0), which drives the integral into
 # its top and bottom rails many times a pass
 FULL_TIMING       = 0x0050
@@ -104,6 +108,21 @@ def lock_phase(trace):
     for row in trace[len(trace) // 2:]:
         total += cmath.exp(2j * math.pi * row["phase"] / model.PH_ONE)
     return (cmath.phase(total) / (2 * math.pi) * model.PH_ONE) % model.PH_ONE
+
+
+def locked_items(result, reads):
+    """Bit error rate of each pass after the lock-in outputs."""
+    items = []
+    for number, record in enumerate(result["passes"]):
+        bits = record["bits"][:len(record["bits"]) - 64]
+        truth = reads["bits"]
+        estimate = int(reads["times"][LOCK_FROM])
+        tail = bits[LOCK_FROM:]
+        errors = min(sum(1 for index, bit in enumerate(tail) if bit != truth[lag + index])
+                     for lag in range(estimate - ALIGN_SPAN, estimate + ALIGN_SPAN))
+        items.append(("pass%d_ber_after_%d" % (number, LOCK_FROM),
+                      "%d %.4f" % (errors, errors / len(tail))))
+    return items
 
 
 def equalizer_norms(taps):
@@ -205,6 +224,13 @@ def case_offsets(out, taps):
         channel = nominal(offset=offset)
         reads = make_reads(channel, seed)
         emit(out, name, channel, seed, reads, [], 0, 4096, 0, taps)
+
+    # The edges of the datasheet's lock range, locked at the reset TIMING
+    for name, offset, seed in (("lock_p286", 1 / LOCK_EDGE, 113), ("lock_m286", -1 / LOCK_EDGE, 114)):
+        channel = nominal(offset=offset)
+        reads = make_reads(channel, seed)
+        emit(out, name, channel, seed, reads, [], 0, 4096, 1, taps,
+             extra=lambda result: locked_items(result, reads))
 
 
 def locked_phase(seed, taps):

@@ -79,7 +79,7 @@ RESET_VALUES = {
     REG_TARGET_INIT: 0x0020,
     REG_DETECTOR:    0x0048,
     REG_ERASE:       0x0004,
-    REG_TIMING:      0x0090,
+    REG_TIMING:      0x0021,
     REG_PHASE_INIT:  0x0000,
 }
 

@@ -61,7 +61,7 @@ module rre_regs (
   localparam logic [15:0] TARGET_INIT_RESET   = 16'h0020;
   localparam logic [15:0] DETECTOR_RESET      = 16'h0048;
   localparam logic [15:0] ERASE_RESET         = 16'h0004;
-  localparam logic [15:0] TIMING_RESET        = 16'h0090;
+  localparam logic [15:0] TIMING_RESET        = 16'h0021;
   localparam logic [15:0] PHASE_INIT_RESET    = 16'h0000;
 
   // -------------------------------------------------------------------------

@@ -23,6 +23,7 @@ r06  first placement, 4 taps        placement    +0.100    0.000    n/a    n/a  
 r07  first whole sign-off           GDS          +1.012    0.000    +0.063 0        0     453,039      all pass but record
 r08  own scripts, final layout      GDS          -         -        -      -        -     -            all pass
 r09  recorded whole sign-off        GDS          +1.012    0.000    +0.063 0        0     453,039      SIGNOFF PASS
+r10  timing loop lock range        model        -         -        -      -        -     -            TIMING 0x0021, +-1/286
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops

@@ -30,7 +30,7 @@ module rre_tb;
   // registers 0x00 to 0x0A
   localparam logic [15:0] RESET_VALUE [0:10] = '{
     16'h5252, 16'h0000, 16'h00A7, 16'h000C, 16'h0400, 16'h0040,
-    16'h0020, 16'h0048, 16'h0004, 16'h0090, 16'h0000
+    16'h0020, 16'h0048, 16'h0004, 16'h0021, 16'h0000
   };
   localparam logic [15:0] FIELD_MASK [0:10] = '{
     16'hFFFF, 16'h1F1F, 16'h00F7, 16'h000F, 16'h0FFF, 16'h03FF,
@@ -1716,12 +1716,14 @@ module rre_tb;
         run_case("workload", READY_HIGH, 0, 1'b0);
       end
       "offset_p64": begin
-        $display("RUN offset_p64: throughput at a frequency offset of +1/64, beyond the loop's tracking range");
+        $display("RUN offset_p64: throughput at a frequency offset of +1/64, beyond the loop's lock range, then locked at its +1/286 edge");
         run_case("offset_p64", READY_HIGH, 0, 1'b1);
+        run_case("lock_p286", READY_HIGH, 0, 1'b1);
       end
       "offset_m64": begin
-        $display("RUN offset_m64: throughput at a frequency offset of -1/64, beyond the loop's tracking range");
+        $display("RUN offset_m64: throughput at a frequency offset of -1/64, beyond the loop's lock range, then locked at its -1/286 edge");
         run_case("offset_m64", READY_HIGH, 0, 1'b1);
+        run_case("lock_m286", READY_HIGH, 0, 1'b1);
       end
       "wrap": begin
         $display("RUN wrap: throughput with the phase held at the wrap point");
