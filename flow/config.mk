@@ -99,9 +99,13 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_ROOT)/flow/global_routed.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(LAYOUT_ROOT)/flow/decap.tcl
 export POST_DETAIL_ROUTE_TCL = $(LAYOUT_ROOT)/flow/routed.tcl
 
-# Decap cells break the kit's M1.b rule, so only plain fill goes in.
+# Decap cells and fill go into every free row before detailed routing. Put
+# in by the fill step after routing, decap cells broke the kit's M1.b rule
+# against the wires, so that step finds no gap left.
+export DECAP_CELLS           = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 
 # -----------------------------------------------------------------------------

@@ -90,6 +90,7 @@ if {$shift_misses || $func_misses} {
   }
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
+  filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
   check_placement -verbose
 
   # The router keeps the wires of a net whose pins stay put, so only the

@@ -24,6 +24,7 @@ r07  first whole sign-off           GDS          +1.012    0.000    +0.063 0    
 r08  own scripts, final layout      GDS          -         -        -      -        -     -            all pass
 r09  recorded whole sign-off        GDS          +1.012    0.000    +0.063 0        0     453,039      SIGNOFF PASS
 r10  timing loop lock range        model        -         -        -      -        -     -            TIMING 0x0021, +-1/286
+r11  decap cells before routing    GDS          +0.984    0.000    +0.089 0        0     454,386      64,025 decaps, M1 clean
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops

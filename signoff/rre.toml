@@ -5,10 +5,14 @@
 include = "signoff/rre.limits.toml"
 design  = "design.json"
 
+# -D layout=FOLDER judges another build of the layout
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/rre.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # =============================================================================
 # Modes
