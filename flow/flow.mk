@@ -116,6 +116,7 @@ layout-image: final
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -123,3 +124,4 @@ signoff:
 
 clean::
 	rm -rf $(LAYOUT_DIR)
+-include $(LAYOUT_ROOT)/flow/views.mk

@@ -73,3 +73,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into chains by the layout flow"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# make views writes them from the final layout; the committed copies are those
+# of the signed-off run.
+[[rebuilt]]
+committed = "views/rre.lef"
+built     = "build/views/rre.lef"
+
+[[rebuilt]]
+committed = "views/rre_slow.lib"
+built     = "build/views/rre_slow.lib"
+
+[[rebuilt]]
+committed = "views/rre_fast.lib"
+built     = "build/views/rre_fast.lib"
