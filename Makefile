@@ -117,8 +117,18 @@ own-checks:
 	scripts/latency_netlist $(FINAL_DIR)/final.v || status=1; \
 	$(FINAL_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/loop_slack.tcl || status=1; \
 	$(FINAL_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	CHECK_CORNER=fast CHECK_DESIGN=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/rre_fast.spef CHECK_CLOCK_TREE=1 \
+	    $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	CHECK_DESIGN=$(FINAL_DIR)/final.def $(ROUTER_EXE) -no_init -exit scripts/pin_map.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(FINAL_DIR)/final.gds || status=1; \
+	python3 scripts/decap_capacitance --def $(FINAL_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
+
+# The pin map check must fail on a moved and on a missing pin
+.PHONY: pin-map-bad
+pin-map-bad:
+	tclsh tests/pin_map_bad/pin_map_bad.tcl $(ROUTER_EXE) $(FINAL_DIR)/final.def build/pin_map_bad
 
 # =============================================================================
 # Housekeeping

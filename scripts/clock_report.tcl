@@ -77,26 +77,32 @@ proc sinks {clock kind} {
   return $pins
 }
 
-# Late arrival of the rising edge: min, mean and max over the pins
+# Late arrival of the rising edge (min, mean and max over the pins), then
+# the mean early arrival, which hold at the ports sees
 proc arrivals {pins} {
   set values {}
+  set early  0.0
   foreach pin $pins {
     set value [get_property $pin arrival_max_rise]
-    if {![string is double -strict $value] || abs($value) > 1e20} {
+    set least [get_property $pin arrival_min_rise]
+    if {![string is double -strict $value] || abs($value) > 1e20 ||
+        ![string is double -strict $least] || abs($least) > 1e20} {
       return {}
     }
     lappend values $value
+    set early [expr {$early + $least}]
   }
   set sorted [lsort -real $values]
   set sum 0.0
   foreach value $values {
     set sum [expr {$sum + $value}]
   }
-  return [list [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]]
+  set count [llength $values]
+  return [list [lindex $sorted 0] [expr {$sum / $count}] [lindex $sorted end] [expr {$early / $count}]]
 }
 
 puts ""
-puts [format "%-9s %-8s %6s %8s %8s %8s %8s" clock sinks count min mean max skew]
+puts [format "%-9s %-8s %6s %8s %8s %8s %8s %8s" clock sinks count min mean max skew early]
 set register_mean {}
 foreach {clock expected_macros} {core_clk 5 ring_clk 0} {
   foreach kind {register macro} {
@@ -125,9 +131,9 @@ foreach {clock expected_macros} {core_clk 5 ring_clk 0} {
       incr misses
       continue
     }
-    lassign $figures low mean high
-    puts [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $label [llength $pins] $low $mean $high \
-      [expr {$high - $low}]]
+    lassign $figures low mean high early
+    puts [format "%-9s %-8s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $clock $label [llength $pins] $low $mean $high \
+      [expr {$high - $low}] $early]
     if {$kind eq "register"} {
       set register_mean $mean
     } else {
@@ -139,7 +145,7 @@ foreach {clock expected_macros} {core_clk 5 ring_clk 0} {
 
 puts ""
 if {$::clock_tree_built} {
-  puts "arrivals in ns at the slow corner, late rising edge, skew = max - min"
+  puts "arrivals in ns at the $corner corner, late rising edge, skew = max - min, early = mean early arrival"
 } else {
   puts "clocks are ideal: insertion delay and skew are not measured before the tree is built"
 }

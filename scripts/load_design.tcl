@@ -1,5 +1,5 @@
 # =============================================================================
-# load_design.tcl : layout, slow corner, constraints and parasitics
+# load_design.tcl : layout, one corner, constraints and parasitics
 # =============================================================================
 
 set root     [file dirname [file dirname [file normalize [info script]]]]
@@ -47,13 +47,37 @@ if {[file extension $design_file] eq ".odb"} {
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Slow corner
+# Corner
 # -----------------------------------------------------------------------------
 
-define_corners slow
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# CHECK_CORNER=fast loads the fast views in place of the slow ones. The kit's
+# fast SRAM views are characterized at -55 C, the cells at -40 C.
+set corner slow
+if {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne ""} {
+  set corner $::env(CHECK_CORNER)
+}
+switch $corner {
+  slow {
+    set cell_view   sg13g2_stdcell_slow_1p08V_125C
+    set sram_view   slow_1p08V_125C
+    set corner_text "slow, 1.08 V, 125 C"
+  }
+  fast {
+    set cell_view   sg13g2_stdcell_fast_1p32V_m40C
+    set sram_view   fast_1p32V_m55C
+    set corner_text "fast, 1.32 V, -40 C (SRAMs -55 C)"
+  }
+  default {
+    puts "error: CHECK_CORNER: $corner is neither slow nor fast"
+    puts "FAIL"
+    exit 1
+  }
+}
+
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$cell_view.lib
 foreach macro $macros {
-  read_liberty -corner slow $sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner $corner $sram/lib/${macro}_$sram_view.lib
 }
 
 # -----------------------------------------------------------------------------
@@ -111,7 +135,7 @@ if {$spef_file ne ""} {
 }
 
 puts "design      $design_file"
-puts "corner      slow, 1.08 V, 125 C"
+puts "corner      $corner_text"
 puts "parasitics  $parasitics"
 if {$::clock_tree_built} {
   puts "clocks      propagated ($clock_buffers buffers or inverters on the clock ports)"
