@@ -13,7 +13,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it. They worked concrete cases through it and reported only faults that
 they could show. A second reading of the plan added cases S1 to S4, and the first
 measurement of the RTL added S5. A review of the layout and of the loop's
-gains added L1 to L4. The table
+gains added L1 to L4. A reviewer with no part in the design, given only the
+requirements and the specification, then worked cases through S5 and the
+new loop gains of L1 and reported V1 to V7. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -150,8 +152,8 @@ the test or run that covers it.
      - high
      - The neighbor reads run one sample ahead of the target, which is used
        in the slot that brings it (plan 4.1 and 10).
-     - Latency measurement. This change to the architecture was checked by
-       that measurement and the testbench, and has had no separate review.
+     - Latency measurement and the testbench. The change had its own review,
+       cases V1 to V7.
    * - L1
      - The timing loop had no stated lock range, and its reset TIMING of
        0x0090 locked only on small offsets: on the nominal channel, after
@@ -167,3 +169,82 @@ the test or run that covers it.
      - Run record r10 and ``model/lock_range.py --expect 286``. Cases
        ``lock_p286`` and ``lock_m286`` in runs ``offset_p64`` and
        ``offset_m64``, locked, 15 slips a pass.
+   * - L2
+     - The architecture change of S5 had had no review of its own, as later
+       architecture changes need.
+     - medium
+     - S5 and the loop change of L1 were reviewed as the plan was, and the
+       cases below (V1 to V7) were entered and worked.
+     - Rows V1 to V7.
+   * - L3
+     - The block had no decoupling: decap cells broke the kit's M1.b rule in
+       the fill step after routing, so the rows held plain fill only.
+     - medium
+     - Decap cells fill the free rows before detailed routing, so the router
+       sees their plates (``flow/decap.tcl``). 64,025 cells give 2.19 nF.
+     - Run record r11 (router DRC 0, Metal1 rules clean, timing and drop
+       held) and the whole deck in the clean sign-off run.
+   * - L4
+     - The figures of the README and the run records came from a layout
+       that the committed flow had built in steps, not in one run.
+     - low
+     - One ``make signoff`` from a clean checkout gives the figures.
+     - The clean sign-off run and its record.
+   * - V1
+     - The neighbor sample at the window's first index is never read, so in
+       passes 2 to 4 the first output is cancelled by tap 0 alone, and
+       three taps and four update entries differ from the formula of plan
+       4.1, where plan 9.1 named only one.
+     - low
+     - Plan 9.1 states the exact rule. The cursor term lost at the first
+       sample is accepted.
+     - Case ``settings`` (window at 517, three passes) and case
+       ``crosstalk``, compared with the reference model bit for bit.
+   * - V2
+     - The plan did not say which register load issues the lockstep read.
+       Issued at the neighbor load, target sample 8 would take word 2.
+     - low
+     - Plan 10 states that the read is issued as the target register loads,
+       which is what the RTL does.
+     - Every bench case at window starts 0, 100, 517, 3072 and those of the
+       race cases, bit for bit against the model.
+   * - V3
+     - Plan 9.3 tied reads past the record to skips, but the 15 slots after
+       the last bit read past it whenever the window ends above sample
+       4,081.
+     - low
+     - Plan 9.3 is rewritten, and it states that reads stop after word 511.
+     - Case ``end_skip`` (window 3072 to 4095, trailing erasures).
+   * - V4
+     - The step limit does not bound a pass at 33 slips: a phase that swings
+       across both thresholds slips every 33 updates, up to 63 skips and 62
+       stalls, a pass of 4,174 slots.
+     - medium
+     - Plans 5.5 and 9.2 give the bound of 63 skips and the longest pass of
+       about 4,190 cycles, within the limit of 4,200.
+     - Open: no bench case reaches the bound. The longest measured pass is
+       4,143 cycles.
+   * - V5
+     - Each pass restarts the phase with the integral carried, so a later
+       pass can lock one sample away from the first and the written pass
+       is framed one bit off.
+     - medium
+     - None in the design. Plan 5.6 states the effect and its measured
+       rate, and that the decoder's framing must allow for one bit.
+     - Open: 13 of 72 four-pass retries in the reference model (none with
+       bit errors), 2 of 48 with the former gains.
+   * - V6
+     - The lock-range figure could not be reproduced from the text: the bit
+       alignment, pooling, zero-offset reference, offsets and PHASE_INIT
+       were not given, and the two documents quoted 0.073% and 0.05%.
+     - medium
+     - Plan 5.6 gives every rule, the skips and stalls apart, and what each
+       error rate counts.
+     - ``model/lock_range.py`` and run record r10.
+   * - V7
+     - The width table gave the integral 15 bits, while the sum before
+       saturation needs 16 bits at ki 0 and 1.
+     - low
+     - The table gives the 14-bit register and the 19-bit sum of the RTL,
+       which saturates without wrapping at every ki.
+     - Open: no bench case runs ki 0 or 1 with the integral on a rail.

@@ -175,8 +175,9 @@ branch metric B                  10      min(abs(E), 1023)
 path metric PM                   14      modulo 2^14
 coefficient accumulator          18      saturating
 phase register PH                16      1/16384 sample, holds -2048 to 18432
-integral I                       15      saturating at -8192 and 8191
+integral I                       14      saturating at -8192 and 8191
 timing error e_t                 12
+integral sum before saturation   19      I + ((e_t <<< 6) >>> ki), exact at ki 0
 ================================ ======= ===========================================
 
 4. Crosstalk canceller
@@ -303,8 +304,11 @@ output-producing slot is dropped. The step limit keeps two slips from being
 pending together. A stall slot carries the wrapped phase, so the interpolator repeats its
 window one sample later. Because PH and the pending flags load at the end of
 cycle 6, slot s's loop update first affects slot s+7. The step limit of
-1/128 gives at most 33 slips in a pass of 4,096 outputs, and the 1/4 of
-hysteresis keeps dither at the wrap point from adding more.
+1/128 and the 1/4 of hysteresis leave at least 33 loop updates between two
+slips. A phase that drifts one way therefore slips at most 33 times in a
+pass of 4,096 outputs. A phase that swings across both thresholds can slip
+every 33 updates, which gives at most 63 skips and 62 stalls in a pass
+(section 9.2).
 
 At the start of every pass PH takes PHASE_INIT and the pending flags clear.
 The integral I is set to 0 when a retry starts and carries from pass to pass.
@@ -316,34 +320,59 @@ The loop counts as locked at a frequency offset when, from a retry start with
 the integral at 0, the bit error rate of the first pass over outputs 1,024 to
 4,031 is at most twice the zero-offset figure, at each of eight starting
 phases 1/8 of a sample apart. The last 64 outputs are left out because a
-positive offset runs them past the record. The figures below are taken on
-the nominal channel of case ``workload`` with four seeds, and
-``model/lock_range.py`` measures them for any TIMING value.
+positive offset runs them past the record. ``model/lock_range.py`` measures
+the range for any TIMING value with the rules below.
+
+* The channel is the nominal one of case ``workload`` (noise 4.0, crosstalk
+  0.06, 0.05 and 0.04) with seeds 101 to 104, the window is 0 to 4,095 with
+  one pass, and PHASE_INIT is 0. The starting phase is the channel's signal
+  phase, 0 to 7/8 of a sample.
+* The outputs are compared with the channel's bits at the single alignment,
+  within 64 bits of the channel's own time of output 1,024, that gives the
+  fewest errors. Erased bits count with their detected value.
+* For each starting phase the errors of the four seeds are pooled. The
+  zero-offset figure is the setting's own rate over outputs 0 to 4,031 at
+  zero offset, pooled over every seed and phase.
+* The offsets are 1/N of a sample per output of both signs, with N of 1000,
+  500, 333, 300, 286, 273, 261, 250, 200, 167 and 143. The range is the
+  largest offset up to which every offset of both signs locks.
+
+This figure differs from the 0.05% of the interface definition, which is
+the whole-pass rate of case ``workload`` alone.
 
 The reset TIMING of 0x0021 (kp 1, ki 2) locks from -1/286 to +1/286 of a
 sample per output (about 0.35%). This is the widest range of both signs
 among kp 0 to 8 with ki 0 to 5, and kp 0 with ki 6, 7 and 9, and the lowest
 zero-offset error rate (0.073%) breaks the tie with kp 0, ki 2. Outside the
 range the loop may still lock from most starting phases, but at +1/273
-three phases of the eight hang and at 1/200 both signs fail. The former reset value
+three phases of the eight fail the criterion and at 1/200 both signs fail. The former reset value
 0x0090 did not lock at +1/1000.
 
 The following table gives the bench cases at the edges of the range, each a
 retry of two passes at the reset setting.
 
-=========== ========== ====== ============ ===============================
-Case        Offset     Slips  Slots a pass Bit errors after output 1,024
-=========== ========== ====== ============ ===============================
-lock_p286   +1/286     15     4,125        0 in each pass
-lock_m286   -1/286     15     4,111        0 in each pass
-=========== ========== ====== ============ ===============================
+=========== ========== ====== ====== ============ ===============================
+Case        Offset     Skips  Stalls Slots a pass Bit errors after output 1,024
+=========== ========== ====== ====== ============ ===============================
+lock_p286   +1/286     14     1      4,125        0 in each pass
+lock_m286   -1/286     0      15     4,111        0 in each pass
+=========== ========== ====== ====== ============ ===============================
 
 Over the 32 starts of the range measurement the most slips at +1/286 are 16,
 in a pass of 4,126 slots. The run ``offset_p64`` of the bench, which holds
 ``lock_p286``, measures 4,141 cycles for its longest pass.
 
-The step limit still bounds a pass at 33 slips by construction, but no
-locked case comes near it.
+A locked case comes nowhere near the bound of 63 skips of section 5.5.
+
+Each pass restarts the phase at PHASE_INIT with the integral carried over.
+Where the signal phase lies near half a sample from PHASE_INIT, a later pass
+can lock one sample away from the first one, so the written pass can be
+framed one bit earlier or later than pass 1. In the reference model, 13 of
+72 four-pass retries at -1/286, 0 and +1/286 (eight starting phases, seeds
+101 to 103) changed their framing between passes, every one at a signal
+phase of 3/8, 1/2 or 5/8, and none had bit errors after output 1,024. With the
+former TIMING of 0x0090, 2 of 48 such retries at 0 and 1/2000 did. The
+decoder's framing must allow for one bit either way.
 
 6. Equalizer
 ============
@@ -471,8 +500,10 @@ interpolator window (with its past-end flags and update vectors) and the
 equalizer window to 0, clears the path metrics and survivors, and loads PH
 from PHASE_INIT.
 Coefficients and the integral carry over. Because the delay lines start at
-0, the first slot's cursor tap sees 0 in place of the neighbor sample at
-the window's first index.
+0 and the neighbor reads run one sample ahead, the neighbor sample at the
+window's first index is never read. Every canceller tap and update-vector
+entry whose neighbor index is at or below seq_window_first is 0, in every
+pass, so the first output of a pass is cancelled by tap 0 alone.
 
 9.2 Pass length
 ---------------
@@ -484,19 +515,25 @@ pass starts, so no update of one pass overlaps the next. A pass ends after
 exactly seq_window_len detected bits, whatever the slips. Only the last pass
 writes the output record, so it never holds more than 4,096 bits.
 
-The longest pass is 4,096 + 15 + 33 skip slots plus the fill of the record
-output registers, the pipeline drain and the output write, about 4,170
-cycles against the limit of 4,200. A locked loop slips at most 16 times in a
-pass (section 5.6), and the longest pass of the bench is 4,143 cycles
-(case ``full_p128``, whose integral sits on its rail).
+The longest pass is 4,096 + 15 + 63 skip slots (section 5.5), 4,174 slots,
+plus the fill of the record output registers, the pipeline drain and the
+output write. The bench measures at most 16 cycles beyond the slots of a
+pass, so the longest pass is about 4,190 cycles against the limit of 4,200.
+A locked loop slips at most 16 times in a pass (section 5.6), and the
+longest pass of the bench is 4,143 cycles (case ``full_p128``, whose
+integral sits on its rail). No bench case reaches the bound.
 
 9.3 Reads past the record
 -------------------------
 
-When the loop has skipped, slots continue past the window's last sample. A
-slot for a sample index above 4,095 carries 0 in all four records and sets
-its past-end flag, and every bit whose step's y has that flag on its newest
-sample is an erasure.
+The 15 slots that follow the window's last bit, and any skip slots, take
+samples past the window. Every window that ends within 15 samples of the
+record's end (seq_window_first + seq_window_len above 4,081) therefore reads
+past the record, with or without a skip. A slot for a sample index above
+4,095 carries 0 in all four records and sets its past-end flag, and so does
+the neighbor sample that the slot of target sample 4,095 brings. Every bit
+whose step's y has that flag on its newest sample is an erasure. Record
+reads stop after word 511, so no address wraps to word 0.
 
 10. Memories
 ============
@@ -515,7 +552,10 @@ Instance                        Macro                           Size (um)       
 Sample 8w + l of a record sits in bits 8l+7 to 8l of word w. The records are
 read in lockstep, one word every eight samples taken, into the record output
 registers. The three neighbor records' output registers load one slot
-before the target's, since the neighbor reads run one sample ahead. Each DOUT bit goes straight into its record output register, which
+before the target's, since the neighbor reads run one sample ahead. The next
+word of all four records is read in the cycle in which the target output
+register loads, so each neighbor register takes a word that has waited at
+DOUT for at least seven sample slots. Each DOUT bit goes straight into its record output register, which
 is clock gated by its load enable, so nothing else sits on the 6.4 to 6.7 ns
 read path. The macro holds DOUT until its next read, so the next word is read
 ahead and waits at DOUT across any stall.
