@@ -23,8 +23,12 @@ r06  first placement, 4 taps        placement    +0.100    0.000    n/a    n/a  
 r07  first whole sign-off           GDS          +1.012    0.000    +0.063 0        0     453,039      all pass but record
 r08  own scripts, final layout      GDS          -         -        -      -        -     -            all pass
 r09  recorded whole sign-off        GDS          +1.012    0.000    +0.063 0        0     453,039      SIGNOFF PASS
-r10  timing loop lock range        model        -         -        -      -        -     -            TIMING 0x0021, +-1/286
-r11  decap cells before routing    GDS          +0.984    0.000    +0.089 0        0     454,386      64,025 decaps, M1 clean
+r10  timing loop lock range         model        -         -        -      -        -     -            TIMING 0x0021, +-1/286
+r11  decap cells before routing     GDS          +0.984    0.000    +0.089 0        0     454,386      64,025 decaps, M1 clean
+r12  first clean make signoff       GDS          +0.984    0.000    +0.089 0        0     454,386      rtl fails, rest pass
+r13  density deck on the GDS        GDS          -         -        -      -        -     -            Metal2-5, TopMetal1 low
+r14  clean make signoff             GDS          +0.984    0.000    +0.089 0        0     454,386      SIGNOFF PASS
+r15  release run                    GDS          +0.984    0.000    +0.089 0        0     454,386      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
