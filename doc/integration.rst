@@ -1,0 +1,632 @@
+.. ===========================================================================
+.. integration.rst : Unzha-RRE hard macro notes for chip integration
+.. ===========================================================================
+
+===========================
+Unzha-RRE integration notes
+===========================
+
+1. Block
+========
+
+``rre`` is the read retry engine as one flat IHP SG13G2 hard macro. It holds
+28,760 placed cells, fill and decap cells not counted, and five single-port
+SRAMs in a die of 1786.08 x 1194.48 um. It runs on ``core_clk`` at 8.47 ns
+(118 MHz at the slow corner) and on ``ring_clk`` at 50 ns. The west edge
+takes the samples from the front end's retimer, the east edge streams the
+detected bits to the product-code decoder, and the south edge holds the
+sequencer, register ring, clock, reset and scan pins. Signals route on Metal2
+to Metal5 inside the block. The supplies enter on TopMetal1 straps, and
+TopMetal2 is left to the top.
+
+The ports, registers and protocols are specified in the "Unzha-RRE interface
+definition", and the units, floorplan and clocking in the "Unzha-RRE read
+retry engine datasheet". Figures in this document come from run r14, the
+clean ``make signoff`` of commit 6ad3d78, whose layout is the release
+layout and byte for byte that of the earlier clean run r12, unless a table
+names another run. The density figures come from run
+r13, and the decap cells were introduced in run r11. The layout figures are
+read from the final database by the scripts named with each table, so they
+can be taken again from a later layout.
+
+2. Views
+========
+
+``make views`` writes the hand-off views of the final layout into
+``build/views/``. The LEF and the two Liberty files are also kept in
+``views/`` in the repository, and sign-off compares them with each new
+build. The table gives each view with its corner and mode.
+
+================= ================================================================ ==========================================
+View              Content                                                          Corner and mode
+================= ================================================================ ==========================================
+``rre.gds``       final layout with the five SRAMs merged                          none
+``rre.lef``       abstract: outline, pins with their antenna figures, TopMetal1    none
+                  supply straps, obstructions
+``rre_slow.lib``  timing model                                                     slow, 1.08 V, 125 C, max RC, ``func``
+``rre_fast.lib``  timing model                                                     fast, 1.32 V, -40 C, min RC, ``func``
+``rre.v``         final netlist without supply ports                               none
+``rre_pg.v``      final netlist with ``VDD`` and ``VSS`` ports                     none
+``rre_slow.spef`` extracted parasitics, ``*C_UNIT 1.12 PF``                        max RC
+``rre_fast.spef`` extracted parasitics, ``*C_UNIT 0.88 PF``                        min RC
+``rre_func.sdc``  constraints of the block after the tree                          ``func`` (``scan_en`` and ``scan_mode`` 0)
+``rre_shift.sdc`` constraints of the block after the tree                          ``shift`` (both clocks at 50 ns)
+================= ================================================================ ==========================================
+
+2.1 How the views are written
+-----------------------------
+
+The LEF and both netlists are written from the final database in one router
+session. Each clock pin takes the CLOCK use of its net. One obstruction on
+every layer from Metal1 to TopMetal1 covers the whole die, so the top routes
+over the block on TopMetal2 only. The supply pins are the 35 TopMetal1
+straps of each net (section 4.1). The LEF is then read back against the
+layout, and ``make views`` fails when a pin differs in shape, layer,
+direction or use, when a signal pin has no antenna area, when an
+obstruction leaves part of the die open, or when TopMetal2 appears. The
+netlists leave out the cells without a signal pin (fill and decap cells)
+and keep the antenna diodes, because the GDS holds them and the top's LVS
+must find them.
+
+The parasitics are extracted once by the router at nominal RC with the
+kit's rules, with every via layer set back to the resistance of the
+technology LEF (20 ohm on Via1 to Via4), as sign-off extracts. The kit's
+rules are nominal only, and sign-off takes max and min RC as the nominal
+capacitance times 1.12 and 0.88. The two SPEF files therefore hold the
+nominal values with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``, and a
+reader that ignores ``*C_UNIT`` gets nominal RC at both corners.
+
+Each timing model is written in a session that loads only its own corner,
+because a session with both corners loaded gives the fast model the slow
+clock-to-output and hides hold misses at the top. The kit characterizes the
+fast SRAM views at -55 C and the fast cells at -40 C, and the fast model
+takes both. The model writer counts a port's driving cell into every arc,
+so the models are written from a copy of the constraints without
+``set_driving_cell``. The top's own drivers and loads then apply as it
+times them.
+
+The SDC of each mode is written after the tree with both corners loaded.
+Port budgets count from the clock pin that ``-reference_pin`` names, the
+register nearest the mean clock arrival at both corners, and every
+exception keeps the comment that gives its reason in the constraints. The
+files must read in plain OpenSTA without a warning and without the sign-off
+install, or ``make views`` fails. Scan shift at the top is timed flat from
+``rre.v``, the SPEF and ``rre_shift.sdc``, or against the shift budgets of
+section 7.
+
+2.2 View check
+--------------
+
+``make views-check`` times the ports of the block twice at each corner, once
+with the timing model in a wrapper and once with the routed block alone from
+``rre.v`` and the SPEF of that corner. Both sessions apply ``rre_func.sdc``
+with the port budgets counted from the block's own mean register clock
+arrival. The check compares the setup and hold slack of every input and the
+late and early arrival of every output, and it fails when a port differs by
+more than 30 ps, when a port is timed on one side only, or when a session
+does not finish. The reset ports are listed and not compared (section 2.3).
+``make views-check-bad`` damages a Liberty arc, the LEF and both SDC files,
+and it fails unless every damaged copy is refused.
+
+A model holds each port net as its lumped capacitance, so it loses the
+driver's resistive shielding and the slew at the far end of the net. Its
+error on a port stays below the Elmore delay of that port's net. In the
+views' slow SPEF of r14 the largest Elmore delay of a timed port net is 58 ps on
+``cap_valid`` (908 ohm, 0.125 pF), and ``cap_first`` has 32 ps (536 ohm,
+0.126 pF). The measured errors come to about half the Elmore delay of their
+nets, so the tolerance is set at 30 ps, half of the largest. It is tighter
+than the bound itself on these two ports, and a model error that reaches
+the bound fails the check.
+
+The table gives the largest difference of each comparison on the layout of
+r14, as the model's figure less the block's, over the ports that are
+compared. The mean clock arrival of the routed block was 1.554 ns for
+``core_clk`` and 0.504 ns for ``ring_clk`` at the slow corner, and 0.654 and
+0.210 ns at the fast corner.
+
+======================== ========== ============== ========== ==============
+Comparison               Slow (ps)  Port           Fast (ps)  Port
+======================== ========== ============== ========== ==============
+input setup slack        -26.9      ``cap_valid``  -17.8      ``cap_valid``
+input hold slack         +25.5      ``cap_valid``  +14.6      ``cap_valid``
+output late arrival      +7.4       ``ring_out``   +4.7       ``ring_out``
+output early arrival     +5.6       ``ring_out``   +3.9       ``ring_out``
+reset setup slack        +1434.4    ``core_rst_n`` +599.8     ``core_rst_n``
+======================== ========== ============== ========== ==============
+
+The check passed at both corners. The reset row is listed only. A positive
+slack difference means the model is optimistic, and a positive early
+arrival means the model shows the output changing later than the block
+does.
+
+2.3 Limits of the timing models
+-------------------------------
+
+The top must allow for the following when it times the block with the
+models.
+
+* The SPEF files and the models come from the router's extraction, which
+  gives 4.7% more wire capacitance than sign-off's own extraction of the
+  same layout (200.4 against 191.4 pF at nominal RC, r12). Timing from the
+  views is therefore close to sign-off's figures but not equal to them.
+* The models' input hold slack is optimistic by up to 25.5 ps at the slow
+  corner and 14.6 ps at the fast corner (``cap_valid``), and their early
+  output arrival is late by up to 5.6 ps (``ring_out``). The top's hold
+  margin on these ports must cover these figures.
+* The reset ports are bounded by ``set_max_delay -ignore_clock_latency``. A
+  Liberty arc can hold that bound only as a setup check behind the clock
+  tree, so the model credits the block's internal clock latency and is
+  optimistic by 1.43 ns at the slow corner and 0.60 ns at the fast corner
+  (``core_rst_n``). The top must bound ``core_rst_n`` and ``ring_rst_n``
+  itself (section 7) and must not take the models' reset arcs as that
+  check.
+* The clock-to-output arcs are written without the derate, while the setup
+  and hold arcs already hold derated paths. The top's 5% OCV derate must
+  therefore reach the model instance, as it does in the view check.
+* The models hold the ``func`` mode only. ``scan_en`` and ``scan_mode`` have
+  no arcs, and scan shift is timed flat (section 2.1).
+
+3. Pins
+=======
+
+Every signal pin is a rectangle on the die edge, 0.20 um wide and 0.80 um
+deep, on Metal3 on the west and east edges and on Metal2 on the south edge.
+The north edge has no pin. The table gives each pin group as
+``scripts/pin_map.tcl`` reads it from the final DEF of run r14. Positions are
+pin centres along the edge, x on the south edge and y on the west and east
+edges, in um from the die origin.
+
+========== ====== ====== ===== ======= ======= ========== ====================================================
+Group      Edge   Layer  Pins  First   Last    Pitch      Order, first to last
+========== ====== ====== ===== ======= ======= ========== ====================================================
+cap_*      west   Metal3 20    573.30  621.18  2.52       cap_valid, cap_first, cap_record[0:1], cap_data[0:15]
+out_*      east   Metal3 34    554.40  640.08  2.52       out_valid, out_last, out_data[0:31]
+out_ready  east   Metal3 1     556.92  556.92             between out_valid and out_last
+seq_*      south  Metal2 30    826.08  917.28  2.40       seq_start, seq_passes[0:1], seq_window_first[0:11],
+                                                          seq_window_len[0:12], seq_busy, seq_done
+clocks     south  Metal2 2     893.28  898.08  4.80       core_clk, ring_clk
+resets     south  Metal2 2     895.68  900.00  4.32       core_rst_n, ring_rst_n
+ring_*     south  Metal2 5     902.88  912.00  1.92-2.40  ring_in, ring_shift, ring_capture, ring_update, ring_out
+scan_*     south  Metal2 18    919.68  960.00  1.92-2.88  scan_en, scan_mode, scan_in[0:7], scan_out[0:7]
+========== ====== ====== ===== ======= ======= ========== ====================================================
+
+The south pins lie in the 157 um channel between the two south records, which
+the top must reach from below. From west to east they run ``seq_start`` to
+``seq_window_len[12]``, then ``core_clk``, ``core_rst_n``, ``ring_clk``,
+``ring_rst_n``, the five ring pins, ``seq_busy``, ``seq_done`` and the scan
+pins. ``core_clk`` sits at the centre of the channel. South positions are
+rounded to the 0.48 um Metal2 track grid, so a nominal 2.4 um pitch comes out
+as 1.92 to 2.88 um in places. The script gives the pitch across the
+neighbouring groups too, 5.04 um from ``out_valid`` to ``out_last`` around
+``out_ready`` and 24.00 um from ``seq_window_len[12]`` to ``seq_busy``
+around the clock, reset and ring pins. It also lists every pin with its
+centre, and it fails when a port has no pin shape or a group's pins are not
+all on one edge (``tests/pin_map_bad``).
+
+4. Supplies
+===========
+
+4.1 Straps
+----------
+
+The block's supply pins are its vertical TopMetal1 straps. The table gives
+them as ``scripts/pin_map.tcl`` reads them from the special nets of run r14.
+
+===== ========= ====== =========== =========== ========= ========= ================
+Net   Layer     Straps Width (um)  Pitch (um)  First x   Last x    Extent in y (um)
+===== ========= ====== =========== =========== ========= ========= ================
+VDD   TopMetal1 35     2.20        50.40       48.88     1762.48   0 to 1194.48
+VSS   TopMetal1 35     2.20        50.40       23.68     1737.28   0 to 1194.48
+===== ========= ====== =========== =========== ========= ========= ================
+
+VDD and VSS straps alternate 25.20 um apart, centre to centre, and each
+strap runs the full height of the die. Every strap is a pin over its whole
+length (105 pin shapes a net, one full-length shape and one at each end of
+every strap). Metal5 straps run only over the SRAMs, and the block draws
+nothing on TopMetal2.
+
+4.2 Connection from the top
+---------------------------
+
+The top feeds the block from horizontal TopMetal2 straps that cross it, with
+a macro grid for ``rre`` that holds only a TopMetal1 to TopMetal2 connect.
+Because every TopMetal1 strap spans the die, one TopMetal2 strap of a net
+across the full width of the block lands a TopVia2 array on all 35 straps of
+that net. At least one strap of each net must cross the block, and more of
+them shorten the current path along the TopMetal1 straps (section 5). A
+TopVia2 is 0.90 um square with 1.06 um spacing and 0.50 um enclosure, so the
+2.20 um straps take one column of cuts under each crossing.
+
+The top's TopMetal2 straps must keep the kit's TM2.bR spacing. Two TopMetal2
+lines need 5 um between them where one is wider than 5 um and they run side
+by side for more than 50 um, in place of the 2 um of TM2.b. Straps that
+cross the block run side by side for its full 1786 um, so every pair with a
+line wider than 5 um needs the 5 um space, and lines of 5 um or less can keep
+2 um. The rule is measured on the top's GDS, because the block has no
+TopMetal2 shape (``scripts/topmetal2.py`` on the GDS of run r14).
+
+5. Static drop
+==============
+
+The sign-off ir check of run r14 solved each rail at the power of the
+sustained replay workload (section 11), at the typical corner and 1.2 V. The
+table gives the worst static drop of each rail.
+
+===== ========= ============ ===================================================
+Rail  Drop (mV) Drop (%)     Feed
+===== ========= ============ ===================================================
+VDD   0.542     0.045        ideal, over all 105 TopMetal1 pin shapes
+VSS   0.492     0.041        ideal, over all 105 TopMetal1 pin shapes
+===== ========= ============ ===================================================
+
+The figure takes every TopMetal1 strap as an ideal source over its whole
+length, so it holds only the drop from the straps down to the cells. The
+specification's limit of 3% per rail covers the drops of both levels, which
+add, so 2.95% per rail (35.5 mV) is left to the top. That share covers the
+top's grid from its supply pads to the TopVia2 crossings and the drop along
+the block's straps between the crossings, which the block's figure leaves
+out.
+
+The table estimates the drop along one strap by hand, with the average
+current of 20.3 mA a rail of run r14 spread evenly over the 35 straps
+(0.58 mA each) and 11.4 ohm for the full strap length (0.021 ohm a square).
+These figures are estimates and were not solved.
+
+====================================================== ========= ==========
+TopMetal2 crossings of each net                        Drop (mV) Drop (%)
+====================================================== ========= ==========
+one, at one end of the block only                      3.3       0.28
+one at mid-height, or one at each end                  0.83      0.07
+one every 200 um                                       0.02      0.002
+====================================================== ========= ==========
+
+The top can model the block in its own drop analysis as this current drawn
+evenly along the straps, or read the block's DEF flat.
+
+6. Clocks
+=========
+
+Each clock port drives one sg13g2_buf_8, the root of the block's own tree.
+The ``core_clk`` tree has a branch of its own for the five SRAM clock pins,
+which arrive about 0.6 ns ahead of the registers at the slow corner to help
+the SRAM read path. The table gives the insertion delay from the clock pin
+to the clock pins of the sinks, as ``scripts/clock_report.tcl`` reads it from
+run r14 in one session for each corner (``CHECK_CORNER``), with the sign-off
+run's parasitics at max RC for the slow corner and min RC for the fast one.
+Arrivals are late unless marked early, with the 5% OCV derates of the
+constraints.
+
+======== =========== ====== ===== ===== ===== ===== ==========
+Clock    Sinks       Corner Min   Mean  Max   Skew  Early mean
+======== =========== ====== ===== ===== ===== ===== ==========
+core_clk 3,258 flops slow   1.556 1.620 1.673 0.117 1.466
+core_clk 5 SRAMs     slow   0.993 0.999 1.010 0.017 0.904
+ring_clk 74 flops    slow   0.525 0.527 0.528 0.003 0.477
+core_clk 3,258 flops fast   0.640 0.684 0.712 0.072 0.619
+core_clk 5 SRAMs     fast   0.419 0.434 0.447 0.028 0.392
+ring_clk 74 flops    fast   0.219 0.220 0.222 0.003 0.199
+======== =========== ====== ===== ===== ===== ===== ==========
+
+All times are in ns. The SRAM branch leads the registers' mean by 0.621 ns at
+the slow corner and 0.250 ns at the fast corner. Sign-off's clock check gives
+the mean arrival without derates, 1.543 and 0.651 ns for ``core_clk`` and
+0.502 and 0.210 ns for ``ring_clk`` at the slow and fast corners, and 50 ps
+of skew between the registers on port paths at the slow corner (22 ps at the
+fast corner).
+
+The port budgets of section 7 count from the mean clock arrival at the
+block's registers. The top must therefore clock its own registers on each
+port path at the time that the block's registers see the clock, and deliver
+``core_clk`` to the block's pin earlier by the block's insertion delay (the
+mean without derates, 1.54 ns at the slow corner and 0.65 ns at the fast
+one). The timing models hold this latency in their arcs from the clock pin.
+Because it changes by 0.89 ns between the corners, a tree balanced at the
+slow corner must be checked for hold at the fast corner with the fast model.
+``ring_clk`` is balanced in the same way against 0.50 and 0.21 ns, and its
+ports have 20 ns budgets. No data port reaches an SRAM pin without a
+register, so the top does not see the SRAM branch.
+
+7. Port budgets
+===============
+
+The budgets below are the external delays of the constraints, which the
+sign-off timing of run r14 met. An input budget is the time that the top may
+take from the clock edge at the block's registers to the data at the block's
+pin. An output budget is the time that the top needs from the block's pin to
+its own register, so the block delivers its outputs within the period less
+that budget. Every minimum is 0 ns, so data from the top must not change
+before the clock edge at the block's registers, and the block's outputs do
+not change before it.
+
+======================================================================= ======== ========== =========== ============
+Ports                                                                   Clock    Input (ns) Output (ns) Share
+======================================================================= ======== ========== =========== ============
+``cap_*``                                                               core_clk 5.50                   65%
+``out_ready``                                                           core_clk 3.80                   45%
+``out_valid``, ``out_data``, ``out_last``                               core_clk            3.80        45%
+``seq_start``, ``seq_window_first``, ``seq_window_len``, ``seq_passes`` core_clk 4.20                   50%
+``seq_busy``, ``seq_done``                                              core_clk            4.20        50%
+``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``          ring_clk 20.0                   40%
+``ring_out``                                                            ring_clk            20.0        40%
+``scan_in[1:7]``, ``scan_out[1:7]``                                     core_clk 3.39       3.39        40%
+``scan_in[0]``, ``scan_out[0]``                                         ring_clk 20.0       20.0        40%
+``scan_en``, ``scan_mode``                                              both     3.39, 20.0             40%
+every port in the ``shift`` mode                                        both     20.0       20.0        40% of 50 ns
+======================================================================= ======== ========== =========== ============
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one
+period of its own clock from the pin to the reset synchronizers and has no
+hold or removal check at the pin (section 8).
+
+The block was closed with an sg13g2_buf_4 (pin X) driving every input, the
+clocks included, and with 20 fF on every input and output pin. A top route
+into or out of the block must stay within that load, which is about 115 um of
+signal wire at the flow's average of 0.17 fF per um (an estimate), or be
+buffered close to the pin. A weaker driver or a larger load must be timed
+again with the timing models.
+
+8. Resets
+=========
+
+The resets are specified in the "Unzha-RRE read retry engine datasheet",
+section 11.2, and their effect at the ports in the "Unzha-RRE interface
+definition", sections 2.2, 3.2 and 5.2. Each reset is asserted
+asynchronously and released through its own two-flop synchronizer, so the
+two can be asserted and released in any order. Both clocks must run while a
+reset is asserted. ``core_rst_n`` must stay low for at least 4 ``ring_clk``
+periods and at least 3 ``core_clk`` cycles, which is 200 ns at the
+functional clocks. ``ring_rst_n`` must stay low for at least 3 ``ring_clk``
+periods (150 ns).
+
+A core reset alone returns the core domain to idle. ``seq_busy`` is high
+until the reset has been released inside the block, capture writes again only
+from a pair with ``cap_first``, and the ring refuses updates with
+REFUSED_RESET while it sees the core in reset. A ring reset alone returns the
+ring segment to idle and ignores updates for two ``ring_clk`` edges after
+``ring_rst_n`` rises. After either reset alone the first ring update is
+refused until the ring sees the core out of reset with no acknowledge left.
+A register transfer that a reset cuts either completes with its own command
+and data or has no effect. The SRAM contents survive every reset, and a core
+reset clears the records' complete flags.
+
+In scan mode the reset ports bypass the synchronizers and drive the flops
+directly, so the tester holds them high during a shift.
+
+9. Test
+=======
+
+The 3,332 flops form eight scan chains, each on one clock, so no chain needs
+a lockup latch. The table gives the chains as the layout check
+(``scripts/check_layout.tcl``) traces them in the final DEF of run r14. The
+scan shift simulation of run r14 flushed every chain of the final netlist,
+with 530 shift cycles a chain.
+
+====== =============== ================ ========== ======
+Chain  Input           Output           Clock      Flops
+====== =============== ================ ========== ======
+0      ``scan_in[0]``  ``scan_out[0]``  ring_clk   74
+1      ``scan_in[1]``  ``scan_out[1]``  core_clk   465
+2      ``scan_in[2]``  ``scan_out[2]``  core_clk   465
+3      ``scan_in[3]``  ``scan_out[3]``  core_clk   466
+4      ``scan_in[4]``  ``scan_out[4]``  core_clk   465
+5      ``scan_in[5]``  ``scan_out[5]``  core_clk   466
+6      ``scan_in[6]``  ``scan_out[6]``  core_clk   465
+7      ``scan_in[7]``  ``scan_out[7]``  core_clk   466
+====== =============== ================ ========== ======
+
+The chains shift at 20 MHz, with both clocks at 50 ns, ``scan_en`` high and
+``scan_mode`` high. ``scan_en`` selects the scan inputs of the flops and
+opens every clock gate through its SCE pin. ``scan_mode`` makes the reset
+ports drive the flops past their synchronizers and holds the SRAMs' A_MEN
+low. In functional operation both must be held low.
+
+The SRAMs are disabled in scan mode, and their wrappers tie every BIST input
+to 0 (A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR,
+A_BIST_DIN and A_BIST_BM), with A_BM at ones and A_DLY at 1. The five SRAMs
+are therefore not tested through this block, and the chip's test plan must
+cover them in some other way or record them as untested. An SRAM holds its
+last read data while disabled, so the registers behind A_DOUT capture an
+uncontrolled value in a capture cycle, and test patterns must mask those
+captures. No test patterns or fault coverage have been produced for the
+block.
+
+10. Antennas
+============
+
+The LEF abstract of the views is written by the router, and it carries the
+antenna model of every signal pin: the gate area behind each input with the
+layer on which the gate joins, the diffusion of each driver and in-block
+diode with the layer on which it joins, the block's partial metal area on
+each layer and the cumulative ratio already reached inside (ANTENNAGATEAREA,
+ANTENNADIFFAREA, ANTENNAPARTIALMETALAREA and ANTENNAMAXAREACAR). An abstract
+written by OpenROAD's ``write_abstract_lef`` from the same layout carries
+none of them, and the top's antenna check would then see no gate behind an
+input and no diffusion behind an output. The top must therefore use the LEF
+of the views. The table gives what the top's wires meet at each pin group, as
+``scripts/pin_map.tcl`` reads it from the final DEF of run r14, and it agrees
+with the LEF. Gate and diffusion areas are the cells' LEF figures. Wiring is
+the highest layer of the block's own wiring on the port net.
+
+========== ===== ============================================== =========== ====== ============ =================
+Group      Ports First cell (inputs) or driver (outputs)        Gate (um2)  Diodes Drive (um2)  Wiring
+========== ===== ============================================== =========== ====== ============ =================
+cap_*      20    sg13g2_buf_1, sg13g2_dlygate4sd1_1             0.11-0.18   3      none         Metal3 to Metal5
+out_*      34    sg13g2_buf_1                                   none        none   0.71         Metal3, Metal4
+out_ready  1     sg13g2_buf_1                                   0.18        0      none         Metal3
+seq_*      30    sg13g2_buf_1 to _4 (in), sg13g2_buf_1 (out)    0.18-0.31   2      0.71         Metal2 to Metal5
+clocks     2     sg13g2_buf_8                                   0.73        0      none         Metal3, Metal5
+resets     2     sg13g2_buf_1, sg13g2_buf_2                     0.18-0.21   0      none         Metal2
+ring_*     5     sg13g2_buf_1 to _8 (in), sg13g2_buf_1 (out)    0.18-0.73   0      0.71         Metal2 to Metal5
+scan_*     18    buffers, delay cells and gates (in),           0.11-2.02   4      0.71         Metal2, Metal3,
+                 sg13g2_buf_2 (out)                                                             Metal5
+========== ===== ============================================== =========== ====== ============ =================
+
+Every input drives a single buffer or delay cell, except ``scan_mode``
+(seven gate pins, 2.02 um2). Nine inputs already carry an sg13g2_antennanp
+(2.02 um2 of diffusion) beside their first gate, placed by the block's own
+antenna repair: ``cap_first``, ``cap_record[0]``, ``cap_record[1]``,
+``seq_passes[0]``, ``seq_passes[1]``, ``scan_mode``, ``scan_in[2]``,
+``scan_in[3]`` and ``scan_in[7]``. Every output is driven by an
+sg13g2_buf_1, or an sg13g2_buf_2 for ``scan_out``.
+
+The kit allows a cumulative metal to gate area ratio of 200 without a diode,
+so a gate of 0.18 um2 tolerates about 36 um2 of metal, some 180 um of a
+0.20 um wire. The top's own check reads the figures of the LEF, but neither
+sign-off nor the kit's antenna deck sees these faults reliably at the block's
+edge. Sign-off judges the block alone, and the kit's deck counts a driver
+that only a higher metal joins. The top must therefore place an
+sg13g2_antennanp beside each of the 58 block inputs that have no diode
+inside, joined to the net on the pin's layer or below, before global
+routing. It must also place one beside each of its own gates that a block
+output drives, because the driver's diffusion protects those gates only once
+it is joined. On two outputs (``out_data[16]`` and ``seq_busy``) the block
+joins its driver on Metal4, above the pin, and the LEF gives their diffusion
+on that layer. The top's GDS is then checked with a stricter copy of the
+kit's antenna deck, which counts a driver only from the layer on which it is
+joined.
+
+11. Power and decoupling
+========================
+
+The sign-off power check of run r14 ran the sustained replay workload (four
+passes of a full window, 215.9 us) on the final netlist with extracted
+parasitics, at the typical corner (1.2 V, 25 C). The table gives the power
+and its parts, which overlap (internal, switching and leakage add up to the
+total, as do clock, sequential, combinational and SRAM power).
+
+======================= ==========
+Part                    Power (mW)
+======================= ==========
+total                   24.40
+internal                17.91
+switching               6.44
+leakage                 0.056
+clock                   5.53
+sequential              13.81
+combinational           4.47
+SRAMs                   0.60
+======================= ==========
+
+The workload takes 5,268 nJ, and the average current is 20.3 mA a rail.
+Glitches are not counted, because the activity comes from a run without cell
+delays. The leakage includes the decap cells, which raised it from 0.008 mW
+to 0.056 mW when they were added (run r11).
+
+Since run r11 the flow fills every free row with decap cells (sg13g2_decap_8
+and sg13g2_decap_4) before detailed routing. The table gives the
+small-signal capacitance of one cell between VDD and VSS, as
+``scripts/decap_capacitance`` measures it in ngspice with the kit's typical
+models (mos_tt) at 1.2 V, 25 C and 1 MHz, and the count of each cell in the
+final DEF of run r14 (``--def``).
+
+=============== ========== ========== ============= ====================
+Cell            C (fF)     Area (um2) fF per um2    Cells in run r14
+=============== ========== ========== ============= ====================
+sg13g2_decap_4  17.92      7.26       2.47          4,446
+sg13g2_decap_8  35.47      12.70      2.79          59,579
+=============== ========== ========== ============= ====================
+
+The 64,025 decap cells give 2.19 nF (2,193 pF) between the rails. The
+capacitance of the idle logic and of the SRAMs is not counted. The static
+drop of section 5 does not change with them, because it comes from average
+currents, and no check of this project measures the dynamic drop that they
+reduce.
+
+12. What was not checked
+========================
+
+12.1 Sign-off notes
+-------------------
+
+The sign-off run r14 gave SIGNOFF PASS with 31 checks passed, and frozen,
+levels and faults did not apply. The table gives the notes of the checks,
+most of which leave something out. The right-hand column says where the top
+or a later run must cover it.
+
+=============== =============================================================== =====================================
+Check           Left out                                                        Covered by
+=============== =============================================================== =====================================
+rtl             1,347 array flops paired only through the renamed list, so 229  the equivalence proof of the final
+                of 7,284 compare points rest on random cycles, and 12 bits of   netlist (``make eq``), run r12
+                ``u_detector.release_distance`` never changed in them;
+                compared with ``scan_en`` at 0, ``scan_out`` not compared
+equiv           scan logic (compared with ``scan_en`` at 0, ``scan_out`` not    scan shift simulation (run r14)
+                compared)
+drc             metal, poly and Activ density, global and in windows            fill, then the density deck (12.2)
+drc, lvs        the two SRAM macros, read as black boxes (the kit's)            the kit's own SRAM sign-off
+power           glitch power (activity from a run without cell delays)          margin in the top's budget
+ir              any drop above the TopMetal1 straps (ideal feed on all pins)    the top's analysis (section 5)
+corners         real min and max extraction (nominal RC times 0.88 and 1.12)    none at this level
+routing         some LEF58_ENCLOSURE rules, and the spacing of the clock nets'  DRC deck, which passed
+                non-default rule (held to the LEF's spacing)
+crossings       the ``shift`` mode, the scan bypass of ``core_rst_n`` (listed,  testbench and scan shift simulation,
+                not verified), Gray coding, pulse widths and data           the top's crossing check
+                stability, and any input timed against a clock, which is
+                taken as synchronous
+constrained     the reset ports, timed by their set_max_delay alone             sections 2.3 and 8
+coverage        3 points in constant code                                       none
+mutants         5 mutants set aside by rule without proof, one surviving        none
+                control mutant (``u_control.passes_left[1]`` stuck at 1)
+size            nothing (23,872 logic cells of the 49,000 planned)              none needed
+=============== =============================================================== =====================================
+
+The first clean run of the same layout, r12, failed the rtl check. The check
+pairs the registers of the RTL with those of the final netlist by name, and
+it found no partner for 1,347 array flops that the two name differently,
+for example ``u_detector.path[83]`` in the RTL and ``u_detector.path[0][0]``
+in the netlist. They are listed as renamed in the sign-off configuration,
+and the equivalence checker proves the final netlist equal to the RTL with
+registers free.
+
+The project's own scripts cover the targets that the sign-off command does
+not measure. The table gives their results on the layout of r14.
+
+================================== ===================================================
+Script                             Result on run r14
+================================== ===================================================
+scan shift, final netlist          8 chains flushed, 530 shift cycles a chain
+four-state, RTL and final netlist  no control output unknown after reset
+adaptation latency, RTL            9 cycles on sample slots, 10 on skip slots, limit 10
+adaptation latency, final netlist  9 cycles on sample slots, 10 on skip slots, limit 10
+loop accumulate slack, slow        +1.142 ns at the least (canceller)
+clock report, pin map, TopMetal2   passed (sections 3, 4 and 6)
+decap capacitance                  2,193 pF (section 11)
+view check                         passed at both corners (section 2.2)
+================================== ===================================================
+
+The sign-off command does not check the top's wires at the block's pins
+for antennas (section 10), TM2.bR in the top's straps (section 4.2), the
+top's timing against the block's models, or the test of the SRAMs (section
+9).
+
+12.2 Density
+------------
+
+The kit's density deck (``run_drc.py --density_only``) was run on the GDS of
+run r14 apart from sign-off, as run r13. The table gives the density of each
+layer over the whole die and the number of 800 x 800 um windows below the
+kit's 25% coverage (AFil.g2 and MnFil.h).
+
+============ =========== ============= =================
+Layer        Density     Limits        Windows below 25%
+============ =========== ============= =================
+Activ        36.27%      35% to 55%    0
+GatPoly      24.83%      15% or more   no window rule
+Metal1       38.11%      35% to 60%    0
+Metal2       15.47%      35% to 60%    8
+Metal3       17.81%      35% to 60%    8
+Metal4       18.63%      35% to 60%    8
+Metal5       6.38%       35% to 60%    8
+TopMetal1    8.62%       25% to 70%    no window rule
+TopMetal2    0.00%       25% to 70%    no window rule
+============ =========== ============= =================
+
+The decap cells of run r11 brought Activ and Metal1 within their limits,
+from 28.64% and 25.54% in run r09, and raised GatPoly, which already
+passed, from 18.77%. The block's GDS holds no metal fill, so Metal2 to Metal5 and
+TopMetal1 lie below the kit's minimum density, and Metal2 to Metal5 miss it
+in windows that lie inside the block. Fill must therefore be added inside
+the block, where the top cannot reach past the LEF's obstructions, and the
+block timed again with its parasitics before the GDS is merged. TopMetal2 is
+the top's layer, and the global rules apply to the whole chip, where the
+top's TopMetal2 straps over the block also count.
