@@ -188,8 +188,11 @@ the test or run that covers it.
      - The figures of the README and the run records came from a layout
        that the committed flow had built in steps, not in one run.
      - low
-     - One ``make signoff`` from a clean checkout gives the figures.
-     - The clean sign-off run and its record.
+     - One ``make signoff`` from a clean checkout gives the figures. The
+       first (r12) failed the rtl check on unpaired array flops, and the
+       second (r14) gave SIGNOFF PASS with every own script passing.
+     - Run records r12 and r14. The README, the run table and the
+       integration notes take their figures from r14.
    * - V1
      - The neighbor sample at the window's first index is never read, so in
        passes 2 to 4 the first output is cancelled by tap 0 alone, and

@@ -321,7 +321,8 @@ the integral at 0, the bit error rate of the first pass over outputs 1,024 to
 4,031 is at most twice the zero-offset figure, at each of eight starting
 phases 1/8 of a sample apart. The last 64 outputs are left out because a
 positive offset runs them past the record. ``model/lock_range.py`` measures
-the range for any TIMING value with the rules below.
+the range for any TIMING value with the rules below, and run record r10
+gives the figures of this section.
 
 * The channel is the nominal one of case ``workload`` (noise 4.0, crosstalk
   0.06, 0.05 and 0.04) with seeds 101 to 104, the window is 0 to 4,095 with
@@ -557,7 +558,7 @@ word of all four records is read in the cycle in which the target output
 register loads, so each neighbor register takes a word that has waited at
 DOUT for at least seven sample slots. Each DOUT bit goes straight into its record output register, which
 is clock gated by its load enable, so nothing else sits on the 6.4 to 6.7 ns
-read path. The macro holds DOUT until its next read, so the next word is read
+read path (the access time of the kit's slow SRAM view). The macro holds DOUT until its next read, so the next word is read
 ahead and waits at DOUT across any stall.
 
 11. Clocks, resets and modes
@@ -621,8 +622,8 @@ The outline is sized from the netlist as it is first placed, with every flop
 counted at the area of its scan flop, and holds the standard cells and the
 five macros at 53% of the core area. The die has a width to height ratio of
 3:2, and the core lies about 10 um inside it on every side. The table gives
-the sizes of the placed netlist at ``CANCEL_TAPS`` = 4, which are fixed at
-RTL freeze.
+the sizes of the placed netlist at ``CANCEL_TAPS`` = 4 (run r06), which are
+fixed at RTL freeze.
 
 ========================================== ================
 Quantity                                   Value
@@ -691,13 +692,16 @@ ahead of the registers' mean arrival, which helps the read path and the hold
 requirement of the SRAM inputs. The ring domain has its own small tree next
 to the south pins. After the tree the SDC is read again with the tree built, so port budgets
 count from the propagated mean arrival, and timing is repaired at the slow
-and fast corners. On the final layout the ``core_clk`` registers see 1.42 to
-1.60 ns of insertion at the slow corner (0.18 ns of skew), the SRAM pins
-0.93 to 0.94 ns, and the ``ring_clk`` registers 0.52 ns.
+and fast corners. On the final layout of run r14 the ``core_clk`` registers
+see 1.48 to 1.61 ns of insertion at the slow corner (0.12 ns of skew), the
+SRAM pins 0.94 to 0.95 ns, 0.60 ns ahead of the registers' mean, and the
+``ring_clk`` registers 0.51 ns (``scripts/clock_report.tcl``, late arrivals
+with the 5% derate).
 
 The record output registers are not placed in rows along the record pin
-edges, as first planned. Their read paths keep 1.19 to 1.51 ns of slack
-after routing without it, so no placement guidance is used.
+edges, as first planned. Their read paths are the block's worst setup paths
+after routing, with 0.98 ns of slack in run r14, so no placement guidance is
+used.
 
 13. Verification
 ================
