@@ -48,7 +48,9 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $parameter
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
+# Bits of unpacked arrays are named by their place in the whole array
+# (path[83]), as the RTL reader of sign-off names them.
+read_rtl -top $::env(SYNTH_TOP) -arrays bits {*}$parameters {*}$::env(SYNTH_FILES)
 
 # Kept modules name their cells with a slash, which the crossing exceptions
 # of the SDC do not match, so this build serves the area report alone.
@@ -61,8 +63,17 @@ if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)} {
 # =============================================================================
 
 # Sign-off compares registers by name with the RTL, so none is dropped, joined
-# or inverted.
-set_register_policy keep
+# or inverted. The RTL reader names the coefficient accumulators by the
+# top-level wires that copy them, so these flops take the same names.
+set register_names [open $out_dir/register_names.txt w]
+for {set bit 0} {$bit < 96} {incr bit} {
+    puts $register_names "cancel_coef\[$bit\]"
+}
+for {set bit 0} {$bit < 84} {incr bit} {
+    puts $register_names "eq_coef\[$bit\]"
+}
+close $register_names
+set_register_policy -like $out_dir/register_names.txt keep
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -83,7 +94,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/rre.v
-write_register_record $out_dir/registers.tsv
+# The record names each bit by its declared element (window[3][5]), which
+# the netlist checks read.
+write_register_record -declared $out_dir/registers.tsv
 
 # =============================================================================
 # Reports

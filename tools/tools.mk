@@ -33,7 +33,7 @@ EQUIV_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # it runs in the real folder with its inputs in in/.
 define EQUIV_STEP
 	rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(CANCEL_TAPS),-G CANCEL_TAPS=$(CANCEL_TAPS)) \
+	gatesyn ref --top $(TOP) --names slang $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(CANCEL_TAPS),-G CANCEL_TAPS=$(CANCEL_TAPS)) \
 	    $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) --findings $(EQ_DIR)/in/ref.findings \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eq_job.py --dir $(EQ_DIR) --netlist $(EQ_NETLIST) --top $(TOP) \
