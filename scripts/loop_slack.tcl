@@ -18,11 +18,12 @@ puts "period      core_clk [format %.3f [get_property [get_clocks core_clk] peri
 # Groups
 # -----------------------------------------------------------------------------
 
-# Register names as synthesis keeps them, before the $ of the flop suffix
+# Register names as synthesis keeps them, before the $ of the flop suffix.
+# The upper bits of the accumulators are named by the coefficient wires.
 set groups {
   phase_loop    {^u_timing\.(phase|integral_value)\[\d+\]$|^u_timing\.(skip|stall)_pending$}
-  canceller     {^u_canceller\.g_coefficient\[\d+\]\.accumulator\[\d+\]\[\d+\]$}
-  equalizer     {^u_equalizer\.accumulator\[\d+\]\[\d+\]$}
+  canceller     {^u_canceller\.g_coefficient\[\d+\]\.accumulator\[\d+\]$|^cancel_coef\[\d+\]$}
+  equalizer     {^u_equalizer\.accumulator\[\d+\]$|^eq_coef\[\d+\]$}
   detector_t0   {^u_detector\.t0_accumulator\[\d+\]$}
 }
 

@@ -65,25 +65,6 @@ modes  = ["shift"]
 reason = "scan_mode selects the raw reset ports past the synchronizers, and the tester holds them during a shift"
 
 # =============================================================================
-# Register pairing
-# =============================================================================
-
-# The RTL reader names the flops of these arrays by flat word indices
-# (u_detector.path[83]) or by the wires that alias them (u_canceller.delay,
-# cancel_coef, eq_coef), while synthesis keeps their own two-dimensional names
-# (u_detector.path[0][0]), so the rtl check finds no partner for them. They
-# are neither moved nor recoded. make eq proves the final netlist equal to the
-# RTL with registers free, and what they feed rests on the random runs.
-[[retimed]]
-registers = ["u_canceller.delay", "u_canceller.g_neighbor*.neighbor_product",
-             "u_canceller.g_coefficient*.accumulator", "cancel_coef", "eq_coef",
-             "u_detector.path", "u_detector.survivor", "u_detector.branch_metric",
-             "u_detector.code_delay", "u_equalizer.g_row*", "u_equalizer.shifted",
-             "u_equalizer.accumulator", "u_equalizer.window", "u_timing.window",
-             "u_timing.g_row*"]
-reason   = "array flops named by flat indices or alias wires in the RTL reader, kept by name in synthesis, proved by make eq"
-
-# =============================================================================
 # Scan
 # =============================================================================
 
