@@ -123,6 +123,8 @@ own-checks:
 	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(FINAL_DIR)/final.gds || status=1; \
 	python3 scripts/decap_capacitance --def $(FINAL_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory fill-timing || status=1; \
+	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status
 
 # The pin map check must fail on a moved and on a missing pin

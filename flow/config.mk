@@ -116,3 +116,12 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 # takes 12% less wire RC at the fast corner, so hold keeps a small margin.
 export ECO_SETUP_MARGIN      = 0.0
 export ECO_HOLD_MARGIN       = 0.05
+
+# -----------------------------------------------------------------------------
+# Metal fill
+# -----------------------------------------------------------------------------
+
+# Fill keeps 0.84 um from signal wires on its own layer, 2 um from clock
+# wires on its own layer and 1 um from them on the layers above and below
+# (datasheet 12.7). The rules file holds these with the shapes of each layer.
+export METAL_FILL_RULES = $(LAYOUT_ROOT)/flow/metal_fill.json

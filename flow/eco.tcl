@@ -118,8 +118,8 @@ if {$shift_misses || $func_misses} {
 # Snapshot and result
 # -----------------------------------------------------------------------------
 
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db  $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 write_def $::env(RESULTS_DIR)/5_4_eco.def
 
 if {$shift_misses || $func_misses} {

@@ -32,6 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # change in the content of any input removes the first database and every
 # stage runs again.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(LAYOUT_ROOT)/flow/*.tcl) \
+                $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_ROOT)/flow/metal_fill.py \
                 $(LAYOUT_ROOT)/flow/config.mk
 
 layout-inputs:
@@ -72,13 +73,16 @@ global-route: cts
 route: global-route
 	$(ORFS) route
 
-# The ECO takes the place of the density fill, which this block does not use,
-# so the flow's own final steps run on its database.
+# The ECO and the metal fill take the place of the flow's own fill step, so
+# the flow's final steps run on the filled database.
 eco: route
 	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_1_fill.odb
 
-$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_route.odb
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
 final: eco
 	$(ORFS) finish
@@ -106,6 +110,58 @@ layout-check-bad: place
 layout-image: final
 	IMAGE_DEF=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_ROOT)/doc/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_image.tcl
+
+# -----------------------------------------------------------------------------
+# Metal fill checks
+# -----------------------------------------------------------------------------
+
+DENSITY_DIR     = $(LAYOUT_ROOT)/build/density
+FILL_TIMING_DIR = $(LAYOUT_ROOT)/build/fill_timing
+FILL_TIMING     = CHECK_DESIGN=$(LAYOUT_DIR)/final.def CHECK_CLOCK_TREE=1 $(ROUTER_EXE) -no_init -exit \
+                  $(LAYOUT_ROOT)/scripts/fill_timing.tcl
+
+.PHONY: density density-bad fill-timing fill-timing-bad
+
+# The kit's density deck on the final GDS, and every window measured
+density:
+	@test -f $(LAYOUT_DIR)/final.gds || { echo "no final GDS: run make final"; exit 1; }
+	mkdir -p $(DENSITY_DIR)
+	$${PYTHON_EXE:-python3} $(LAYOUT_ROOT)/scripts/check_density.py $(LAYOUT_DIR)/final.gds \
+	  --run-dir $(DENSITY_DIR)/run --threads 4 2>&1 | tee $(DENSITY_DIR)/check.log
+
+# A copy of the GDS without the Metal2 to Metal5 fill must fail
+density-bad:
+	mkdir -p $(DENSITY_DIR)/bad
+	$${PYTHON_EXE:-python3} $(LAYOUT_ROOT)/tests/density_bad/strip_fill.py $(LAYOUT_DIR)/final.gds \
+	  $(DENSITY_DIR)/bad/unfilled.gds
+	if $${PYTHON_EXE:-python3} $(LAYOUT_ROOT)/scripts/check_density.py $(DENSITY_DIR)/bad/unfilled.gds \
+	  --run-dir $(DENSITY_DIR)/bad/run --threads 4 > $(DENSITY_DIR)/bad/check.log 2>&1; then \
+	  echo "the density check passed a GDS without fill"; exit 1; fi
+	grep "^fail\|^error" $(DENSITY_DIR)/bad/check.log
+	grep -q "^fail  M2.j" $(DENSITY_DIR)/bad/check.log
+
+# Slack of the filled layout with the views' parasitics, which the router
+# extracts with the fill, at both corners in both modes
+fill-timing:
+	@test -f $(VIEWS_DIR)/rre_slow.spef || { echo "no views: run make views"; exit 1; }
+	mkdir -p $(FILL_TIMING_DIR)
+	status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  log=$(FILL_TIMING_DIR)/$$corner\_$$mode.log; \
+	  CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_SPEF=$(VIEWS_DIR)/rre_$$corner.spef \
+	    $(FILL_TIMING) > $$log 2>&1 || status=1; \
+	  grep "^$$corner \|^error" $$log; tail -1 $$log; \
+	done; done; \
+	exit $$status
+
+# A core_clk period of 7 ns must fail setup, which holds 0.9 ns at 8.47 ns
+fill-timing-bad:
+	mkdir -p $(FILL_TIMING_DIR)
+	if CHECK_PERIOD=7.0 CHECK_CORNER=slow SIGNOFF_MODE=func CHECK_SPEF=$(VIEWS_DIR)/rre_slow.spef \
+	  $(FILL_TIMING) > $(FILL_TIMING_DIR)/bad.log 2>&1; then \
+	  echo "the fill timing check passed a 7 ns period"; exit 1; fi
+	grep "^slow " $(FILL_TIMING_DIR)/bad.log
+	tail -1 $(FILL_TIMING_DIR)/bad.log | grep -qx FAIL
 
 # -----------------------------------------------------------------------------
 # Sign-off
