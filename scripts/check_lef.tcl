@@ -120,7 +120,23 @@ foreach name [dict keys $lef_pins] {
   fault "PIN $name is no port of the layout"
 }
 
-# Obstructions, each layer closed over the die
+# Obstructions, each layer closed over the die but for the cut-outs. A pin
+# clears its own layer by its cut, and nothing else may be open.
+set signal_cut [expr {round($::env(VIEWS_PIN_CUT) * $dbu)}]
+set supply_cut [expr {round($::env(VIEWS_STRAP_CUT) * $dbu)}]
+
+set cutouts {}
+foreach bterm [$block getBTerms] {
+  set cut [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_cut : $signal_cut}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend cutouts [[$box getTechLayer] getName] [list [$bterm getName] \
+        [expr {max([$box xMin] - $cut, [$die xMin])}] [expr {max([$box yMin] - $cut, [$die yMin])}] \
+        [expr {min([$box xMax] + $cut, [$die xMax])}] [expr {min([$box yMax] + $cut, [$die yMax])}]]
+    }
+  }
+}
+
 set obstructions {}
 if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $lef -> obs]} {
   fault "no OBS section"
@@ -132,18 +148,80 @@ foreach line [split $obs \n] {
     continue
   }
   if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-    if {[format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1] eq [format "0.000 0.000 %s %s" $width $height]} {
-      dict set obstructions $layer whole
-    } elseif {![dict exists $obstructions $layer]} {
-      dict set obstructions $layer part
-    }
+    dict lappend obstructions $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  } elseif {[string trim $line] ne ""} {
+    fault "unparsed obstruction line: $line"
   }
 }
+
+# The die is cut into cells on every edge of a rectangle or cut-out, and the
+# centre of each cell must be closed exactly when it lies in no cut-out.
+proc inside {x y rect} {
+  lassign $rect x0 y0 x1 y1
+  expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+set layer_cutouts {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   if {![dict exists $obstructions $layer]} {
     fault "no obstruction on $layer"
-  } elseif {[dict get $obstructions $layer] ne "whole"} {
-    fault "the obstruction on $layer leaves part of the die open"
+    continue
+  }
+  set rects [dict get $obstructions $layer]
+  set holes [expr {[dict exists $cutouts $layer] ? [dict get $cutouts $layer] : {}}]
+  dict set layer_cutouts $layer [llength $holes]
+
+  set xs [list [$die xMin] [$die xMax]]
+  set ys [list [$die yMin] [$die yMax]]
+  foreach rect [concat $rects [lmap hole $holes {lrange $hole 1 4}]] {
+    lassign $rect x0 y0 x1 y1
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+      fault "an obstruction on $layer reaches outside the die"
+    }
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+
+  set open 0
+  set covered {}
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set x [expr {($left + $right) / 2.0}]
+    set column_rects [lmap rect $rects {
+      if {[lindex $rect 0] < $x && [lindex $rect 2] > $x} {set rect} else continue
+    }]
+    set column_holes [lmap hole $holes {
+      if {[lindex $hole 1] < $x && [lindex $hole 3] > $x} {set hole} else continue
+    }]
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+      set y [expr {($bottom + $top) / 2.0}]
+      set closed 0
+      foreach rect $column_rects {
+        if {[inside $x $y $rect]} {
+          set closed 1
+          break
+        }
+      }
+      set pin ""
+      foreach hole $column_holes {
+        if {[inside $x $y [lrange $hole 1 4]]} {
+          set pin [lindex $hole 0]
+          break
+        }
+      }
+      if {$closed && $pin ne ""} {
+        dict set covered $pin 1
+      } elseif {!$closed && $pin eq ""} {
+        incr open
+      }
+    }
+  }
+  foreach pin [dict keys $covered] {
+    fault "the obstruction on $layer covers the cut-out of $pin"
+  }
+  if {$open} {
+    fault "the obstruction on $layer leaves $open parts of the die open outside the cut-outs"
   }
 }
 if {[dict exists $obstructions TopMetal2] || [string match "*LAYER TopMetal2 ;*" $lef]} {
@@ -155,12 +233,14 @@ if {[dict exists $obstructions TopMetal2] || [string match "*LAYER TopMetal2 ;*"
 # -----------------------------------------------------------------------------
 
 foreach key [lsort [dict keys $signal_layers]] {
-  puts [format "lef: %-18s %3d pins" $key [llength [dict get $signal_layers $key]]]
+  puts [format "lef: %-21s %3d pins" $key [llength [dict get $signal_layers $key]]]
 }
 dict for {name counts} $supply_rects {
-  puts [format "lef: %-18s %3d straps on TopMetal1, %d rectangles" "supply $name" {*}$counts]
+  puts [format "lef: %-21s %3d straps on TopMetal1, %d rectangles" "supply $name" {*}$counts]
 }
-puts "lef: obstructions on [join [dict keys $obstructions] {, }]"
+dict for {layer count} $layer_cutouts {
+  puts [format "lef: %-21s %3d cut-outs, %d rectangles" "obstruction $layer" $count [llength [dict get $obstructions $layer]]]
+}
 
 if {[llength $faults]} {
   puts "[llength $faults] faults in $::env(VIEWS_LEF)"

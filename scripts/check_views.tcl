@@ -2,7 +2,7 @@
 # check_views.tcl : timing models against the routed block
 # =============================================================================
 
-lassign $argv router views work
+lassign $argv router views work nominal slow_factor fast_factor
 set script [file join [file dirname [file normalize [info script]]] views_boundary.tcl]
 
 # The models hold each port net as its lumped capacitance, so the driver's
@@ -48,8 +48,9 @@ proc finish {} {
 # Views
 # -----------------------------------------------------------------------------
 
-if {$router eq "" || $views eq "" || $work eq ""} {
-  fail "usage: tclsh check_views.tcl ROUTER VIEWS_DIR WORK_DIR"
+if {$router eq "" || $views eq "" || $work eq "" || ![string is double -strict $slow_factor]
+    || ![string is double -strict $fast_factor]} {
+  fail "usage: tclsh check_views.tcl ROUTER VIEWS_DIR WORK_DIR NOMINAL_SPEF SLOW_FACTOR FAST_FACTOR"
   finish
 }
 foreach name {rre.lef rre.v rre_func.sdc rre_slow.lib rre_fast.lib rre_slow.spef rre_fast.spef} {
@@ -57,10 +58,92 @@ foreach name {rre.lef rre.v rre_func.sdc rre_slow.lib rre_fast.lib rre_slow.spef
     fail "[file join $views $name] cannot be read"
   }
 }
+if {![file readable $nominal]} {
+  fail "$nominal cannot be read"
+}
 if {[llength $failures]} {
   finish
 }
 file mkdir $work
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Units, net totals and the sums of capacitance and resistance of a SPEF
+proc spef_figures {path} {
+  set file [open $path]
+  fconfigure $file -buffersize 1048576
+  set units {}
+  set totals {}
+  set sums [dict create *CAP 0.0 *RES 0.0]
+  set section ""
+  while {[gets $file line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set fields [split $line]
+      switch -- [lindex $fields 0] {
+        *T_UNIT - *C_UNIT - *R_UNIT {
+          lappend units [join [lrange $fields 1 end]]
+        }
+        *D_NET {
+          dict set totals [lindex $fields 1] [lindex $fields 2]
+        }
+        *CAP - *RES - *CONN - *END {
+          set section [lindex $fields 0]
+        }
+      }
+    } elseif {[string is digit -strict [string index $line 0]] && $section in {*CAP *RES}} {
+      dict set sums $section [expr {[dict get $sums $section] + [lindex [split $line] end]}]
+    }
+  }
+  close $file
+  dict create units $units totals $totals cap [dict get $sums *CAP] res [dict get $sums *RES]
+}
+
+# Each corner holds the nominal capacitance times its factor in plain
+# picofarads, and the nominal resistance. The values carry six digits.
+set reference [spef_figures $nominal]
+if {[dict get $reference units] ne {{1 NS} {1 PF} {1 OHM}}} {
+  fail "$nominal: units [join [dict get $reference units] {, }]"
+}
+foreach corner $corners factor [list $slow_factor $fast_factor] {
+  set name rre_$corner.spef
+  set figures [spef_figures [file join $views $name]]
+  if {[dict get $figures units] ne [dict get $reference units]} {
+    fail "$name: units [join [dict get $figures units] {, }], not [join [dict get $reference units] {, }]"
+  }
+  set worst 0.0
+  set worst_net ""
+  set missing 0
+  set totals [dict get $figures totals]
+  dict for {net value} [dict get $reference totals] {
+    if {![dict exists $totals $net]} {
+      incr missing
+      continue
+    }
+    set error [expr {abs([dict get $totals $net] - $factor * $value) / max(abs($factor * $value), 1e-9)}]
+    if {$error > $worst} {
+      set worst $error
+      set worst_net $net
+    }
+  }
+  if {$missing || [dict size $totals] != [dict size [dict get $reference totals]]} {
+    fail "$name: [dict size $totals] nets, $missing of the nominal file's [dict size [dict get $reference totals]] missing"
+  }
+  set cap_ratio [expr {[dict get $figures cap] / [dict get $reference cap]}]
+  set res_ratio [expr {[dict get $figures res] / [dict get $reference res]}]
+  puts [format "spef %-14s capacitance %.4f of nominal (factor %s), resistance %.4f, worst net total off by %.1e" \
+    $name $cap_ratio $factor $res_ratio $worst]
+  if {$worst > 1e-5} {
+    fail "$name: net $worst_net totals [dict get $totals $worst_net] pF, not $factor times the nominal"
+  }
+  if {abs($cap_ratio - $factor) > 1e-5 * $factor} {
+    fail "$name: the capacitance entries add up to [format %.5f $cap_ratio] of nominal, not $factor"
+  }
+  if {abs($res_ratio - 1.0) > 1e-6} {
+    fail "$name: the resistance entries add up to [format %.5f $res_ratio] of nominal"
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Sessions

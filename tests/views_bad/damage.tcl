@@ -2,7 +2,7 @@
 # damage.tcl : faulty copies of the hand-off views
 # =============================================================================
 
-lassign $argv kind source target
+lassign $argv kind source target factor
 
 proc read_text {path} {
   set file [open $path]
@@ -89,8 +89,40 @@ switch $kind {
     set moved [format "%s %.3f %s %.3f" [string range $text {*}$x0] [expr {[string range $text {*}$y0] + 0.42}] \
       [string range $text {*}$x1] [expr {[string range $text {*}$y1] + 0.42}]]
     set text [string replace $text [lindex $x0 0] [lindex $y1 1] $moved]
-    if {![regsub {\n\s*LAYER TopMetal1 ;\n\s*RECT\s+0 0 \S+ \S+ ;(\n\s*END\n)} $text {\1} text]} {
+    set obs [string first "\n  OBS\n" $text]
+    set closed [string range $text $obs end]
+    if {$obs < 0 || ![regsub {\n\s*LAYER TopMetal1 ;(?:\n\s*RECT[^\n]*)+(\n\s*END\n)} $closed {\1} closed]} {
       error "$source: no obstruction on TopMetal1"
+    }
+    set text [string replace $text $obs end $closed]
+  }
+  cover {
+    # The Metal3 obstruction closed again over cap_first and its cut-out
+    if {![regexp {PIN cap_first\n.*?LAYER Metal3 ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text -> x0 y0 x1 y1]} {
+      error "$source: no Metal3 shape of cap_first"
+    }
+    set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {max($x0 - 1.0, 0)}] [expr {$y0 - 1.0}] [expr {$x1 + 1.0}] [expr {$y1 + 1.0}]]
+    if {![regsub {(\n\s*OBS\n(?:.*\n)*?(\s*)LAYER Metal3 ;\n)} $text "\\1\\2 $rect\n" text]} {
+      error "$source: no obstruction on Metal3"
+    }
+  }
+  open {
+    # The routing of cap_first cut down to half its first segment
+    set pattern {(\n\s*- cap_first \([^\n]*\n\s*\+ ROUTED \S+ \( (-?\d+) (-?\d+) \) \( )(\S+) (\S+)( \))[^;]*;}
+    if {![regexp $pattern $text all head x0 y0 x1 y1 tail]} {
+      error "$source: no routed net cap_first"
+    }
+    if {$x1 ne "*"} {
+      set x1 [expr {($x0 + $x1) / 2}]
+    } else {
+      set y1 [expr {($y0 + $y1) / 2}]
+    }
+    regsub $pattern $text "$head$x1 $y1$tail ;" text
+  }
+  spef {
+    # Nominal values under a scaled unit, as the views were once written
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
+      error "$source: no *C_UNIT 1 PF"
     }
   }
   sdc {
@@ -104,7 +136,7 @@ switch $kind {
     }
   }
   default {
-    error "damage.tcl: kind is lib, lef, sdc or pin"
+    error "damage.tcl: kind is lib, lef, cover, open, spef, sdc or pin"
   }
 }
 write_text $target $text
