@@ -12,7 +12,8 @@ read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_def $::env(IMAGE_DEF)
 
 # With every layer drawn the picture is mostly rails, fill and cell internals,
-# so only Metal4 and Metal5 are kept, without the supply nets and fill cells.
+# so only Metal4 and Metal5 are kept, without the supply nets, fill cells and
+# metal fill.
 save_image -width 600 \
   -display_option {Layers/* false} \
   -display_option {Layers/Metal4 true} \
@@ -20,4 +21,5 @@ save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {Shape\ Types/Fills false} \
   $::env(IMAGE_FILE)
