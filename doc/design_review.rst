@@ -15,7 +15,8 @@ they could show. A second reading of the plan added cases S1 to S4, and the firs
 measurement of the RTL added S5. A review of the layout and of the loop's
 gains added L1 to L4. A reviewer with no part in the design, given only the
 requirements and the specification, then worked cases through S5 and the
-new loop gains of L1 and reported V1 to V7. The table
+new loop gains of L1 and reported V1 to V7. A review of release 1.0 and of
+its hand-off views added H1 to H3. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -251,3 +252,37 @@ the test or run that covers it.
      - The table gives the 14-bit register and the 19-bit sum of the RTL,
        which saturates without wrapping at every ki.
      - Open: no bench case runs ki 0 or 1 with the integral on a rail.
+   * - H1
+     - The rtl check paired 1,347 array flops only through a renamed list,
+       with 229 compare points on random cycles and 12 detector bits that
+       never changed there, although nothing is retimed.
+     - medium
+     - The check passed at the frozen commit and failed from the TIMING
+       reset change on, because synthesis and the check's RTL reader name
+       array bits differently. Synthesis now uses the reader's names, and
+       the list is gone.
+     - Run record r17 (rtl check alone at each commit) and the clean run
+       r19 (rtl check with 11,325 compare points and no list).
+   * - H2
+     - The SPEF files held nominal values under ``*C_UNIT 1.12 PF`` and
+       ``0.88 PF``, so a timer that reads the unit as a power of ten times
+       both corners at nominal RC without a warning.
+     - low
+     - Each file holds its corner's own values under ``*C_UNIT 1 PF``, and
+       the view check reads them as written (integration notes 2.1).
+     - ``make views-check`` (unit, net totals and sums against the nominal
+       extraction) and ``make views-check-bad`` (both old-style files are
+       refused), runs r18 and r19.
+   * - H3
+     - No top had used the abstract, and its obstruction covered every pin
+       and supply strap on its own layer. In a trial top the router reached
+       every pin without a marker, but every wire ended inside the
+       obstruction and every TopVia2 pad lay on it, so the top's wiring
+       broke the abstract as written.
+     - high
+     - The obstruction has a cut-out of 0.255 um around each signal pin and
+       1.64 um around each strap, on the pin's own layer only (integration
+       notes 2.1).
+     - Integration trial in ``make views-check``: a top routes all 112
+       ports and feeds every strap from TopMetal2 with TM2.bR kept, and it
+       fails on a LEF with one pin covered (runs r18 and r19).

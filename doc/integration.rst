@@ -10,7 +10,7 @@ Unzha-RRE integration notes
 ========
 
 ``rre`` is the read retry engine as one flat IHP SG13G2 hard macro. It holds
-28,760 placed cells, fill and decap cells not counted, and five single-port
+28,766 placed cells, fill and decap cells not counted, and five single-port
 SRAMs in a die of 1786.08 x 1194.48 um. It runs on ``core_clk`` at 8.47 ns
 (118 MHz at the slow corner) and on ``ring_clk`` at 50 ns. The west edge
 takes the samples from the front end's retimer, the east edge streams the
@@ -21,34 +21,35 @@ TopMetal2 is left to the top.
 
 The ports, registers and protocols are specified in the "Unzha-RRE interface
 definition", and the units, floorplan and clocking in the "Unzha-RRE read
-retry engine datasheet". Figures in this document come from run r14, the
-clean ``make signoff`` of commit 6ad3d78, whose layout is the release
-layout and byte for byte that of the earlier clean run r12, unless a table
-names another run. The density figures come from run
-r13, and the decap cells were introduced in run r11. The layout figures are
-read from the final database by the scripts named with each table, so they
-can be taken again from a later layout.
+retry engine datasheet". Figures in this document come from run r19, the
+clean ``make signoff`` of commit 6acecf5, unless a table names another run.
+The density figures come from the ``make density`` step of r19, and the
+decap cells came in run r11. Runs r16 (metal fill), r17 (register pairing)
+and r18 (views trial) record the changes of this release. The layout
+figures are read from the final database by the scripts named with each
+table, so they can be taken again from a later layout.
 
 2. Views
 ========
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views/``. The LEF and the two Liberty files are also kept in
-``views/`` in the repository, and sign-off compares them with each new
-build. The table gives each view with its corner and mode.
+``build/views/``, or into the folder that ``VIEWS_DIR`` names. The LEF and
+the two Liberty files are also kept in ``views/`` in the repository, and
+sign-off compares them with each new build. The table gives each view with
+its corner and mode.
 
 ================= ================================================================ ==========================================
 View              Content                                                          Corner and mode
 ================= ================================================================ ==========================================
-``rre.gds``       final layout with the five SRAMs merged                          none
+``rre.gds``       final layout with the five SRAMs merged and the metal fill       none
 ``rre.lef``       abstract: outline, pins with their antenna figures, TopMetal1    none
-                  supply straps, obstructions
+                  supply straps, obstructions open around every pin
 ``rre_slow.lib``  timing model                                                     slow, 1.08 V, 125 C, max RC, ``func``
 ``rre_fast.lib``  timing model                                                     fast, 1.32 V, -40 C, min RC, ``func``
 ``rre.v``         final netlist without supply ports                               none
 ``rre_pg.v``      final netlist with ``VDD`` and ``VSS`` ports                     none
-``rre_slow.spef`` extracted parasitics, ``*C_UNIT 1.12 PF``                        max RC
-``rre_fast.spef`` extracted parasitics, ``*C_UNIT 0.88 PF``                        min RC
+``rre_slow.spef`` parasitics with the fill, nominal capacitance times 1.12, 1 PF   max RC
+``rre_fast.spef`` parasitics with the fill, nominal capacitance times 0.88, 1 PF   min RC
 ``rre_func.sdc``  constraints of the block after the tree                          ``func`` (``scan_en`` and ``scan_mode`` 0)
 ``rre_shift.sdc`` constraints of the block after the tree                          ``shift`` (both clocks at 50 ns)
 ================= ================================================================ ==========================================
@@ -57,24 +58,62 @@ View              Content                                                       
 -----------------------------
 
 The LEF and both netlists are written from the final database in one router
-session. Each clock pin takes the CLOCK use of its net. One obstruction on
-every layer from Metal1 to TopMetal1 covers the whole die, so the top routes
-over the block on TopMetal2 only. The supply pins are the 35 TopMetal1
-straps of each net (section 4.1). The LEF is then read back against the
-layout, and ``make views`` fails when a pin differs in shape, layer,
-direction or use, when a signal pin has no antenna area, when an
-obstruction leaves part of the die open, or when TopMetal2 appears. The
-netlists leave out the cells without a signal pin (fill and decap cells)
-and keep the antenna diodes, because the GDS holds them and the top's LVS
-must find them.
+session. Each clock pin takes the CLOCK use of its net. The supply pins are
+the 35 TopMetal1 straps of each net (section 4.1). The obstruction closes
+every layer from Metal1 to TopMetal1 over the whole die, except for a
+cut-out around each pin on the pin's own layer. The top therefore routes
+over the block on TopMetal2 only, reaches each signal pin along the pin's
+layer from outside the die, and drops its TopVia2 onto the straps. No layer
+is opened above or below a pin, so no via of the top can land inside the
+block.
+
+A cut-out is the pin grown by a cut on every side and clipped to the die.
+The cut is what a top's shape on the pin needs to keep the layer's spacing
+to the closed area. The table gives the cuts (make variables
+``VIEWS_PIN_CUT`` and ``VIEWS_STRAP_CUT``) and their derivation from the
+technology LEF.
+
+=============== ========= ======== ============================================================
+Pins            Layer     Cut (um) Derivation
+=============== ========= ======== ============================================================
+west and east   Metal3    0.255    spacing to a wide shape at a parallel run under 1 um (0.21)
+                                   plus the overhang of a default via pad, 0.29 um long, across
+                                   the 0.20 um pin (0.045)
+south           Metal2    0.255    as Metal3, whose spacing table and via pads are the same
+supply straps   TopMetal1 1.64     TopMetal1 spacing. A TopVia2 pad (0.90 um cut and 0.50 um
+                                   enclosure, 1.90 um) fits inside the 2.20 um strap.
+=============== ========= ======== ============================================================
+
+A signal cut-out is therefore 0.71 um wide and reaches 1.055 um into the
+die. A wire of another net would need its own 0.20 um plus 0.21 um to the
+pin and 0.21 um to the obstruction beside the pin, where the cut leaves
+0.255 um, so no other net can enter the block through a cut-out. The next
+track (0.42 um off on Metal3, 0.48 um on Metal2) stays under the
+obstruction. In the same way no TopMetal1 wire of the top (1.64 um wide
+with 1.64 um on each side) fits in the 1.64 um gap beside a strap. The LEF
+holds 59 obstruction rectangles on Metal2, 58 on Metal3, 71 on TopMetal1 and
+one over the die on each other layer.
+
+The LEF is then read back against the layout, and ``make views`` fails when
+a pin differs in shape, layer, direction or use, when a signal pin has no
+antenna area, when an obstruction on Metal1 to TopMetal1 covers any part of
+a cut-out or leaves any part of the die outside the cut-outs open, or when
+TopMetal2 appears. The netlists leave out the cells without a signal pin
+(fill and decap cells) and keep the antenna diodes, because the GDS holds
+them and the top's LVS must find them.
 
 The parasitics are extracted once by the router at nominal RC with the
 kit's rules, with every via layer set back to the resistance of the
 technology LEF (20 ohm on Via1 to Via4), as sign-off extracts. The kit's
 rules are nominal only, and sign-off takes max and min RC as the nominal
-capacitance times 1.12 and 0.88. The two SPEF files therefore hold the
-nominal values with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``, and a
-reader that ignores ``*C_UNIT`` gets nominal RC at both corners.
+capacitance times 1.12 and 0.88. Each SPEF file holds the values of its own
+corner under ``*C_UNIT 1 PF``. Every capacitance in it (the total of each
+``*D_NET`` and every ground and coupling entry of ``*CAP``) is the nominal
+value times the corner's factor, rounded to six digits, and every
+resistance is the nominal one. A reader can therefore take the files as
+written. The factors are the make variables ``VIEWS_CAP_SLOW`` and
+``VIEWS_CAP_FAST``, and the timing models and the mode constraints are
+written from the scaled files, so they follow any change of a factor.
 
 Each timing model is written in a session that loads only its own corner,
 because a session with both corners loaded gives the fast model the slow
@@ -97,41 +136,77 @@ section 7.
 2.2 View check
 --------------
 
-``make views-check`` times the ports of the block twice at each corner, once
-with the timing model in a wrapper and once with the routed block alone from
+``make views-check`` first reads both SPEF files as written and compares
+them with the nominal extraction. It fails unless each file is in
+``1 NS``, ``1 PF`` and ``1 OHM``, every net total equals the nominal one
+times the corner's factor within a part in 100,000, the capacitance entries
+add up to that factor times their nominal sum, and the resistance entries
+add up to their nominal sum. On the views of run r19 the slow file holds
+1.1200 and the fast file 0.8800 of the nominal capacitance, and the worst
+net total lies 4.9e-6 off (4.8e-6 in the fast file), which is the six-digit
+rounding.
+
+The check then times the ports of the block twice at each corner, once with
+the timing model in a wrapper and once with the routed block alone from
 ``rre.v`` and the SPEF of that corner. Both sessions apply ``rre_func.sdc``
 with the port budgets counted from the block's own mean register clock
 arrival. The check compares the setup and hold slack of every input and the
 late and early arrival of every output, and it fails when a port differs by
 more than 30 ps, when a port is timed on one side only, or when a session
 does not finish. The reset ports are listed and not compared (section 2.3).
-``make views-check-bad`` damages a Liberty arc, the LEF and both SDC files,
-and it fails unless every damaged copy is refused.
+Last, it runs the integration trial of section 2.4.
+
+``make views-check-bad`` gives each check a damaged copy and fails unless
+every copy is refused. The table lists the copies.
+
+================================ ==========================================================
+Damaged copy                     Refused by
+================================ ==========================================================
+``out_ready`` hold arc 10% short timing comparison (85.1 ps at the slow corner)
+slow SPEF with nominal values    SPEF check (unit, net totals and capacitance sum)
+under ``*C_UNIT 1.12 PF``
+fast SPEF with nominal values    SPEF check (net totals and capacitance sum)
+under ``*C_UNIT 1 PF``
+LEF with ``cap_data[0]`` one     LEF check (pin shape, TopMetal1 left open)
+track off and no TopMetal1
+obstruction
+LEF with the Metal3 obstruction  LEF check (cut-out covered) and integration trial
+closed over ``cap_first``        (``cap_first`` overlaps the obstruction)
+routed trial top with            integration trial (wiring does not join)
+``cap_first`` cut to half its
+first segment
+trial grid with straps 4 um      integration trial (TM2.bR, one VSS strap without TopVia2)
+apart and one VSS strap bare
+``rre_func.sdc`` that sources    SDC read
+the sign-off install
+``rre_shift.sdc`` naming a       SDC read
+missing pin
+================================ ==========================================================
 
 A model holds each port net as its lumped capacitance, so it loses the
 driver's resistive shielding and the slew at the far end of the net. Its
 error on a port stays below the Elmore delay of that port's net. In the
-views' slow SPEF of r14 the largest Elmore delay of a timed port net is 58 ps on
-``cap_valid`` (908 ohm, 0.125 pF), and ``cap_first`` has 32 ps (536 ohm,
-0.126 pF). The measured errors come to about half the Elmore delay of their
-nets, so the tolerance is set at 30 ps, half of the largest. It is tighter
-than the bound itself on these two ports, and a model error that reaches
-the bound fails the check.
+views' slow SPEF of r19 the largest Elmore delay of a timed port net is 57 ps
+on ``scan_in[1]`` (906 ohm, 0.135 pF), and ``cap_record[1]`` has 36 ps
+(585 ohm, 0.129 pF). The measured errors come to 40 to 50% of the Elmore
+delay of their nets, so the tolerance is set at 30 ps, about half of the
+largest. It is tighter than the bound itself on these two ports, and a
+model error that reaches the bound fails the check.
 
-The table gives the largest difference of each comparison on the layout of
-r14, as the model's figure less the block's, over the ports that are
-compared. The mean clock arrival of the routed block was 1.554 ns for
-``core_clk`` and 0.504 ns for ``ring_clk`` at the slow corner, and 0.654 and
-0.210 ns at the fast corner.
+The table gives the largest difference of each comparison on the views of
+run r19, as the model's figure less the block's, over the ports that are
+compared. The mean clock arrival of the routed block was 1.458 ns for
+``core_clk`` and 0.661 ns for ``ring_clk`` at the slow corner, and 0.603 and
+0.269 ns at the fast corner.
 
 ======================== ========== ============== ========== ==============
 Comparison               Slow (ps)  Port           Fast (ps)  Port
 ======================== ========== ============== ========== ==============
-input setup slack        -26.9      ``cap_valid``  -17.8      ``cap_valid``
-input hold slack         +25.5      ``cap_valid``  +14.6      ``cap_valid``
-output late arrival      +7.4       ``ring_out``   +4.7       ``ring_out``
-output early arrival     +5.6       ``ring_out``   +3.9       ``ring_out``
-reset setup slack        +1434.4    ``core_rst_n`` +599.8     ``core_rst_n``
+input setup slack        -22.8      ``scan_in[1]`` -14.5      ``scan_in[1]``
+input hold slack         +21.7      ``scan_in[1]`` +11.9      ``scan_in[1]``
+output late arrival      +6.3       ``ring_out``   +3.9       ``ring_out``
+output early arrival     +4.7       ``ring_out``   +2.7       ``ring_out``
+reset setup slack        +1386.7    ``core_rst_n`` +577.8     ``core_rst_n``
 ======================== ========== ============== ========== ==============
 
 The check passed at both corners. The reset row is listed only. A positive
@@ -146,17 +221,19 @@ The top must allow for the following when it times the block with the
 models.
 
 * The SPEF files and the models come from the router's extraction, which
-  gives 4.7% more wire capacitance than sign-off's own extraction of the
-  same layout (200.4 against 191.4 pF at nominal RC, r12). Timing from the
-  views is therefore close to sign-off's figures but not equal to them.
-* The models' input hold slack is optimistic by up to 25.5 ps at the slow
-  corner and 14.6 ps at the fast corner (``cap_valid``), and their early
-  output arrival is late by up to 5.6 ps (``ring_out``). The top's hold
+  gives 10.8% more wire capacitance than sign-off's own extraction of the
+  same layout (210.8 against 190.3 pF at nominal RC, r19). Just over half
+  of the difference is the metal fill, which the router's extraction reads
+  and sign-off's does not (section 12.2, run r16). Timing from the views is
+  therefore close to sign-off's figures but not equal to them.
+* The models' input hold slack is optimistic by up to 21.7 ps at the slow
+  corner and 11.9 ps at the fast corner (``scan_in[1]``), and their early
+  output arrival is late by up to 4.7 ps (``ring_out``). The top's hold
   margin on these ports must cover these figures.
 * The reset ports are bounded by ``set_max_delay -ignore_clock_latency``. A
   Liberty arc can hold that bound only as a setup check behind the clock
   tree, so the model credits the block's internal clock latency and is
-  optimistic by 1.43 ns at the slow corner and 0.60 ns at the fast corner
+  optimistic by 1.39 ns at the slow corner and 0.58 ns at the fast corner
   (``core_rst_n``). The top must bound ``core_rst_n`` and ``ring_rst_n``
   itself (section 7) and must not take the models' reset arcs as that
   check.
@@ -166,13 +243,74 @@ models.
 * The models hold the ``func`` mode only. ``scan_en`` and ``scan_mode`` have
   no arcs, and scan shift is timed flat (section 2.1).
 
+2.4 Integration trial
+---------------------
+
+The view check places the block from its LEF in a small trial top and
+routes it, as a chip top would (``scripts/check_integration.tcl``, with the
+top's netlist and grid in ``tests/integration``). The block sits 150.24 um
+from the west and east edges and 150.36 um from the south and north edges,
+whole Metal2 and Metal3 pitches, so the die is 2086.56 x 1495.20 um and the
+block's pins stay on the top's 0.48 and 0.42 um tracks. Each of the 112
+ports gets a top pin of the same size on the die edge facing its block pin,
+on the same layer. The top's grid holds horizontal TopMetal2 straps 6 um
+wide at a 100 um pitch with 19 um between VDD and VSS, and a macro grid for
+``rre`` with only a TopMetal1 to TopMetal2 connect (section 4.2). The router
+then routes the 112 nets globally and in detail on Metal2 to Metal5 with
+four threads. The table gives what the trial checks in the routed
+database.
+
+=================== ===========================================================================
+Check               Passes when
+=================== ===========================================================================
+wiring              every net has wiring, and its shapes join its top pin to its block pin
+clearance           no wire or via of the top, and no TopMetal1 pad of a TopVia2, overlaps an
+                    obstruction of the block or comes closer to it than the layer's spacing
+router              the detailed router leaves no violation (markers and report)
+supply              each of the 70 straps takes a TopVia2 cut of its own net, and no cut lands
+                    on the other net's strap or off the straps
+TM2.b, TM2.bR       TopMetal2 lines of the top are 2 um apart, and 5 um where one is wider
+                    than 5 um and they run side by side for over 50 um
+=================== ===========================================================================
+
+The table gives the trial on the LEF of r14, whose obstruction covered the
+whole die, and on the LEF of run r19 with the cut-outs. The layouts of the
+two runs differ, but their pins and supply straps are the same (sections 3
+and 4.1).
+
+=============================================== ============= =============
+Figure                                          r14 LEF       r19 LEF
+=============================================== ============= =============
+nets routed                                     112 of 112    112 of 112
+nets open                                       0             0
+router violations                               0             0
+nets whose wiring overlaps an obstruction       112           0
+TopVia2 pads over the TopMetal1 obstruction     840           0
+TopVia2 cuts on each strap, VDD and VSS         36            36
+least spacing of the 6 um TopMetal2 straps      19.00 um      19.00 um
+trial run time, four threads                    0.2 s         0.2 s
+result                                          FAIL          PASS
+=============================================== ============= =============
+
+The grid keeps 12 TopMetal2 straps of each net, all of them across the
+block. Each crossing takes one column of three TopVia2 cuts, so every block
+strap has 36. The router reached every pin of the r14 LEF without a
+violation as well, with the end of each wire about 0.5 um inside the closed
+area. OpenROAD's own detailed router, in a single run outside the check on
+the layout of r14 (run r18), routed that LEF both without and with the
+cut-outs without a violation and found access to every pin. It was not run
+on the LEF of r19.
+The cut-outs keep a top's wires and vias out of the obstruction, as a
+router or DRC of the top that holds to the abstract as written requires.
+The trial places no antenna diode and checks no antenna ratio (section 10).
+
 3. Pins
 =======
 
 Every signal pin is a rectangle on the die edge, 0.20 um wide and 0.80 um
 deep, on Metal3 on the west and east edges and on Metal2 on the south edge.
 The north edge has no pin. The table gives each pin group as
-``scripts/pin_map.tcl`` reads it from the final DEF of run r14. Positions are
+``scripts/pin_map.tcl`` reads it from the final DEF of run r19. Positions are
 pin centres along the edge, x on the south edge and y on the west and east
 edges, in um from the die origin.
 
@@ -210,7 +348,7 @@ all on one edge (``tests/pin_map_bad``).
 ----------
 
 The block's supply pins are its vertical TopMetal1 straps. The table gives
-them as ``scripts/pin_map.tcl`` reads them from the special nets of run r14.
+them as ``scripts/pin_map.tcl`` reads them from the special nets of run r19.
 
 ===== ========= ====== =========== =========== ========= ========= ================
 Net   Layer     Straps Width (um)  Pitch (um)  First x   Last x    Extent in y (um)
@@ -243,34 +381,34 @@ by side for more than 50 um, in place of the 2 um of TM2.b. Straps that
 cross the block run side by side for its full 1786 um, so every pair with a
 line wider than 5 um needs the 5 um space, and lines of 5 um or less can keep
 2 um. The rule is measured on the top's GDS, because the block has no
-TopMetal2 shape (``scripts/topmetal2.py`` on the GDS of run r14).
+TopMetal2 shape (``scripts/topmetal2.py`` on the GDS of run r19).
 
 5. Static drop
 ==============
 
-The sign-off ir check of run r14 solved each rail at the power of the
+The sign-off ir check of run r19 solved each rail at the power of the
 sustained replay workload (section 11), at the typical corner and 1.2 V. The
 table gives the worst static drop of each rail.
 
 ===== ========= ============ ===================================================
 Rail  Drop (mV) Drop (%)     Feed
 ===== ========= ============ ===================================================
-VDD   0.542     0.045        ideal, over all 105 TopMetal1 pin shapes
-VSS   0.492     0.041        ideal, over all 105 TopMetal1 pin shapes
+VDD   0.766     0.064        ideal, over all 105 TopMetal1 pin shapes
+VSS   0.474     0.040        ideal, over all 105 TopMetal1 pin shapes
 ===== ========= ============ ===================================================
 
 The figure takes every TopMetal1 strap as an ideal source over its whole
 length, so it holds only the drop from the straps down to the cells. The
 specification's limit of 3% per rail covers the drops of both levels, which
-add, so 2.95% per rail (35.5 mV) is left to the top. That share covers the
+add, so 2.93% per rail (35.2 mV) is left to the top. That share covers the
 top's grid from its supply pads to the TopVia2 crossings and the drop along
 the block's straps between the crossings, which the block's figure leaves
 out.
 
-The table estimates the drop along one strap by hand, with the average
-current of 20.3 mA a rail of run r14 spread evenly over the 35 straps
-(0.58 mA each) and 11.4 ohm for the full strap length (0.021 ohm a square).
-These figures are estimates and were not solved.
+The table estimates the drop along one strap from a lumped model, with the
+average current of 20.5 mA a rail of run r19 spread evenly over the 35
+straps (0.58 mA each) and 11.4 ohm for the full strap length (0.021 ohm a
+square). These figures are estimates and were not solved.
 
 ====================================================== ========= ==========
 TopMetal2 crossings of each net                        Drop (mV) Drop (%)
@@ -286,43 +424,45 @@ evenly along the straps, or read the block's DEF flat.
 6. Clocks
 =========
 
-Each clock port drives one sg13g2_buf_8, the root of the block's own tree.
+``core_clk`` drives one sg13g2_buf_8 and ``ring_clk`` one sg13g2_buf_2,
+the roots of the block's own trees.
 The ``core_clk`` tree has a branch of its own for the five SRAM clock pins,
 which arrive about 0.6 ns ahead of the registers at the slow corner to help
 the SRAM read path. The table gives the insertion delay from the clock pin
 to the clock pins of the sinks, as ``scripts/clock_report.tcl`` reads it from
-run r14 in one session for each corner (``CHECK_CORNER``), with the sign-off
-run's parasitics at max RC for the slow corner and min RC for the fast one.
+run r19 in one session for each corner (``CHECK_CORNER``). The slow session
+reads the router's extraction of the final layout at nominal RC, and the
+fast session the fast SPEF of the views (min RC).
 Arrivals are late unless marked early, with the 5% OCV derates of the
 constraints.
 
 ======== =========== ====== ===== ===== ===== ===== ==========
 Clock    Sinks       Corner Min   Mean  Max   Skew  Early mean
 ======== =========== ====== ===== ===== ===== ===== ==========
-core_clk 3,258 flops slow   1.556 1.620 1.673 0.117 1.466
-core_clk 5 SRAMs     slow   0.993 0.999 1.010 0.017 0.904
-ring_clk 74 flops    slow   0.525 0.527 0.528 0.003 0.477
-core_clk 3,258 flops fast   0.640 0.684 0.712 0.072 0.619
-core_clk 5 SRAMs     fast   0.419 0.434 0.447 0.028 0.392
-ring_clk 74 flops    fast   0.219 0.220 0.222 0.003 0.199
+core_clk 3,258 flops slow   1.378 1.455 1.524 0.146 1.316
+core_clk 5 SRAMs     slow   0.852 0.862 0.869 0.017 0.780
+ring_clk 74 flops    slow   0.641 0.669 0.676 0.034 0.605
+core_clk 3,258 flops fast   0.600 0.633 0.661 0.061 0.573
+core_clk 5 SRAMs     fast   0.382 0.393 0.403 0.021 0.355
+ring_clk 74 flops    fast   0.274 0.282 0.286 0.012 0.256
 ======== =========== ====== ===== ===== ===== ===== ==========
 
-All times are in ns. The SRAM branch leads the registers' mean by 0.621 ns at
-the slow corner and 0.250 ns at the fast corner. Sign-off's clock check gives
-the mean arrival without derates, 1.543 and 0.651 ns for ``core_clk`` and
-0.502 and 0.210 ns for ``ring_clk`` at the slow and fast corners, and 50 ps
-of skew between the registers on port paths at the slow corner (22 ps at the
-fast corner).
+All times are in ns. The SRAM branch leads the registers' mean by 0.593 ns at
+the slow corner and 0.241 ns at the fast corner. Sign-off's clock check gives
+the mean arrival without derates, 1.433 and 0.595 ns for ``core_clk`` and
+0.652 and 0.266 ns for ``ring_clk`` at the slow and fast corners, and 49 ps
+of skew between the ``core_clk`` registers on port paths at the slow corner
+(25 ps at the fast corner).
 
 The port budgets of section 7 count from the mean clock arrival at the
 block's registers. The top must therefore clock its own registers on each
 port path at the time that the block's registers see the clock, and deliver
 ``core_clk`` to the block's pin earlier by the block's insertion delay (the
-mean without derates, 1.54 ns at the slow corner and 0.65 ns at the fast
+mean without derates, 1.43 ns at the slow corner and 0.59 ns at the fast
 one). The timing models hold this latency in their arcs from the clock pin.
-Because it changes by 0.89 ns between the corners, a tree balanced at the
+Because it changes by 0.84 ns between the corners, a tree balanced at the
 slow corner must be checked for hold at the fast corner with the fast model.
-``ring_clk`` is balanced in the same way against 0.50 and 0.21 ns, and its
+``ring_clk`` is balanced in the same way against 0.65 and 0.27 ns, and its
 ports have 20 ns budgets. No data port reaches an SRAM pin without a
 register, so the top does not see the SRAM branch.
 
@@ -330,7 +470,7 @@ register, so the top does not see the SRAM branch.
 ===============
 
 The budgets below are the external delays of the constraints, which the
-sign-off timing of run r14 met. An input budget is the time that the top may
+sign-off timing of run r19 met. An input budget is the time that the top may
 take from the clock edge at the block's registers to the data at the block's
 pin. An output budget is the time that the top needs from the block's pin to
 its own register, so the block delivers its outputs within the period less
@@ -397,8 +537,8 @@ directly, so the tester holds them high during a shift.
 
 The 3,332 flops form eight scan chains, each on one clock, so no chain needs
 a lockup latch. The table gives the chains as the layout check
-(``scripts/check_layout.tcl``) traces them in the final DEF of run r14. The
-scan shift simulation of run r14 flushed every chain of the final netlist,
+(``scripts/check_layout.tcl``) traces them in the final DEF of run r19. The
+scan shift simulation of run r19 flushed every chain of the final netlist,
 with 530 shift cycles a chain.
 
 ====== =============== ================ ========== ======
@@ -443,31 +583,32 @@ written by OpenROAD's ``write_abstract_lef`` from the same layout carries
 none of them, and the top's antenna check would then see no gate behind an
 input and no diffusion behind an output. The top must therefore use the LEF
 of the views. The table gives what the top's wires meet at each pin group, as
-``scripts/pin_map.tcl`` reads it from the final DEF of run r14, and it agrees
+``scripts/pin_map.tcl`` reads it from the final DEF of run r19, and it agrees
 with the LEF. Gate and diffusion areas are the cells' LEF figures. Wiring is
 the highest layer of the block's own wiring on the port net.
 
 ========== ===== ============================================== =========== ====== ============ =================
 Group      Ports First cell (inputs) or driver (outputs)        Gate (um2)  Diodes Drive (um2)  Wiring
 ========== ===== ============================================== =========== ====== ============ =================
-cap_*      20    sg13g2_buf_1, sg13g2_dlygate4sd1_1             0.11-0.18   3      none         Metal3 to Metal5
+cap_*      20    sg13g2_buf_1                                   0.18        4      none         Metal3 to Metal5
 out_*      34    sg13g2_buf_1                                   none        none   0.71         Metal3, Metal4
 out_ready  1     sg13g2_buf_1                                   0.18        0      none         Metal3
-seq_*      30    sg13g2_buf_1 to _4 (in), sg13g2_buf_1 (out)    0.18-0.31   2      0.71         Metal2 to Metal5
-clocks     2     sg13g2_buf_8                                   0.73        0      none         Metal3, Metal5
-resets     2     sg13g2_buf_1, sg13g2_buf_2                     0.18-0.21   0      none         Metal2
-ring_*     5     sg13g2_buf_1 to _8 (in), sg13g2_buf_1 (out)    0.18-0.73   0      0.71         Metal2 to Metal5
-scan_*     18    buffers, delay cells and gates (in),           0.11-2.02   4      0.71         Metal2, Metal3,
+seq_*      30    sg13g2_buf_1 to _8 (in), sg13g2_buf_1 (out)    0.18-0.73   2      0.71         Metal2 to Metal5
+clocks     2     sg13g2_buf_8, sg13g2_buf_2                     0.21-0.73   0      none         Metal3, Metal5
+resets     2     sg13g2_buf_1, sg13g2_buf_2                     0.18-0.21   0      none         Metal3
+ring_*     5     sg13g2_buf_1 to _8 (in), sg13g2_buf_1 (out)    0.18-0.73   0      0.71         Metal2 to Metal4
+scan_*     18    buffers, delay cells and gates (in),           0.11-2.02   6      0.71         Metal2, Metal3,
                  sg13g2_buf_2 (out)                                                             Metal5
 ========== ===== ============================================== =========== ====== ============ =================
 
-Every input drives a single buffer or delay cell, except ``scan_mode``
-(seven gate pins, 2.02 um2). Nine inputs already carry an sg13g2_antennanp
-(2.02 um2 of diffusion) beside their first gate, placed by the block's own
-antenna repair: ``cap_first``, ``cap_record[0]``, ``cap_record[1]``,
-``seq_passes[0]``, ``seq_passes[1]``, ``scan_mode``, ``scan_in[2]``,
-``scan_in[3]`` and ``scan_in[7]``. Every output is driven by an
-sg13g2_buf_1, or an sg13g2_buf_2 for ``scan_out``.
+Every input drives a single buffer or delay cell, except ``scan_en`` (three
+gate pins, 0.64 um2) and ``scan_mode`` (seven gate pins, 2.02 um2). Twelve
+inputs already carry an sg13g2_antennanp (2.02 um2 of diffusion) beside
+their first gate, placed by the block's own antenna repair: ``cap_valid``,
+``cap_first``, ``cap_record[0]``, ``cap_record[1]``, ``seq_passes[0]``,
+``seq_passes[1]``, ``scan_en``, ``scan_mode``, ``scan_in[3]``,
+``scan_in[4]``, ``scan_in[6]`` and ``scan_in[7]``. Every output is driven by
+an sg13g2_buf_1, or an sg13g2_buf_2 for ``scan_out``.
 
 The kit allows a cumulative metal to gate area ratio of 200 without a diode,
 so a gate of 0.18 um2 tolerates about 36 um2 of metal, some 180 um of a
@@ -475,11 +616,11 @@ so a gate of 0.18 um2 tolerates about 36 um2 of metal, some 180 um of a
 sign-off nor the kit's antenna deck sees these faults reliably at the block's
 edge. Sign-off judges the block alone, and the kit's deck counts a driver
 that only a higher metal joins. The top must therefore place an
-sg13g2_antennanp beside each of the 58 block inputs that have no diode
+sg13g2_antennanp beside each of the 55 block inputs that have no diode
 inside, joined to the net on the pin's layer or below, before global
 routing. It must also place one beside each of its own gates that a block
 output drives, because the driver's diffusion protects those gates only once
-it is joined. On two outputs (``out_data[16]`` and ``seq_busy``) the block
+it is joined. On two outputs (``out_data[22]`` and ``seq_busy``) the block
 joins its driver on Metal4, above the pin, and the LEF gives their diffusion
 on that layer. The top's GDS is then checked with a stricter copy of the
 kit's antenna deck, which counts a driver only from the layer on which it is
@@ -488,7 +629,7 @@ joined.
 11. Power and decoupling
 ========================
 
-The sign-off power check of run r14 ran the sustained replay workload (four
+The sign-off power check of run r19 ran the sustained replay workload (four
 passes of a full window, 215.9 us) on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C). The table gives the power
 and its parts, which overlap (internal, switching and leakage add up to the
@@ -497,17 +638,17 @@ total, as do clock, sequential, combinational and SRAM power).
 ======================= ==========
 Part                    Power (mW)
 ======================= ==========
-total                   24.40
+total                   24.54
 internal                17.91
-switching               6.44
+switching               6.58
 leakage                 0.056
-clock                   5.53
-sequential              13.81
-combinational           4.47
+clock                   5.48
+sequential              13.79
+combinational           4.67
 SRAMs                   0.60
 ======================= ==========
 
-The workload takes 5,268 nJ, and the average current is 20.3 mA a rail.
+The workload takes 5,298 nJ, and the average current is 20.5 mA a rail.
 Glitches are not counted, because the activity comes from a run without cell
 delays. The leakage includes the decap cells, which raised it from 0.008 mW
 to 0.056 mW when they were added (run r11).
@@ -517,16 +658,16 @@ and sg13g2_decap_4) before detailed routing. The table gives the
 small-signal capacitance of one cell between VDD and VSS, as
 ``scripts/decap_capacitance`` measures it in ngspice with the kit's typical
 models (mos_tt) at 1.2 V, 25 C and 1 MHz, and the count of each cell in the
-final DEF of run r14 (``--def``).
+final DEF of run r19 (``--def``).
 
 =============== ========== ========== ============= ====================
-Cell            C (fF)     Area (um2) fF per um2    Cells in run r14
+Cell            C (fF)     Area (um2) fF per um2    Cells in run r19
 =============== ========== ========== ============= ====================
-sg13g2_decap_4  17.92      7.26       2.47          4,446
-sg13g2_decap_8  35.47      12.70      2.79          59,579
+sg13g2_decap_4  17.92      7.26       2.47          4,477
+sg13g2_decap_8  35.47      12.70      2.79          59,607
 =============== ========== ========== ============= ====================
 
-The 64,025 decap cells give 2.19 nF (2,193 pF) between the rails. The
+The 64,084 decap cells give 2.19 nF (2,195 pF) between the rails. The
 capacitance of the idle logic and of the SRAMs is not counted. The static
 drop of section 5 does not change with them, because it comes from average
 currents, and no check of this project measures the dynamic drop that they
@@ -538,7 +679,7 @@ reduce.
 12.1 Sign-off notes
 -------------------
 
-The sign-off run r14 gave SIGNOFF PASS with 31 checks passed, and frozen,
+The sign-off run r19 gave SIGNOFF PASS with 31 checks passed, and frozen,
 levels and faults did not apply. The table gives the notes of the checks,
 most of which leave something out. The right-hand column says where the top
 or a later run must cover it.
@@ -546,13 +687,11 @@ or a later run must cover it.
 =============== =============================================================== =====================================
 Check           Left out                                                        Covered by
 =============== =============================================================== =====================================
-rtl             1,347 array flops paired only through the renamed list, so 229  the equivalence proof of the final
-                of 7,284 compare points rest on random cycles, and 12 bits of   netlist (``make eq``), run r12
-                ``u_detector.release_distance`` never changed in them;
-                compared with ``scan_en`` at 0, ``scan_out`` not compared
-equiv           scan logic (compared with ``scan_en`` at 0, ``scan_out`` not    scan shift simulation (run r14)
+rtl             324 of 11,325 compare points rest on 20,000 random cycles,      the equivalence proof of the final
+                compared with ``scan_en`` at 0, ``scan_out`` not compared       netlist of r19 (``make eq``)
+equiv           scan logic (compared with ``scan_en`` at 0, ``scan_out`` not    scan shift simulation (run r19)
                 compared)
-drc             metal, poly and Activ density, global and in windows            fill, then the density deck (12.2)
+drc             metal, poly and Activ density, global and in windows            ``make density``, run r19 (12.2)
 drc, lvs        the two SRAM macros, read as black boxes (the kit's)            the kit's own SRAM sign-off
 power           glitch power (activity from a run without cell delays)          margin in the top's budget
 ir              any drop above the TopMetal1 straps (ideal feed on all pins)    the top's analysis (section 5)
@@ -567,31 +706,34 @@ constrained     the reset ports, timed by their set_max_delay alone             
 coverage        3 points in constant code                                       none
 mutants         5 mutants set aside by rule without proof, one surviving        none
                 control mutant (``u_control.passes_left[1]`` stuck at 1)
-size            nothing (23,872 logic cells of the 49,000 planned)              none needed
+size            nothing (23,730 logic cells of the 49,000 planned)              none needed
 =============== =============================================================== =====================================
 
-The first clean run of the same layout, r12, failed the rtl check. The check
-pairs the registers of the RTL with those of the final netlist by name, and
-it found no partner for 1,347 array flops that the two name differently,
-for example ``u_detector.path[83]`` in the RTL and ``u_detector.path[0][0]``
-in the netlist. They are listed as renamed in the sign-off configuration,
-and the equivalence checker proves the final netlist equal to the RTL with
-registers free.
+The rtl check pairs the registers of the RTL with those of the final
+netlist by name. Run r12 failed it on 1,347 array flops, which synthesis
+named by element (``u_detector.path[0][0]``) and the check's RTL reader by
+bit of the whole array (``u_detector.path[83]``), and r14 paired them only
+through a list of renamed registers. Synthesis now names them as the RTL
+reader does (run r17), so the list is gone and all 3,332 registers pair by
+name. The equivalence checker proves the final netlist of r19 equal to the
+RTL with registers free.
 
 The project's own scripts cover the targets that the sign-off command does
-not measure. The table gives their results on the layout of r14.
+not measure. The table gives their results on the layout of r19.
 
 ================================== ===================================================
-Script                             Result on run r14
+Script                             Result on run r19
 ================================== ===================================================
 scan shift, final netlist          8 chains flushed, 530 shift cycles a chain
 four-state, RTL and final netlist  no control output unknown after reset
 adaptation latency, RTL            9 cycles on sample slots, 10 on skip slots, limit 10
 adaptation latency, final netlist  9 cycles on sample slots, 10 on skip slots, limit 10
-loop accumulate slack, slow        +1.142 ns at the least (canceller)
+loop accumulate slack, slow        +1.124 ns at the least (equalizer)
 clock report, pin map, TopMetal2   passed (sections 3, 4 and 6)
-decap capacitance                  2,193 pF (section 11)
+decap capacitance                  2,195 pF (section 11)
 view check                         passed at both corners (section 2.2)
+fill timing, filled layout         setup +0.969 ns (slow), hold +0.089 ns (fast)
+density                            every drawn layer within limits (section 12.2)
 ================================== ===================================================
 
 The sign-off command does not check the top's wires at the block's pins
@@ -599,34 +741,61 @@ for antennas (section 10), TM2.bR in the top's straps (section 4.2), the
 top's timing against the block's models, or the test of the SRAMs (section
 9).
 
-12.2 Density
-------------
+12.2 Metal fill and density
+---------------------------
 
-The kit's density deck (``run_drc.py --density_only``) was run on the GDS of
-run r14 apart from sign-off, as run r13. The table gives the density of each
-layer over the whole die and the number of 800 x 800 um windows below the
-kit's 25% coverage (AFil.g2 and MnFil.h).
+The block carries its own metal fill on Metal1 to Metal5 and TopMetal1,
+because the LEF closes those layers over the die and the top cannot fill
+them there. The fill shapes lie in the block's top cell on the kit's filler
+datatype (22), and the DEF holds them as fill. The table gives the rules of
+the fill, whose derivation is in section 12.7 of the datasheet.
 
-============ =========== ============= =================
-Layer        Density     Limits        Windows below 25%
-============ =========== ============= =================
-Activ        36.27%      35% to 55%    0
-GatPoly      24.83%      15% or more   no window rule
-Metal1       38.11%      35% to 60%    0
-Metal2       15.47%      35% to 60%    8
-Metal3       17.81%      35% to 60%    8
-Metal4       18.63%      35% to 60%    8
-Metal5       6.38%       35% to 60%    8
-TopMetal1    8.62%       25% to 70%    no window rule
-TopMetal2    0.00%       25% to 70%    no window rule
-============ =========== ============= =================
+============ ================================= ============= ========================================
+Layers       Shapes                            Spacing       Keep-out
+============ ================================= ============= ========================================
+Metal1-4     5, 2 and 1 um squares and bars    0.6 um        0.84 um from other shapes of the layer,
+                                                             2 um from clock wires, 1 um from clock
+                                                             wires on the layers above and below;
+                                                             off the SRAMs, and Metal1 off every cell
+Metal5       5 x 2 um bars and smaller         0.8 um        as Metal1-4, over the SRAMs too
+TopMetal1    10 and 5 um squares and bars      3 um          3 um from the supply straps
+TopMetal2    none                              -             the top's layer
+============ ================================= ============= ========================================
 
-The decap cells of run r11 brought Activ and Metal1 within their limits,
-from 28.64% and 25.54% in run r09, and raised GatPoly, which already
-passed, from 18.77%. The block's GDS holds no metal fill, so Metal2 to Metal5 and
-TopMetal1 lie below the kit's minimum density, and Metal2 to Metal5 miss it
-in windows that lie inside the block. Fill must therefore be added inside
-the block, where the top cannot reach past the LEF's obstructions, and the
-block timed again with its parasitics before the GDS is merged. TopMetal2 is
-the top's layer, and the global rules apply to the whole chip, where the
-top's TopMetal2 straps over the block also count.
+The kit's density deck (``make density``: ``run_drc.py --density_only`` and
+a measure of every 800 um window on the deck's grid) gave these figures on
+the GDS of run r19. Every layer that the block draws lies within the kit's
+limits over the die and in every window.
+
+============ =========== ============= ============== ==============
+Layer        Density     Limits        Least window   Largest window
+============ =========== ============= ============== ==============
+Activ        36.25%      35% to 55%    35.50%         38.57%
+GatPoly      24.82%      15% or more   no window rule no window rule
+Metal1       41.95%      35% to 60%    41.67%         42.79%
+Metal2       38.22%      35% to 60%    26.77%         40.02%
+Metal3       39.44%      35% to 60%    28.35%         41.15%
+Metal4       43.28%      35% to 60%    32.12%         43.04%
+Metal5       42.39%      35% to 60%    34.14%         42.20%
+TopMetal1    38.15%      25% to 70%    no window rule no window rule
+TopMetal2    0.00%       25% to 70%    no window rule no window rule
+============ =========== ============= ============== ==============
+
+Window limits are 25% to 75% on Metal1 to Metal5 and 25% to 65% on Activ.
+The least Metal2 window (x 400 to 1,200 um, y 0 to 800 um, over the south
+records and the logic) keeps 1.8 points over its minimum, so the top
+should not cut the block's fill. TopMetal2 is left empty, and TM2.c is the
+only rule that the deck reports. The top fills TopMetal2 over the whole
+chip, over the block too, with its own fill and straps, and keeps its
+TopMetal2 fill the kit's 3 um from its own straps. The global rules of
+every layer apply to the whole chip, where the block counts with the
+figures above.
+
+The sign-off command runs the kit's density rules only when its ``density``
+option is set, and its help names no layer that a block may leave to the
+top. The kit's rules hold TopMetal2 to a 25% minimum, which the block
+leaves to the top, so the option is off and ``make density`` stands in. The fill adds to the capacitance that
+the router's extraction gives, and the views' SPEF files and timing models
+hold it. The extraction of sign-off does not read fill, so its slack
+figures are those of the unfilled wiring, and ``make fill-timing`` times
+the filled layout with the views' parasitics (datasheet 12.7).

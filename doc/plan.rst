@@ -687,21 +687,82 @@ The 3,332 flops form 8 chains stitched by location: chain 0 holds the 74
 -------------
 
 The ``core_clk`` tree starts in the south channel and is built from the
-centre of the band. The SRAM clock pins get their own branch, about 0.5 ns
-ahead of the registers' mean arrival, which helps the read path and the hold
-requirement of the SRAM inputs. The ring domain has its own small tree next
-to the south pins. After the tree the SDC is read again with the tree built, so port budgets
-count from the propagated mean arrival, and timing is repaired at the slow
-and fast corners. On the final layout of run r14 the ``core_clk`` registers
-see 1.48 to 1.61 ns of insertion at the slow corner (0.12 ns of skew), the
-SRAM pins 0.94 to 0.95 ns, 0.60 ns ahead of the registers' mean, and the
-``ring_clk`` registers 0.51 ns (``scripts/clock_report.tcl``, late arrivals
-with the 5% derate).
+centre of the band. The SRAM clock pins get their own branch, about 0.6 ns
+ahead of the registers' mean arrival at the slow corner, which helps the
+read path and the hold requirement of the SRAM inputs. The ring domain has
+its own small tree next to the south pins. After the tree the SDC is read
+again with the tree built, so port budgets count from the propagated mean
+arrival, and timing is repaired at the slow and fast corners. On the final
+layout of run r19 (commit 6acecf5) the ``core_clk`` registers see 1.38 to
+1.52 ns of insertion at the slow corner (0.15 ns of skew), the SRAM pins
+0.85 to 0.87 ns, 0.59 ns ahead of the registers' mean, and the ``ring_clk``
+registers 0.64 to 0.68 ns (``scripts/clock_report.tcl``, late arrivals with
+the 5% derate).
 
 The record output registers are not placed in rows along the record pin
-edges, as first planned. Their read paths are the block's worst setup paths
-after routing, with 0.98 ns of slack in run r14, so no placement guidance is
-used.
+edges, as first planned. In run r19 their read paths keep 1.32 ns of setup
+slack at the least, against 1.11 ns on the block's worst path (a canceller
+coefficient update), so no placement guidance is used.
+
+12.7 Metal fill
+---------------
+
+The kit asks for 35 to 60% of each layer from Metal1 to Metal5 over the
+die, 25 to 75% in every 800 um window, and 25 to 70% of TopMetal1. The
+routing alone covers Metal2 to Metal5 with 6 to 19%, so a stage after the
+ECO draws fill shapes on Metal1 to Metal5 and TopMetal1 in the free part of
+the core and loads them into the database (``flow/metal_fill.tcl``). The
+DEF, the GDS and the router's extraction then hold them. TopMetal2 gets no
+fill, because it belongs to the top, which fills it over the whole chip. The
+SRAMs draw Metal1 to Metal4 themselves, so fill on those layers stays off
+their outlines. Metal1 fill also stays off every cell outline, because a
+cell's abstract does not hold all of its Metal1.
+
+The keep-out follows from the coupling that a fill edge adds to a wire. The
+table gives the capacitance of a minimum-width wire (0.2 um) over the layer
+below with one parallel shape at the given distance, in fF/um, from the
+kit's nominal extraction rules. At 0.21 um the figure is the coupling to
+the neighbour alone.
+
+======== ============ ============ ============ ============ =============
+Layer    at 0.21 um   at 0.42 um   at 0.84 um   at 2.10 um   alone (2.52)
+======== ============ ============ ============ ============ =============
+Metal2   0.117        0.0878       0.0654       0.0575       0.0588
+Metal3   0.117        0.0860       0.0620       0.0500       0.0487
+Metal4   0.118        0.0865       0.0632       0.0480       0.0471
+Metal5   0.118        0.0860       0.0635       0.0482       0.0466
+======== ============ ============ ============ ============ =============
+
+Fill keeps 0.84 um, twice the kit's least fill spacing, from every other
+shape of its layer. A fill edge there adds at most 0.017 fF/um to a wire,
+under a seventh of the 0.117 fF/um that a signal on the next track at
+minimum spacing couples, so the fill loads no wire more than one more
+neighbour would. At the kit's 0.42 um it would add up to 0.039 fF/um. Clock
+wires keep 2 um on their own layer, where a fill edge adds under
+0.002 fF/um, and 1 um on the layers directly above and below, so that the
+latency and skew of the trees stay as routed. TopMetal1 fill keeps the
+kit's 3 um from the straps. The settings are in ``flow/metal_fill.json``.
+
+The shapes are placed largest first, and each size fills what the larger
+ones left. Metal1 to Metal4 take squares and bars of 5, 2 and 1 um, 0.6 um
+apart. Metal5 is nearly empty, so it takes bars of 5 x 2 um and smaller
+shapes 0.8 um apart, which keeps it well under 60%. TopMetal1 takes squares
+and bars of 10 and 5 um, 3 um apart. No shape is wider than the kit allows
+(5 um, and 10 um on TopMetal1).
+
+The router's extraction reads the fill, while the extraction of sign-off
+does not. On the layout of run r16 the fill adds 5.8% to the capacitance of
+all nets, 2.5% to the clock nets and 2.3% to the median signal net. Timing
+with the views' parasitics, which come from that extraction
+(``make fill-timing``), held as the table shows.
+
+================================ ============ ============
+Check                            without fill with fill
+================================ ============ ============
+setup, slow corner, ``func``     +0.997 ns    +0.969 ns
+hold, slow corner                +0.333 ns    +0.336 ns
+hold, fast corner                +0.084 ns    +0.089 ns
+================================ ============ ============
 
 13. Verification
 ================

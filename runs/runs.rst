@@ -29,8 +29,15 @@ r12  first clean make signoff       GDS          +0.984    0.000    +0.089 0    
 r13  density deck on the GDS        GDS          -         -        -      -        -     -            Metal2-5, TopMetal1 low
 r14  clean make signoff             GDS          +0.984    0.000    +0.089 0        0     454,386      SIGNOFF PASS
 r15  release run                    GDS          +0.984    0.000    +0.089 0        0     454,386      SIGNOFF PASS, release
+r16  metal fill, density deck       GDS          +0.969    0.000    +0.089 0        0     453,642      density met, TopMetal2 top
+r17  rtl check at each commit       rtl check    -         -        -      -        -     -            cause found, list removed
+r18  SPEF units, trial top          views        -         -        -      -        0     -            trial passes, r14 LEF fails
+r19  clean make signoff, filled     GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS
+r20  release run                    GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
-counted, r07 after the tree and repair). Hold, overflow and DRC are not measured before the tree and the
+counted, r07 after the tree and repair). The timing of r16 comes from the
+router's extraction with the metal fill, and that of r19 and r20 from the
+sign-off command's, which does not read the fill. Hold, overflow and DRC are not measured before the tree and the
 router.

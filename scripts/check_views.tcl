@@ -8,8 +8,9 @@ set script [file join [file dirname [file normalize [info script]]] views_bounda
 # The models hold each port net as its lumped capacitance, so the driver's
 # resistive shielding and the slew at the far end of the net are lost. The
 # error stays below that net's own Elmore delay and was measured at about half
-# of it. The largest Elmore delay of a timed port net is 58 ps (cap_valid at
-# the slow corner, 908 ohm and 0.125 pF), so the tolerance is half of that.
+# of it. The largest Elmore delay of a timed port net is 57 ps (scan_in[1] at
+# the slow corner, 906 ohm and 0.135 pF), so the tolerance is about half of
+# that.
 set tolerance_ps 30.0
 
 # Ports in the order of the constraints, first pattern that matches. The
