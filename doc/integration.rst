@@ -792,9 +792,10 @@ every layer apply to the whole chip, where the block counts with the
 figures above.
 
 The sign-off command runs the kit's density rules only when its ``density``
-option is set, and its help names no layer that a block may leave to the
-top. The kit's rules hold TopMetal2 to a 25% minimum, which the block
-leaves to the top, so the option is off and ``make density`` stands in. The fill adds to the capacitance that
+option is set, and it cannot leave a layer out. Run once on the layout of
+r19, the option failed the block on TM2.c alone, the 25% minimum of
+TopMetal2, and passed every other rule (run r21). It is therefore off, and
+``make density`` stands in. The fill adds to the capacitance that
 the router's extraction gives, and the views' SPEF files and timing models
 hold it. The extraction of sign-off does not read fill, so its slack
 figures are those of the unfilled wiring, and ``make fill-timing`` times

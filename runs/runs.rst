@@ -34,6 +34,7 @@ r17  rtl check at each commit       rtl check    -         -        -      -    
 r18  SPEF units, trial top          views        -         -        -      -        0     -            trial passes, r14 LEF fails
 r19  clean make signoff, filled     GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS
 r20  release run                    GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS, release
+r21  sign-off density option        drc          -         -        -      -        1     -            fails on TM2.c alone, off
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops

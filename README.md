@@ -67,9 +67,10 @@ Open, each with its figure:
   slack figures are those of the unfilled wiring. The router's extraction
   does, and the filled layout keeps +0.969 ns of setup and +0.089 ns of
   hold (`make fill-timing`).
-- The sign-off command's density option is off, because the kit's rules
-  hold TopMetal2 to a 25% minimum and TopMetal2 is the top's layer.
-  `make density` runs the same deck and counts every rule but TopMetal2's.
+- The sign-off command's density option is off. Run once on this layout,
+  it failed only on TM2.c, the kit's 25% minimum of TopMetal2, which is the
+  top's layer (r21). `make density` runs the same deck and counts every
+  rule but TopMetal2's.
 - No bench case reaches the slip bound of 63 skips a pass (about 4,190
   cycles), so the longest measured pass is 4,143 cycles (review V4).
 - A later pass can lock one sample away from the first, so the written pass
