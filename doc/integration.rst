@@ -696,6 +696,7 @@ drc, lvs        the two SRAM macros, read as black boxes (the kit's)            
 power           glitch power (activity from a run without cell delays)          margin in the top's budget
 ir              any drop above the TopMetal1 straps (ideal feed on all pins)    the top's analysis (section 5)
 corners         real min and max extraction (nominal RC times 0.88 and 1.12)    none at this level
+slack           the metal fill, which the extraction of sign-off does not read  ``make fill-timing``, run r19 (12.2)
 routing         some LEF58_ENCLOSURE rules, and the spacing of the clock nets'  DRC deck, which passed
                 non-default rule (held to the LEF's spacing)
 crossings       the ``shift`` mode, the scan bypass of ``core_rst_n`` (listed,  testbench and scan shift simulation,

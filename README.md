@@ -106,9 +106,9 @@ sign-off run and the project's own scripts (`make own-checks`: scan shift
 through every chain, four-state on the RTL and the netlist, latency on the
 RTL and the final netlist, loop slack, clock report at both corners, pin
 map, TopMetal2, decap capacitance, the view check with its integration
-trial, timing of the filled layout and the kit's density deck). It takes
-about 45 minutes, most of it in the sign-off command's DRC and the density
-deck. The build folder `build/` should be a link to a folder outside the
+trial, timing of the filled layout and the kit's density deck). It took
+36 minutes in run r19, most of it in the sign-off command's DRC and the
+density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
