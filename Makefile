@@ -14,6 +14,7 @@ SIGNOFF   := signoff/rre.toml
 
 include tools/tools.mk
 -include flow/flow.mk
+include eco/eco.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
 # reruns when their content changes and not when their dates do.

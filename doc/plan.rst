@@ -26,6 +26,12 @@ in the interface specification (doc/interface.rst). This document is the
 specification of everything behind them, and the reference model in
 ``model/`` implements it bit for bit.
 
+This datasheet describes release 1.2. Release 1.2 is an engineering change
+on the layout of release 1.1, and the two differ only in how a later pass
+of a retry starts its timing loop (section 5.7). The RTL, model and
+testbench of release 1.1 are kept unchanged, and ``eco/`` holds the change
+as patches against them.
+
 2. Units and pipeline
 =====================
 
@@ -178,6 +184,11 @@ phase register PH                16      1/16384 sample, holds -2048 to 18432
 integral I                       14      saturating at -8192 and 8191
 timing error e_t                 12
 integral sum before saturation   19      I + ((e_t <<< 6) >>> ki), exact at ki 0
+net wraps W                      5       -7 to 7 by update 767 (section 5.7)
+excess phase E                   19      16384 W + PH
+kept sums S1, S2                 27      256 values of E each
+kept line L                      17      -18432 to 34816
+kept integral K                  14      as I
 ================================ ======= ===========================================
 
 4. Crosstalk canceller
@@ -310,8 +321,10 @@ pass of 4,096 outputs. A phase that swings across both thresholds can slip
 every 33 updates, which gives at most 63 skips and 62 stalls in a pass
 (section 9.2).
 
-At the start of every pass PH takes PHASE_INIT and the pending flags clear.
-The integral I is set to 0 when a retry starts and carries from pass to pass.
+At the start of pass 1 PH takes PHASE_INIT and the pending flags clear. A
+later pass starts from the timing that pass 1 kept (section 5.7). The
+integral I is set to 0 when a retry starts and carries from pass to pass
+unless timing was kept.
 
 5.6 Lock range
 --------------
@@ -365,15 +378,69 @@ in a pass of 4,126 slots. The run ``offset_p64`` of the bench, which holds
 
 A locked case comes nowhere near the bound of 63 skips of section 5.5.
 
-Each pass restarts the phase at PHASE_INIT with the integral carried over.
-Where the signal phase lies near half a sample from PHASE_INIT, a later pass
-can lock one sample away from the first one, so the written pass can be
-framed one bit earlier or later than pass 1. In the reference model, 13 of
-72 four-pass retries at -1/286, 0 and +1/286 (eight starting phases, seeds
-101 to 103) changed their framing between passes, every one at a signal
-phase of 3/8, 1/2 or 5/8, and none had bit errors after output 1,024. With the
-former TIMING of 0x0090, 2 of 48 such retries at 0 and 1/2000 did. The
-decoder's framing must allow for one bit either way.
+In release 1.1 every pass restarted the phase at PHASE_INIT with the
+integral carried over. Where the signal phase lay near half a sample from
+PHASE_INIT, a later pass could lock one sample away from the first one, and
+the written pass could be framed one bit earlier or later than pass 1. In
+the reference model of release 1.1, 13 of 72 four-pass retries at -1/286, 0
+and +1/286 (eight starting phases, seeds 101 to 103) changed their framing
+between passes. Section 5.7 removes this.
+
+5.7 Timing kept from pass 1
+---------------------------
+
+Pass 1 of a retry keeps the straight line that its phase follows once it
+has locked, and every later pass starts on that line. A later pass
+therefore needs no acquisition, and output k of every pass comes from the
+same channel bit as output k of pass 1.
+
+Loop updates are counted from 1 in each pass, so update u is the one made
+by valid z number u (from 0). W(u) is the net number of wraps up to and
+including update u: +1 for each wrap that makes a skip pending and -1 for
+each that makes a stall pending, whether or not the slip is later applied.
+The excess phase after update u is
+
+   E(u) = 16384 * W(u) + PH(u)
+
+where PH(u) is the phase register after update u. E does not change at a
+wrap, so a slip pending or applied near the keep point does not disturb it.
+Pass 1 sums E over two blocks of 256 updates:
+
+   S1 = sum of E(u) for u = 256 to 511
+   S2 = sum of E(u) for u = 512 to 767
+
+After update 767 of pass 1 the timing is kept:
+
+   L = sat((5 * S1 - 3 * S2) >>> 9, -18432, 34816)
+   K = sat((S2 - S1) >>> 10, -8192, 8191), or 0 when ki is 15
+
+L is the line through the two block means, extended back to the start of
+the pass, and K is its slope in integral units (a step of K >>> 6 per
+update). Both stay kept until the next retry starts. Every later pass of
+the retry then starts as follows:
+
+* PH takes L - 16384 with a skip pending if L > 18432, L + 16384 with a
+  stall pending if L < -2048, and L otherwise. The pending slip is applied
+  to the first slot of the pass.
+* I takes K and holds it through the pass, as at an integral shift of 15.
+  The proportional term and every wrap and slip rule work as in pass 1.
+
+A stall in the first slot makes an output from the emptied window, and a
+skip there takes the window's first sample without an output, so the pass
+starts on the line in either case. Because |W| grows by at most 1 every
+127 updates in one direction (section 5.5), |W| is at most 7 by update 767
+and E fits in 19 bits.
+
+A pass 1 that ends before update 767 keeps nothing. That happens when
+seq_window_len is below 753 (the pass makes seq_window_len + 15 valid z).
+Every later pass of such a retry then starts as pass 1 did, with PH from
+PHASE_INIT and no slip pending, and the integral carries from the previous
+pass and adapts. Its framing can differ from pass 1 as in release 1.1.
+
+A pass 1 whose phase slips a whole cycle after update 767 (seen only at
+the edges of the lock range) is framed otherwise after that point. The
+later passes follow the kept line and are framed as pass 1 was over
+updates 256 to 767.
 
 6. Equalizer
 ============
@@ -499,8 +566,8 @@ detected bits, in seq_passes + 1 passes. Every pass starts with the window's
 first sample, sets the canceller delay lines, the
 interpolator window (with its past-end flags and update vectors) and the
 equalizer window to 0, clears the path metrics and survivors, and loads PH
-from PHASE_INIT.
-Coefficients and the integral carry over. Because the delay lines start at
+and the slip flags as section 5.7 gives. Coefficients carry over, and so
+does the integral unless pass 1 kept its timing. Because the delay lines start at
 0 and the neighbor reads run one sample ahead, the neighbor sample at the
 window's first index is never read. Every canceller tap and update-vector
 entry whose neighbor index is at or below seq_window_first is 0, in every
@@ -516,10 +583,11 @@ pass starts, so no update of one pass overlaps the next. A pass ends after
 exactly seq_window_len detected bits, whatever the slips. Only the last pass
 writes the output record, so it never holds more than 4,096 bits.
 
-The longest pass is 4,096 + 15 + 63 skip slots (section 5.5), 4,174 slots,
+The longest pass is 4,096 + 15 + 63 skip slots (section 5.5), and one more
+where a later pass starts with a skip pending (section 5.7), 4,175 slots,
 plus the fill of the record output registers, the pipeline drain and the
 output write. The bench measures at most 16 cycles beyond the slots of a
-pass, so the longest pass is about 4,190 cycles against the limit of 4,200.
+pass, so the longest pass is about 4,191 cycles against the limit of 4,200.
 A locked loop slips at most 16 times in a pass (section 5.6), and the
 longest pass of the bench is 4,143 cycles (case ``full_p128``, whose
 integral sits on its rail). No bench case reaches the bound.
