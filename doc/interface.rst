@@ -108,7 +108,9 @@ of ``seq_done``, divided by the number of passes. It is at most 4,200.
 4. Output stream
 ================
 
-Word w of the output record holds bits 8w to 8w+7 of the pass. Bit k of the
+Word w of the output record holds bits 8w to 8w+7 of the pass. Bit k of
+the written pass comes from the same channel bit as bit k of pass 1 when the
+window is at least 753 bits long (plan, section 5.7). Bit k of the
 word is in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]``
 its reliability code, where 0 marks an erasure. Nibbles past the window's
 last bit are 0. Words are streamed in order, from the first word written,

@@ -442,6 +442,34 @@ the edges of the lock range) is framed otherwise after that point. The
 later passes follow the kept line and are framed as pass 1 was over
 updates 256 to 767.
 
+The table compares both releases in the reference model on four-pass
+retries over the window 0 to 4,095 at the reset settings
+(``scripts/framing_sweep.py``, run record r22). A pass is framed by its
+alignment to the channel's bits over outputs 1,024 to 4,031, as in section
+5.6, and a retry counts as changed when a later pass is framed otherwise
+than pass 1. The error figures are those of the written pass. The design
+sweep is the one of section 5.6, on which the change was designed. The
+held-out sweep uses seeds 201 and 202, which were not used before the
+change was fixed, at 16 starting phases 1/16 of a sample apart and the
+offsets -1/286, -1/500, 0, +1/500 and +1/286.
+
+========= ======= ======= ========== ============================ ===========================
+Sweep     Release Retries Changed    Errors after output 1,024    Errors over the pass
+========= ======= ======= ========== ============================ ===========================
+design    1.1     72      13         0 of 216,576                 177 of 290,304 (0.061%)
+design    1.2     72      0          0 of 216,576                 106 of 290,304 (0.037%)
+held-out  1.1     160     22         215 of 481,280 (0.045%)      820 of 645,120 (0.127%)
+held-out  1.2     160     1          0 of 481,280                 319 of 645,120 (0.049%)
+========= ======= ======= ========== ============================ ===========================
+
+The one retry of the held-out sweep that still changes is at +1/286, phase
+1/2 and seed 202, where pass 1 itself slips a cycle after update 767 and
+makes 190 errors after output 1,024, in both releases. Its three later
+passes are framed as pass 1 was over the keep span and make no error after
+output 1,024, while release 1.1's last pass made 213. Pass 1 is unchanged,
+so the lock range stays -1/286 to +1/286 (``model/lock_range.py
+--expect 286`` on the patched model).
+
 6. Equalizer
 ============
 
