@@ -184,11 +184,14 @@ phase register PH                16      1/16384 sample, holds -2048 to 18432
 integral I                       14      saturating at -8192 and 8191
 timing error e_t                 12
 integral sum before saturation   19      I + ((e_t <<< 6) >>> ki), exact at ki 0
-net wraps W                      5       -7 to 7 by update 767 (section 5.7)
-excess phase E                   19      16384 W + PH
-kept sums S1, S2                 27      256 values of E each
-kept line L                      17      -18432 to 34816
-kept integral K                  14      as I
+net wraps NW                     5       -4 to 4 by update 511 (section 5.7)
+excess phase XP                  19      16384 NW + PH
+kept sums S1, S2, S3             25      128 values of XP each
+bend S1 - 2 S2 + S3              27
+line 7 S1 - 3 S3                 28      before the shift and saturation
+slope S3 - S1                    26      before the shift and saturation
+kept line KL                     17      -18432 to 34816
+kept integral KS                 14      as I
 ================================ ======= ===========================================
 
 4. Crosstalk canceller
@@ -316,8 +319,8 @@ pending together. A stall slot carries the wrapped phase, so the interpolator re
 window one sample later. Because PH and the pending flags load at the end of
 cycle 6, slot s's loop update first affects slot s+7. The step limit of
 1/128 and the 1/4 of hysteresis leave at least 33 loop updates between two
-slips. A phase that drifts one way therefore slips at most 33 times in a
-pass of 4,096 outputs. A phase that swings across both thresholds can slip
+slips, and at least 128 between two slips the same way. A phase that
+drifts one way therefore slips at most 33 times in a pass of 4,096 outputs. A phase that swings across both thresholds can slip
 every 33 updates, which gives at most 63 skips and 62 stalls in a pass
 (section 9.2).
 
@@ -391,84 +394,99 @@ between passes. Section 5.7 removes this.
 
 Pass 1 of a retry keeps the straight line that its phase follows once it
 has locked, and every later pass starts on that line. A later pass
-therefore needs no acquisition, and output k of every pass comes from the
-same channel bit as output k of pass 1.
+therefore needs no acquisition. Where pass 1 has kept its line (a window of
+at least 497 bits whose pass 1 runs straight over the keep span), output k
+of every pass comes from the same channel bit as output k of pass 1 over
+that span and as long as pass 1 holds its framing.
 
 Loop updates are counted from 1 in each pass, so update u is the one made
-by valid z number u (from 0). W(u) is the net number of wraps up to and
-including update u: +1 for each wrap that makes a skip pending and -1 for
+by valid z number u (from 0). The net wraps NW(u) count the wraps up to and
+including update u, +1 for each wrap that makes a skip pending and -1 for
 each that makes a stall pending, whether or not the slip is later applied.
 The excess phase after update u is
 
-   E(u) = 16384 * W(u) + PH(u)
+   XP(u) = 16384 * NW(u) + PH(u)
 
-where PH(u) is the phase register after update u. E does not change at a
-wrap, so a slip pending or applied near the keep point does not disturb it.
-Pass 1 sums E over two blocks of 256 updates:
+where PH(u) is the phase register after update u. XP does not change at a
+wrap, so a slip pending or applied near the keep span does not disturb it.
+Pass 1 sums XP over three blocks of 128 updates:
 
-   S1 = sum of E(u) for u = 256 to 511
-   S2 = sum of E(u) for u = 512 to 767
+   S1 = sum of XP(u) for u = 128 to 255
+   S2 = sum of XP(u) for u = 256 to 383
+   S3 = sum of XP(u) for u = 384 to 511
 
-After update 767 of pass 1 the timing is kept:
+After update 511 of pass 1 the line through the first and last block means
+is kept if the middle mean lies within a quarter of a sample of it, that is
+if |S1 - 2 * S2 + S3| is at most 4096 * 128:
 
-   L = sat((5 * S1 - 3 * S2) >>> 9, -18432, 34816)
-   K = sat((S2 - S1) >>> 10, -8192, 8191), or 0 when ki is 15
+   KL = sat((7 * S1 - 3 * S3) >>> 9, -18432, 34816)
+   KS = sat(((S3 - S1) >>> 9) + 32, -8192, 8191), or 0 when ki is 15
 
-L is the line through the two block means, extended back to the start of
-the pass, and K is its slope in integral units (a step of K >>> 6 per
-update). Both stay kept until the next retry starts. Every later pass of
-the retry then starts as follows:
+KL is the line extended back to the start of the pass (at u = -1/2). KS is
+its slope in integral units, rounded so that the step KS >>> 6 is the
+slope per update rounded half up. Both stay kept until the next retry
+starts. Every later pass of the retry then starts as follows:
 
-* PH takes L - 16384 with a skip pending if L > 18432, L + 16384 with a
-  stall pending if L < -2048, and L otherwise. The pending slip is applied
-  to the first slot of the pass.
-* I takes K and holds it through the pass, as at an integral shift of 15.
+* PH takes KL - 16384 with a skip pending if KL > 18432, KL + 16384 with a
+  stall pending if KL < -2048, and KL otherwise. The pending slip is
+  applied to the first slot of the pass.
+* I takes KS and holds it through the pass, as at an integral shift of 15.
   The proportional term and every wrap and slip rule work as in pass 1.
 
 A stall in the first slot makes an output from the emptied window, and a
 skip there takes the window's first sample without an output, so the pass
-starts on the line in either case. Because |W| grows by at most 1 every
-127 updates in one direction (section 5.5), |W| is at most 7 by update 767
-and E fits in 19 bits.
+starts on the line in either case. The start slip may come within 33
+updates of the pass's first wrap, and it is the only exception to the
+spacing of section 5.5. A phase that keeps drifting one way wraps at most
+once every 128 updates (section 5.5), so |NW| is at most 4 by update 511
+and XP fits in 19 bits.
 
-A pass 1 that ends before update 767 keeps nothing. That happens when
-seq_window_len is below 753 (the pass makes seq_window_len + 15 valid z).
-Every later pass of such a retry then starts as pass 1 did, with PH from
-PHASE_INIT and no slip pending, and the integral carries from the previous
-pass and adapts. Its framing can differ from pass 1 as in release 1.1.
+Nothing is kept when pass 1 ends before update 511 (seq_window_len below
+497, since a pass makes seq_window_len + 15 valid z) or when its block
+means bend by more than a quarter sample, as they do when pass 1 is still
+acquiring or slips a cycle within the span. Every later pass of such a
+retry starts exactly as pass 1 did, with PH from PHASE_INIT, no slip
+pending and the integral at 0, and the integral adapts. Its framing can
+still differ from pass 1's, but much less often than in release 1.1 (run
+record r22).
 
-A pass 1 whose phase slips a whole cycle after update 767 (seen only at
+A pass 1 whose phase slips a whole cycle after update 511 (seen only at
 the edges of the lock range) is framed otherwise after that point. The
-later passes follow the kept line and are framed as pass 1 was over
-updates 256 to 767.
+later passes follow the kept line and are framed as pass 1 was over the
+keep span.
 
 The table compares both releases in the reference model on four-pass
-retries over the window 0 to 4,095 at the reset settings
-(``scripts/framing_sweep.py``, run record r22). A pass is framed by its
-alignment to the channel's bits over outputs 1,024 to 4,031, as in section
-5.6, and a retry counts as changed when a later pass is framed otherwise
-than pass 1. The error figures are those of the written pass. The design
-sweep is the one of section 5.6, on which the change was designed. The
-held-out sweep uses seeds 201 and 202, which were not used before the
-change was fixed, at 16 starting phases 1/16 of a sample apart and the
-offsets -1/286, -1/500, 0, +1/500 and +1/286.
+retries at the reset settings (``scripts/framing_sweep.py``, run record
+r22). A full window's pass is framed by its alignment to the channel's bits
+over outputs 1,024 to 4,031, as in section 5.6, a short window's over its
+second half, and a retry counts as changed when a later pass is framed
+otherwise than pass 1. The error figures are those of the written pass.
+The design sweep is the one of section 5.6, on which the change was
+designed. The held-out sweep uses seeds 201 and 202, which were not used
+before the change was fixed, at 16 starting phases 1/16 of a sample apart
+and the offsets -1/286, -1/500, 0, +1/500 and +1/286. The short sweep runs
+windows of 300, 500, 700 and 1,000 bits at the design sweep's offsets and
+phases on seeds 301 and 302.
 
-========= ======= ======= ========== ============================ ===========================
-Sweep     Release Retries Changed    Errors after output 1,024    Errors over the pass
-========= ======= ======= ========== ============================ ===========================
-design    1.1     72      13         0 of 216,576                 177 of 290,304 (0.061%)
-design    1.2     72      0          0 of 216,576                 106 of 290,304 (0.037%)
-held-out  1.1     160     22         215 of 481,280 (0.045%)      820 of 645,120 (0.127%)
-held-out  1.2     160     1          0 of 481,280                 319 of 645,120 (0.049%)
-========= ======= ======= ========== ============================ ===========================
+========= ======= ======= ======= ============================ ===========================
+Sweep     Release Retries Changed Errors in the aligned span   Errors over the pass
+========= ======= ======= ======= ============================ ===========================
+design    1.1     72      13      0 of 216,576                 177 of 290,304 (0.061%)
+design    1.2     72      0       0 of 216,576                 112 of 290,304 (0.039%)
+held-out  1.1     160     22      215 of 481,280 (0.045%)      820 of 645,120 (0.127%)
+held-out  1.2     160     1       0 of 481,280                 321 of 645,120 (0.050%)
+short     1.1     192     32      0 of 60,000                  550 of 120,000 (0.458%)
+short     1.2     192     2       0 of 60,000                  393 of 120,000 (0.328%)
+========= ======= ======= ======= ============================ ===========================
 
 The one retry of the held-out sweep that still changes is at +1/286, phase
-1/2 and seed 202, where pass 1 itself slips a cycle after update 767 and
+1/2 and seed 202, where pass 1 itself slips a cycle after the keep span and
 makes 190 errors after output 1,024, in both releases. Its three later
 passes are framed as pass 1 was over the keep span and make no error after
-output 1,024, while release 1.1's last pass made 213. Pass 1 is unchanged,
-so the lock range stays -1/286 to +1/286 (``model/lock_range.py
---expect 286`` on the patched model).
+output 1,024, while release 1.1's last pass made 213. The two changed
+retries of the short sweep are 300-bit windows, which keep nothing. Pass 1
+is unchanged, so the lock range stays -1/286 to +1/286
+(``model/lock_range.py --expect 286`` on the patched model).
 
 6. Equalizer
 ============
@@ -623,10 +641,12 @@ integral sits on its rail). No bench case reaches the bound.
 9.3 Reads past the record
 -------------------------
 
-The 15 slots that follow the window's last bit, and any skip slots, take
-samples past the window. Every window that ends within 15 samples of the
-record's end (seq_window_first + seq_window_len above 4,081) therefore reads
-past the record, with or without a skip. A slot for a sample index above
+A pass takes seq_window_len + 15 samples, plus one for each skip slot and
+less one for each stall slot, so the 15 slots that follow the window's last
+bit take samples past the window. A window that ends within 15 samples of
+the record's end (seq_window_first + seq_window_len above 4,081) therefore
+reads past the record unless its pass stalls more often than it skips by
+at least the difference. A slot for a sample index above
 4,095 carries 0 in all four records and sets its past-end flag, and so does
 the neighbor sample that the slot of target sample 4,095 brings. Every bit
 whose step's y has that flag on its newest sample is an erasure. Record

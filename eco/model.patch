@@ -1,18 +1,19 @@
 --- a/model/rre_model.py
 +++ b/model/rre_model.py
-@@ -32,6 +32,11 @@
+@@ -32,6 +32,12 @@
  PH_ONE         = 16384
  PH_HIGH        = 18432
  PH_LOW         = -2048
 +
 +# Timing kept from pass 1
-+KEEP_BLOCK     = 256
++KEEP_BLOCK     = 128
++BEND_LIMIT     = 4096
 +KEPT_HIGH      = PH_HIGH + PH_ONE
 +KEPT_LOW       = PH_LOW - PH_ONE
  STEP_LIMIT     = 128
  INTEGRAL_MIN   = -8192
  INTEGRAL_MAX   = 8191
-@@ -234,6 +239,8 @@
+@@ -234,6 +240,8 @@
          self.equalizer[3] = config["eq_main"] << 6
          self.t0 = config["t0_init"] << 8
          self.integral = 0
@@ -21,7 +22,7 @@
  
      def readback(self):
          values = []
-@@ -288,7 +295,7 @@
+@@ -288,7 +296,7 @@
          update[5]["t0"] = accumulators.t0
  
  
@@ -30,7 +31,7 @@
      """One replay pass. Returns the bits, codes and slot counts of the pass."""
      taps = accumulators.taps
      enable = config["enable"]
-@@ -319,10 +326,26 @@
+@@ -319,10 +327,28 @@
      metrics = [0] * 6
      survivors = [0] * 6
  
@@ -50,16 +51,18 @@
 +            start_slip = -1
 +        accumulators.integral = accumulators.kept_integral
 +        ki = FROZEN
++    elif not first:
++        accumulators.integral = 0
 +    phase = start_phase
      phase_after = []
      slip_after = []
 +    loop_updates = 0
 +    wraps = 0
-+    sums = [0, 0]
++    sums = [0, 0, 0]
  
      # Updates in flight and each group's next one
      updates = []
-@@ -348,8 +371,8 @@
+@@ -348,8 +374,8 @@
              slot_phase = phase_after[slot - LOOP_LAG]
              slip = slip_after[slot - LOOP_LAG]
          else:
@@ -70,28 +73,31 @@
          if slip > 0:
              kind = SKIP
              skips += 1
-@@ -464,6 +487,20 @@
+@@ -464,6 +490,23 @@
              elif phase < PH_LOW:
                  phase += PH_ONE
                  slip = -1
 +
-+            # Pass 1 keeps the line through two block means of E
++            # Pass 1 keeps the line through the first and last of three
++            # block means of its excess phase, where the means lie straight
 +            loop_updates += 1
 +            wraps += slip
 +            if first:
 +                block = loop_updates // KEEP_BLOCK - 1
-+                if 0 <= block <= 1:
++                if 0 <= block <= 2:
 +                    sums[block] += wraps * PH_ONE + phase
-+                if loop_updates == 3 * KEEP_BLOCK - 1:
-+                    accumulators.kept_line = saturate((5 * sums[0] - 3 * sums[1]) >> 9,
++                bend = sums[0] - 2 * sums[1] + sums[2]
++                if loop_updates == 4 * KEEP_BLOCK - 1 and abs(bend) <= BEND_LIMIT * KEEP_BLOCK:
++                    accumulators.kept_line = saturate((7 * sums[0] - 3 * sums[2]) >> 9,
 +                                                      KEPT_LOW, KEPT_HIGH)
 +                    if config["ki"] != FROZEN:
-+                        accumulators.kept_integral = saturate((sums[1] - sums[0]) >> 10,
++                        accumulators.kept_integral = saturate(((sums[2] - sums[0]) >> 9) + 32,
 +                                                              INTEGRAL_MIN, INTEGRAL_MAX)
++
          phase_after.append(phase)
          slip_after.append(slip)
  
-@@ -574,7 +611,8 @@
+@@ -574,7 +617,8 @@
      results = []
      for number in range(passes + 1):
          trace = [] if number == trace_pass else None

@@ -14,8 +14,10 @@ the fewest errors over outputs 1,024 to the end less 64, as the lock
 criterion aligns. The sweep 'design' is the one of datasheet section 5.6
 (offsets -1/286, 0 and +1/286, eight phases, seeds 101 to 103), which the
 change was designed on. The sweep 'held' uses seeds 201 and 202, which it
-was not, at sixteen phases and five offsets. --expect N fails (exit 1)
-unless exactly N retries change their framing.
+was not, at sixteen phases and five offsets. The sweep 'short' runs
+windows of 300, 500, 700 and 1,000 bits, aligned over the second half of
+the window. --expect N fails (exit 1) unless exactly N retries change their
+framing.
 """
 
 import argparse
@@ -30,9 +32,11 @@ ALIGN_SPAN = 64
 PASSES     = 4
 
 SWEEPS = {
-    "design": ((-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)), (101, 102, 103)),
-    "held":   ((-1 / 286, -1 / 500, 0.0, 1 / 500, 1 / 286), tuple(k / 16 for k in range(16)),
+    "design": ((4096,), (-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)), (101, 102, 103)),
+    "held":   ((4096,), (-1 / 286, -1 / 500, 0.0, 1 / 500, 1 / 286), tuple(k / 16 for k in range(16)),
                (201, 202)),
+    "short":  ((300, 500, 700, 1000), (-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)),
+               (301, 302)),
 }
 
 model = None
@@ -48,37 +52,38 @@ def load(folder):
     make_reads = importlib.import_module("channel").make_reads
 
 
-def alignment(bits, reads):
+def alignment(bits, reads, start):
     truth = reads["bits"]
-    estimate = int(reads["times"][LOCK_FROM])
-    tail = bits[LOCK_FROM:]
+    estimate = int(reads["times"][start])
+    tail = bits[start:]
     best = None
     for lag in range(estimate - ALIGN_SPAN, estimate + ALIGN_SPAN):
         if lag < 0 or lag + len(tail) > len(truth):
             continue
         errors = sum(1 for index, bit in enumerate(tail) if bit != truth[lag + index])
         if best is None or errors < best[0]:
-            best = (errors, lag - LOCK_FROM)
+            best = (errors, lag - start)
     if best is None:
         raise ValueError("channel bits too short to align the pass")
     return best
 
 
 def run_one(job):
-    offset, phase, seed = job
+    length, offset, phase, seed = job
     reads = make_reads(gen_cases.nominal(offset=offset, phase=phase), seed)
-    result = model.run_retry(reads["records"], {}, 0, 4096, PASSES - 1, 4)
+    result = model.run_retry(reads["records"], {}, 0, length, PASSES - 1, 4)
     truth = reads["bits"]
+    start = LOCK_FROM if length == 4096 else length // 2
     passes = []
     for record in result["passes"]:
-        bits = record["bits"][:len(record["bits"]) - END_MARGIN]
-        late, frame = alignment(bits, reads)
+        bits = record["bits"][:len(record["bits"]) - END_MARGIN] if length == 4096 else record["bits"]
+        late, frame = alignment(bits, reads, start)
         whole = sum(1 for index, bit in enumerate(bits)
                     if 0 <= index + frame < len(truth) and bit != truth[index + frame])
-        passes.append({"frame": frame, "late": late, "late_bits": len(bits) - LOCK_FROM,
+        passes.append({"frame": frame, "late": late, "late_bits": len(bits) - start,
                        "whole": whole, "whole_bits": len(bits),
                        "skips": record["skips"], "stalls": record["stalls"]})
-    return offset, phase, seed, passes
+    return length, offset, phase, seed, passes
 
 
 def main():
@@ -90,17 +95,18 @@ def main():
     arguments = parser.parse_args()
 
     load(arguments.model_dir)
-    offsets, phases, seeds = SWEEPS[arguments.sweep]
-    jobs = [(offset, phase, seed) for offset in offsets for phase in phases for seed in seeds]
+    lengths, offsets, phases, seeds = SWEEPS[arguments.sweep]
+    jobs = [(length, offset, phase, seed) for length in lengths for offset in offsets
+            for phase in phases for seed in seeds]
     with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir,)) as pool:
         rows = pool.map(run_one, jobs, chunksize=1)
 
     changed = 0
     late = [0, 0]
     whole = [0, 0]
-    print("%-9s %-6s %-4s %-14s %-18s %-18s %s" % ("offset", "phase", "seed", "frames",
-                                                   "errors after 1024", "errors whole", "skips/stalls"))
-    for offset, phase, seed, passes in rows:
+    print("%-6s %-9s %-6s %-4s %-14s %-18s %-18s %s" % ("window", "offset", "phase", "seed", "frames",
+                                                        "errors late", "errors whole", "skips/stalls"))
+    for length, offset, phase, seed, passes in rows:
         frames = [entry["frame"] for entry in passes]
         shifted = any(frame != frames[0] for frame in frames[1:])
         changed += shifted
@@ -109,15 +115,15 @@ def main():
         late[1] += last["late_bits"]
         whole[0] += last["whole"]
         whole[1] += last["whole_bits"]
-        print("%+.5f  %.4f %-4d %-14s %-18s %-18s %s%s" % (
-            offset, phase, seed, ",".join(str(frame) for frame in frames),
+        print("%-6d %+.5f  %.4f %-4d %-14s %-18s %-18s %s%s" % (
+            length, offset, phase, seed, ",".join(str(frame) for frame in frames),
             ",".join(str(entry["late"]) for entry in passes),
             ",".join(str(entry["whole"]) for entry in passes),
             " ".join("%d/%d" % (entry["skips"], entry["stalls"]) for entry in passes),
             "  changed" if shifted else ""))
 
     print("retries %d, framing changed in %d" % (len(rows), changed))
-    print("written pass: %d errors in %d bits after output 1,024 (%.5f), %d in %d over the pass (%.5f)"
+    print("written pass: %d errors in %d bits of the aligned span (%.5f), %d in %d over the pass (%.5f)"
           % (late[0], late[1], late[0] / late[1], whole[0], whole[1], whole[0] / whole[1]))
     if arguments.expect is not None:
         if changed != arguments.expect:
