@@ -632,11 +632,14 @@ writes the output record, so it never holds more than 4,096 bits.
 The longest pass is 4,096 + 15 + 63 skip slots (section 5.5), and one more
 where a later pass starts with a skip pending (section 5.7), 4,175 slots,
 plus the fill of the record output registers, the pipeline drain and the
-output write. The bench measures at most 16 cycles beyond the slots of a
-pass, so the longest pass is about 4,191 cycles against the limit of 4,200.
-A locked loop slips at most 16 times in a pass (section 5.6), and the
-longest pass of the bench is 4,143 cycles (case ``full_p128``, whose
-integral sits on its rail). No bench case reaches the bound.
+output write. The bench measures at most 17 cycles beyond the slots of a
+pass, so the longest pass is about 4,192 cycles against the limit of 4,200.
+A locked loop slips at most 16 times in a pass (section 5.6). The longest
+pass of the bench is 4,170 cycles, with 42 skips and 43 stalls (case
+``slips_ki0``, TIMING 0x0001 on a clean channel whose timing swings by
+0.15 of a sample with a period of 94 outputs). The bound of 63 skips needs
+a phase that reverses at full step every 33 updates without lag, which the
+loop does not follow, so no bench case reaches it.
 
 9.3 Reads past the record
 -------------------------
@@ -885,27 +888,43 @@ hold, fast corner                +0.084 ns    +0.089 ns
 
 The testbench (``tb/rre_tb.sv``) drives the ports only and compares the
 output words and coefficient readbacks with the reference model's cases in
-``tests/cases``. Its runs are listed below.
+``tests/cases``. Release 1.2's testbench and cases come from the patches in
+``eco/``, and the table gives its runs. Every run that makes passes prints
+``FIGURE framing_shifts`` with the number of passes framed otherwise than
+pass 1.
 
 ============== ================================================================
 Run            Covers
 ============== ================================================================
 workload       four passes of a full window, throughput and power activity
 offset_p64     offset of +1/64, beyond the loop's range (R3)
-offset_m64     offset of -1/64 (R3)
-wrap           phase held at the wrap point (R3)
+offset_m64     offset of -1/64 (R3), then four retries at -1/286 that end
+               on passes 1 to 4, each framed against pass 1 and the
+               channel's bits (V5), and ``lock_m286``
+wrap           phase held at the wrap point (R3), and second passes that
+               start with a skip pending (kept line 18,433) and a stall
+               pending (-2,049)
 full_p128      +1/128, ``out_ready`` low through the last pass, then a window
-               ending at sample 4,095 while the loop skips (R2)
-full_m128      -1/128, as above (R2)
+               ending at sample 4,095 while the loop skips (R2), a swinging
+               timing at ki 0 with 42 skips in a pass of 4,170 cycles (V4)
+               and the integral read on its top rail (V7), a 497-bit window
+               at the record's end that keeps, and a kept line saturated low
+full_m128      -1/128, as above (R2), the swing at ki 1 with the integral
+               read on its bottom rail (V7), a 496-bit window that keeps
+               nothing, a kept line saturated high with its bend just inside
+               the limit, and a bend just outside it
 resets         each reset alone and both, in mid-traffic, at minimum length,
                with an access in the first cycle after; resets in scan mode
-               (R4, R5)
+               (R4, R5), and a retry right after one cut by a core reset in
+               its second pass
 ring_resets    either reset in each cycle of a ring write and a ring read (R4,
                S3)
 race           ``seq_start`` in the cycle of the last capture pair and the three
                after (R6)
-crosstalk      one neighbor alone, canceller taps against the model (R7), and
-               the settings case with every register away from its reset
+crosstalk      one neighbor alone, canceller taps against the model (R7), the
+               settings case with every register away from its reset, and
+               passes at ki 15 (kept integral 0) and at ki 14 with an
+               equalizer step of 14
 refusals       refused requests and their flags, capture during a retry (S2),
                random back-pressure
 norm           four noisy passes, coefficient norm held (S1)
