@@ -16,7 +16,10 @@ measurement of the RTL added S5. A review of the layout and of the loop's
 gains added L1 to L4. A reviewer with no part in the design, given only the
 requirements and the specification, then worked cases through S5 and the
 new loop gains of L1 and reported V1 to V7. A review of release 1.0 and of
-its hand-off views added H1 to H3. The table
+its hand-off views added H1 to H3. The change of release 1.2, which keeps
+pass 1's timing for the later passes, was reviewed by a reviewer with no
+part in it, given only the requirements and the changed sections of the
+datasheet, who reported T1 to T8. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -225,18 +228,22 @@ the test or run that covers it.
        stalls, a pass of 4,174 slots.
      - medium
      - Plans 5.5 and 9.2 give the bound of 63 skips and the longest pass of
-       about 4,190 cycles, within the limit of 4,200.
-     - Open: no bench case reaches the bound. The longest measured pass is
-       4,143 cycles.
+       about 4,192 cycles, within the limit of 4,200.
+     - Case ``slips_ki0`` in run ``full_p128``: a swinging timing gives 42
+       skips and 43 stalls in a pass of 4,170 cycles. Open: the bound of 63
+       needs a reversal at full step every 33 updates, which the loop does
+       not follow.
    * - V5
      - Each pass restarts the phase with the integral carried, so a later
        pass can lock one sample away from the first and the written pass
        is framed one bit off.
      - medium
-     - None in the design. Plan 5.6 states the effect and its measured
-       rate, and that the decoder's framing must allow for one bit.
-     - Open: 13 of 72 four-pass retries in the reference model (none with
-       bit errors), 2 of 48 with the former gains.
+     - Release 1.2: pass 1 keeps the line of its excess phase and every
+       later pass starts on it with the slope held (plan 5.7). The one-bit
+       allowance is gone.
+     - Framing group in run ``offset_m64`` (fails on release 1.1's RTL),
+       sweeps of run record r22: 0 of 72 and 1 of 160 retries change, the
+       one a pass 1 that slips a cycle itself.
    * - V6
      - The lock-range figure could not be reproduced from the text: the bit
        alignment, pooling, zero-offset reference, offsets and PHASE_INIT
@@ -251,7 +258,9 @@ the test or run that covers it.
      - low
      - The table gives the 14-bit register and the 19-bit sum of the RTL,
        which saturates without wrapping at every ki.
-     - Open: no bench case runs ki 0 or 1 with the integral on a rail.
+     - Cases ``slips_ki0``, ``rail_ki0`` and ``rail_ki1`` (runs
+       ``full_p128`` and ``full_m128``): the integral on both rails at ki 0
+       and 1, read back against the model.
    * - H1
      - The rtl check paired 1,347 array flops only through a renamed list,
        with 229 compare points on random cycles and 12 detector bits that
@@ -286,3 +295,67 @@ the test or run that covers it.
      - Integration trial in ``make views-check``: a top routes all 112
        ports and feeds every strap from TopMetal2 with TM2.bR kept, and it
        fails on a LEF with one pin covered (runs r18 and r19).
+   * - T1
+     - A line fitted over updates 256 to 767 in which pass 1 slips a cycle
+       or still acquires (a slip back at update 400 at +1/286) gives a kept
+       line one to two samples off any framing of pass 1 and a held step
+       of 5 where 57 is needed.
+     - high
+     - Three blocks of 128 updates, and the line through the outer means
+       is kept only where the middle mean lies within a quarter sample of
+       it. Otherwise every later pass restarts as pass 1 (plan 5.7).
+     - Cases ``keep_bent`` (bend 557,353, nothing kept) and ``keep_high``
+       (bend 519,338, kept) in run ``full_m128``.
+   * - T2
+     - Windows too short for the keep span (then 1 to 752 bits) kept
+       nothing and fell back to release 1.1, carried integral included.
+     - high
+     - The span ends at update 511, so windows from 497 bits keep. A
+       retry that keeps nothing restarts every later pass exactly as pass
+       1, with the integral at 0. Open: a window under 497 bits can still
+       change framing (2 of 48 retries at 300 bits, 32 of 192 short
+       retries in release 1.1).
+     - Cases ``keep_496`` and ``keep_497``, and the short sweep of run
+       record r22.
+   * - T3
+     - The held integral was the floored slope, so a slope of -0.01 a
+       step held a step of -1, a quarter sample of drift a pass that the
+       proportional term had to take up.
+     - medium
+     - KS carries 32 more, so its step is the slope rounded half up.
+     - Every kept case compares the integral readback with the model.
+   * - T4
+     - The width table gave no width before the saturation of the kept
+       line and integral, where 17 and 14 bits wrap (a line of 97,011
+       taken as -34,061).
+     - medium
+     - The table gives the widths before saturation (28, 26 and 27 bits
+       for the line, slope and bend).
+     - Cases ``keep_low`` and ``keep_high`` (line saturated at -18,432 and
+       34,816).
+   * - T5
+     - Plan 5.7 stated the framing rule without the conditions that its
+       own later paragraphs made.
+     - low
+     - The first paragraph of plan 5.7 states the conditions.
+     - Text only.
+   * - T6
+     - W, E and L named both new quantities and the interpolator window,
+       error candidates and levels.
+     - low
+     - The new quantities are NW, XP, KL and KS.
+     - Text only.
+   * - T7
+     - Plan 5.5 promised 33 updates between slips, which a start slip next
+       to an early wrap breaks, and plan 5.7 cited a 127-update spacing
+       that plan 5.5 did not give.
+     - low
+     - Plan 5.5 gives 128 updates between slips the same way, and plan
+       5.7 names the start slip as the only exception.
+     - Cases ``start_skip`` and ``start_stall`` in run ``wrap``.
+   * - T8
+     - Plan 9.3 tied reads past the record to the window's end alone, but
+       a start stall takes one sample fewer.
+     - low
+     - Plan 9.3 counts skips and stalls.
+     - Case ``keep_497`` (keep span past the record's end).
