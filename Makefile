@@ -35,11 +35,12 @@ FORCE:
 SYNTH_DIR       ?= build/synth
 CANCEL_TAPS     ?=
 SYNTH_BY_MODULE ?= 0
+SYNTH_EXTRA_INPUTS ?=
 
 synth: $(SYNTH_DIR)/rre.v $(SYNTH_DIR)/rre.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_VERSION) taps=$(CANCEL_TAPS) by_module=$(SYNTH_BY_MODULE),$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) design.json)
+	$(call content_stamp,$(SYNTH_VERSION) taps=$(CANCEL_TAPS) by_module=$(SYNTH_BY_MODULE),$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS) design.json)
 
 $(SYNTH_DIR)/rre.v: $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_STEP)
@@ -91,6 +92,8 @@ PLACED_NETLIST = build/layout/results/ihp-sg13g2/rre/base/detail_place.v
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) eco-cases
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff_eco_ci
 	$(MAKE) synth
 	$(MAKE) layout-check
 	$(MAKE) layout-check-bad

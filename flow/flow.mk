@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-inputs floorplan global-place place cts global-route route eco final \
+.PHONY: layout-inputs floorplan global-place place cts global-route route route-eco final \
         layout-check layout-check-bad layout-image signoff
 
 # -----------------------------------------------------------------------------
@@ -31,7 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The flow's own make rules follow dates and miss most hook scripts, so a
 # change in the content of any input removes the first database and every
 # stage runs again.
-LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard $(LAYOUT_ROOT)/flow/*.tcl) \
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
+                $(filter-out $(LAYOUT_ROOT)/flow/eco_change.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*.tcl)) \
                 $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_ROOT)/flow/metal_fill.py \
                 $(LAYOUT_ROOT)/flow/config.mk
 
@@ -75,7 +76,7 @@ route: global-route
 
 # The ECO and the metal fill take the place of the flow's own fill step, so
 # the flow's final steps run on the filled database.
-eco: route
+route-eco: route
 	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/6_1_fill.odb
 
 $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_route.odb
@@ -84,7 +85,7 @@ $(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_route.odb
 $(LAYOUT_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
-final: eco
+final: route-eco
 	$(ORFS) finish
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
 	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
@@ -167,8 +168,9 @@ fill-timing-bad:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Each entry is one of the project's own checks, an executable run from the
-# root without arguments. Every check runs, and any failure fails the target.
+# Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
+# is made on its final database and signed off with its own configuration.
+# Every check runs, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
@@ -176,6 +178,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean::

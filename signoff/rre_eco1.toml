@@ -1,0 +1,128 @@
+# =============================================================================
+# rre_eco1.toml : Unzha-RRE release 1.2 sign-off configuration
+# =============================================================================
+
+# The specification's limits, and the layout kept from release 1.1, whose
+# list of replaced cells scripts/eco_frozen.py writes from the ECO's reports
+include = ["signoff/rre.limits.toml", "signoff/rre_eco1_frozen.toml"]
+design  = "eco/design.json"
+
+[vars]
+layout = "build/eco/layout"
+
+[files]
+synth = "build/eco/synth/rre.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+# The SDC picks its mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["constraints/rre.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rre.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.core_up"]
+reason = "ring request, core acknowledge and core reset state, each through a two-flop rre_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.command", "u_ring.core_read_data"]
+reason = "holding registers, stable while the synchronized request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through rre_reset_sync"
+
+# In scan mode the reset ports bypass the synchronizers and drive every flop.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode selects the raw reset ports past the synchronizers, and the tester holds them during a shift"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains by the layout flow"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# make eco-views writes them from the ECO's layout; the committed copies are
+# those of the signed-off run of release 1.2.
+[[rebuilt]]
+committed = "views/eco1/rre.lef"
+built     = "build/eco/views/rre.lef"
+
+[[rebuilt]]
+committed = "views/eco1/rre_slow.lib"
+built     = "build/eco/views/rre_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/rre_fast.lib"
+built     = "build/eco/views/rre_fast.lib"
+
+# =============================================================================
+# Goals of the change
+# =============================================================================
+
+# Every pass framed as pass 1 in every bench run
+[[goal]]
+figure = "bench_max_framing_shifts"
+max    = 0
+
+# The patch's cones hold 2,780 cells and 91 registers, the equalizer row
+# that is rebuilt included, and repair may add about 15% to them. 1,029
+# release cells fed only the changed inputs. No release cell moves or
+# changes size. Rerouted are the new and removed nets, the nets whose pins
+# changed, and the neighbours that the router moves on the way.
+[[goal]]
+figure = "cells_added"
+max    = 3300
+
+[[goal]]
+figure = "cells_removed"
+max    = 1029
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4000
