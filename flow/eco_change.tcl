@@ -440,13 +440,17 @@ if {$step eq "cones"} {
     lappend added $inst
   }
 
-  # New registers keep their names and are built as scan flops.
+  # New registers keep their names and are built as scan flops. The layout
+  # holds a bracket inside a name escaped, as the flow read it from the
+  # netlist, and a new name must follow, or readers of the DEF and of its
+  # parasitics take the brackets as a bus index and miss the cell.
   set flops {}
   foreach flop $::eco_flops {
     lassign $flop name master clock reset pins
     if {[$block findInst $name] ne "NULL"} {
       error "register $name is in the layout already"
     }
+    set name [string map {\[ \\\[ \] \\\]} $name]
     set inst [odb::dbInst_create $block [$db findMaster [dict get $::scan_twin $master]] $name]
     foreach {pin net} $pins {
       [$inst findITerm $pin] connect [eco_net $net]
