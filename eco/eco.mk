@@ -66,6 +66,14 @@ eco-synth: eco-sources eco-choices
 	SYNTH_LIKE=$(ECO_CHOICES) $(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth \
 	  SYNTH_SCRIPT=tools/synth_eco.tcl SYNTH_EXTRA_INPUTS="tools/synth.tcl $(ECO_CHOICES)" RTL_FILES="$(ECO_RTL)"
 
+# The patched netlist proved equal to the patched RTL. Sign-off's equiv
+# check proves the ECO's final netlist equal to this one.
+.PHONY: eco-eq
+
+eco-eq: eco-synth
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_DIR)/synth/rre.v RTL_FILES="$(ECO_RTL)" \
+	  EQ_HINTS=$(ECO_DIR)/synth/stages EQ_DIR=$(ECO_DIR)/eq_synth
+
 # -----------------------------------------------------------------------------
 # Own sign-off scripts on the ECO's layout
 # -----------------------------------------------------------------------------
@@ -114,6 +122,7 @@ eco-own-checks: eco-cases
 	$(MAKE) --no-print-directory views-check $(ECO_LAYOUT_VARS) || status=1; \
 	$(MAKE) --no-print-directory fill-timing $(ECO_LAYOUT_VARS) || status=1; \
 	$(MAKE) --no-print-directory density $(ECO_LAYOUT_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco-eq || status=1; \
 	exit $$status
 
 # =============================================================================

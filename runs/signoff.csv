@@ -13,3 +13,18 @@ rre,setup_slack_ns,1.01232
 rre,synth_cells,24336
 rre,timed_endpoints,20418
 rre,wire_length_um,1.41249e+06
+rre_eco1,bench_framing_shifts,0
+rre_eco1,bench_pass_cycles,4128
+rre_eco1,cell_area_um2,480772
+rre_eco1,core_area_um2,2.06931e+06
+rre_eco1,die_area_um2,2.13344e+06
+rre_eco1,excepted_endpoints,7286
+rre_eco1,exceptions,15
+rre_eco1,hold_slack_ns,0.060541
+rre_eco1,max_delays_ns,58.47
+rre_eco1,period_ns,8.47
+rre_eco1,power_mw,25.2571
+rre_eco1,setup_slack_ns,0.461529
+rre_eco1,synth_cells,26071
+rre_eco1,timed_endpoints,20964
+rre_eco1,wire_length_um,1.49255e+06

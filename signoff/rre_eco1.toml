@@ -105,8 +105,11 @@ max    = 0
 # The patch's cones hold 2,780 cells and 91 registers, the equalizer row
 # that is rebuilt included, and repair may add about 15% to them. 1,029
 # release cells fed only the changed inputs. No release cell moves or
-# changes size. Rerouted are the new and removed nets, the nets whose pins
-# changed, and the neighbours that the router moves on the way.
+# changes size. Rerouted are the nets of the added cells (3,300 at most)
+# and of the removed ones (1,029), about 300 nets that gain or lose pins
+# (the cones' 128 input nets, 72 rewired inputs, the clock, reset and scan
+# enable leaves of the new flops and the scan splice), and about 500
+# neighbours that the router moves on the way.
 [[goal]]
 figure = "cells_added"
 max    = 3300
@@ -125,4 +128,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 4000
+max    = 5200
