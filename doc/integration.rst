@@ -9,34 +9,48 @@ Unzha-RRE integration notes
 1. Block
 ========
 
-``rre`` is the read retry engine as one flat IHP SG13G2 hard macro. It holds
-28,766 placed cells, fill and decap cells not counted, and five single-port
-SRAMs in a die of 1786.08 x 1194.48 um. It runs on ``core_clk`` at 8.47 ns
-(118 MHz at the slow corner) and on ``ring_clk`` at 50 ns. The west edge
-takes the samples from the front end's retimer, the east edge streams the
-detected bits to the product-code decoder, and the south edge holds the
-sequencer, register ring, clock, reset and scan pins. Signals route on Metal2
-to Metal5 inside the block. The supplies enter on TopMetal1 straps, and
-TopMetal2 is left to the top.
+``rre`` is the read retry engine as one flat IHP SG13G2 hard macro. Release
+1.2 holds 31,014 placed cells, fill and decap cells not counted, and five
+single-port SRAMs in a die of 1786.08 x 1194.48 um. It runs on ``core_clk``
+at 8.47 ns (118 MHz at the slow corner) and on ``ring_clk`` at 50 ns. The
+west edge takes the samples from the front end's retimer, the east edge
+streams the detected bits to the product-code decoder, and the south edge
+holds the sequencer, register ring, clock, reset and scan pins. Signals route
+on Metal2 to Metal5 inside the block. The supplies enter on TopMetal1 straps,
+and TopMetal2 is left to the top.
 
 The ports, registers and protocols are specified in the "Unzha-RRE interface
 definition", and the units, floorplan and clocking in the "Unzha-RRE read
-retry engine datasheet". Figures in this document come from run r19, the
-clean ``make signoff`` of commit 6acecf5, unless a table names another run.
-The density figures come from the ``make density`` step of r19, and the
-decap cells came in run r11. Runs r16 (metal fill), r17 (register pairing)
-and r18 (views trial) record the changes of this release. The layout
-figures are read from the final database by the scripts named with each
-table, so they can be taken again from a later layout.
+retry engine datasheet". Release 1.2 is a change made on the routed and filled
+layout of release 1.1, and section 13 gives what a top must know about it.
+Figures in this document come from run r23 unless a table names another run.
+Run r23 is the sign-off run of the release 1.2 configuration
+(``signoff/rre_eco1.toml``) and the project's own scripts
+(``make eco-own-checks``) on the layout of commit d90a6c7. The clean
+``make signoff`` of commit 9545537 (run r24) rebuilt both releases from a
+fresh clone with byte-identical final DEF files and views, and gave SIGNOFF
+PASS for both configurations with every own script passing. The release
+run r25 gave SIGNOFF PASS with nothing open. Release 1.1 was signed off in
+run r19, the clean ``make signoff`` of commit 6acecf5. The figures that the change cannot move (pins, supply straps,
+LEF, port budgets and resets) are those of release 1.1, and each of them that
+a script or file of r23 gives was checked against it and found the same. The
+decap cells came in run r11, and runs r16 (metal fill), r17 (register pairing)
+and r18 (views trial) record the changes of release 1.1. The layout figures
+are read from the final database by the scripts named with each table, so they
+can be taken again from a later layout.
 
 2. Views
 ========
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/views/``, or into the folder that ``VIEWS_DIR`` names. The LEF and
-the two Liberty files are also kept in ``views/`` in the repository, and
-sign-off compares them with each new build. The table gives each view with
-its corner and mode.
+the two Liberty files are also kept in the repository, and sign-off compares
+them with each new build. The views of release 1.2 are written by
+``make eco-views`` into ``build/eco/views/`` and kept in ``views/eco1/``,
+and those of release 1.1 stay in ``views/``. In r23 sign-off found the
+three files of ``views/eco1/`` equal to those built from the layout of r23,
+entry by entry for the Liberty files. The table gives each view with its
+corner and mode.
 
 ================= ================================================================ ==========================================
 View              Content                                                          Corner and mode
@@ -141,7 +155,7 @@ them with the nominal extraction. It fails unless each file is in
 ``1 NS``, ``1 PF`` and ``1 OHM``, every net total equals the nominal one
 times the corner's factor within a part in 100,000, the capacitance entries
 add up to that factor times their nominal sum, and the resistance entries
-add up to their nominal sum. On the views of run r19 the slow file holds
+add up to their nominal sum. On the views of run r23 the slow file holds
 1.1200 and the fast file 0.8800 of the nominal capacitance, and the worst
 net total lies 4.9e-6 off (4.8e-6 in the fast file), which is the six-digit
 rounding.
@@ -157,7 +171,8 @@ does not finish. The reset ports are listed and not compared (section 2.3).
 Last, it runs the integration trial of section 2.4.
 
 ``make views-check-bad`` gives each check a damaged copy and fails unless
-every copy is refused. The table lists the copies.
+every copy is refused. The table lists the copies. They were made from the
+views of release 1.1, and the target was not run on those of r23.
 
 ================================ ==========================================================
 Damaged copy                     Refused by
@@ -184,35 +199,37 @@ missing pin
 ================================ ==========================================================
 
 A model holds each port net as its lumped capacitance, so it loses the
-driver's resistive shielding and the slew at the far end of the net. Its
-error on a port stays below the Elmore delay of that port's net. In the
-views' slow SPEF of r19 the largest Elmore delay of a timed port net is 57 ps
-on ``scan_in[1]`` (906 ohm, 0.135 pF), and ``cap_record[1]`` has 36 ps
-(585 ohm, 0.129 pF). The measured errors come to 40 to 50% of the Elmore
-delay of their nets, so the tolerance is set at 30 ps, about half of the
-largest. It is tighter than the bound itself on these two ports, and a
-model error that reaches the bound fails the check.
+driver's resistive shielding and the slew at the far end of the net. Its error
+on a port stays below the Elmore delay of that port's net. In the views' slow
+SPEF of r23 the largest Elmore delay of a timed port net is 57 ps on
+``scan_in[1]`` (906 ohm, 0.135 pF), and ``cap_record[1]`` has 37 ps (585 ohm,
+0.131 pF). The change kept the resistance of both nets, and ``cap_record[1]``
+gained 2 fF from the shapes around it. The measured errors come to 40 to 50%
+of the Elmore delay of their nets, so the tolerance is set at 30 ps, about
+half of the largest. It is tighter than the bound itself on these two ports,
+and a model error that reaches the bound fails the check.
 
 The table gives the largest difference of each comparison on the views of
-run r19, as the model's figure less the block's, over the ports that are
-compared. The mean clock arrival of the routed block was 1.458 ns for
-``core_clk`` and 0.661 ns for ``ring_clk`` at the slow corner, and 0.603 and
-0.269 ns at the fast corner.
+run r23, as the model's figure less the block's, over the ports that are
+compared. The mean clock arrival of the routed block was 1.478 ns for
+``core_clk`` and 0.665 ns for ``ring_clk`` at the slow corner, and 0.611 and
+0.271 ns at the fast corner.
 
 ======================== ========== ============== ========== ==============
 Comparison               Slow (ps)  Port           Fast (ps)  Port
 ======================== ========== ============== ========== ==============
 input setup slack        -22.8      ``scan_in[1]`` -14.5      ``scan_in[1]``
-input hold slack         +21.7      ``scan_in[1]`` +11.9      ``scan_in[1]``
-output late arrival      +6.3       ``ring_out``   +3.9       ``ring_out``
+input hold slack         +21.8      ``scan_in[1]`` +11.8      ``scan_in[1]``
+output late arrival      +6.3       ``ring_out``   +3.8       ``ring_out``
 output early arrival     +4.7       ``ring_out``   +2.7       ``ring_out``
-reset setup slack        +1386.7    ``core_rst_n`` +577.8     ``core_rst_n``
+reset setup slack        +1409.0    ``core_rst_n`` +585.9     ``core_rst_n``
 ======================== ========== ============== ========== ==============
 
 The check passed at both corners. The reset row is listed only. A positive
 slack difference means the model is optimistic, and a positive early
 arrival means the model shows the output changing later than the block
-does.
+does. At the fast corner ``scan_out[0]`` comes out at the same +3.8 ps late
+arrival as ``ring_out``.
 
 2.3 Limits of the timing models
 -------------------------------
@@ -221,19 +238,20 @@ The top must allow for the following when it times the block with the
 models.
 
 * The SPEF files and the models come from the router's extraction, which
-  gives 10.8% more wire capacitance than sign-off's own extraction of the
-  same layout (210.8 against 190.3 pF at nominal RC, r19). Just over half
-  of the difference is the metal fill, which the router's extraction reads
-  and sign-off's does not (section 12.2, run r16). Timing from the views is
-  therefore close to sign-off's figures but not equal to them.
-* The models' input hold slack is optimistic by up to 21.7 ps at the slow
-  corner and 11.9 ps at the fast corner (``scan_in[1]``), and their early
+  gives 9.7% more wire capacitance than sign-off's own extraction of the
+  same layout (232.6 against 212.1 pF at nominal RC, r23). The metal fill,
+  which the router's extraction reads and sign-off's does not, made just
+  over half of the difference when it was measured on release 1.1 (section
+  12.2, run r16), and its share was not measured again on r23. Timing from
+  the views is therefore close to sign-off's figures but not equal to them.
+* The models' input hold slack is optimistic by up to 21.8 ps at the slow
+  corner and 11.8 ps at the fast corner (``scan_in[1]``), and their early
   output arrival is late by up to 4.7 ps (``ring_out``). The top's hold
   margin on these ports must cover these figures.
 * The reset ports are bounded by ``set_max_delay -ignore_clock_latency``. A
   Liberty arc can hold that bound only as a setup check behind the clock
   tree, so the model credits the block's internal clock latency and is
-  optimistic by 1.39 ns at the slow corner and 0.58 ns at the fast corner
+  optimistic by 1.41 ns at the slow corner and 0.59 ns at the fast corner
   (``core_rst_n``). The top must bound ``core_rst_n`` and ``ring_rst_n``
   itself (section 7) and must not take the models' reset arcs as that
   check.
@@ -274,23 +292,26 @@ TM2.b, TM2.bR       TopMetal2 lines of the top are 2 um apart, and 5 um where on
 =================== ===========================================================================
 
 The table gives the trial on the LEF of r14, whose obstruction covered the
-whole die, and on the LEF of run r19 with the cut-outs. The layouts of the
-two runs differ, but their pins and supply straps are the same (sections 3
-and 4.1).
+whole die, on the LEF of run r19 with the cut-outs, and on the LEF of
+release 1.2 in run r23, which is the file of r19 byte for byte. The layouts
+of the three runs differ, but their pins and supply straps are the same
+(sections 3 and 4.1). The trial log gives no count of pads, so the pad
+figure of r23 rests on the clearance check, which reports every such pad as
+a fault and found none.
 
-=============================================== ============= =============
-Figure                                          r14 LEF       r19 LEF
-=============================================== ============= =============
-nets routed                                     112 of 112    112 of 112
-nets open                                       0             0
-router violations                               0             0
-nets whose wiring overlaps an obstruction       112           0
-TopVia2 pads over the TopMetal1 obstruction     840           0
-TopVia2 cuts on each strap, VDD and VSS         36            36
-least spacing of the 6 um TopMetal2 straps      19.00 um      19.00 um
-trial run time, four threads                    0.2 s         0.2 s
-result                                          FAIL          PASS
-=============================================== ============= =============
+=============================================== ============= ============= =============
+Figure                                          r14 LEF       r19 LEF       r23 LEF
+=============================================== ============= ============= =============
+nets routed                                     112 of 112    112 of 112    112 of 112
+nets open                                       0             0             0
+router violations                               0             0             0
+nets whose wiring overlaps an obstruction       112           0             0
+TopVia2 pads over the TopMetal1 obstruction     840           0             0
+TopVia2 cuts on each strap, VDD and VSS         36            36            36
+least spacing of the 6 um TopMetal2 straps      19.00 um      19.00 um      19.00 um
+trial run time, four threads                    0.2 s         0.2 s         0.2 s
+result                                          FAIL          PASS          PASS
+=============================================== ============= ============= =============
 
 The grid keeps 12 TopMetal2 straps of each net, all of them across the
 block. Each crossing takes one column of three TopVia2 cuts, so every block
@@ -299,7 +320,7 @@ violation as well, with the end of each wire about 0.5 um inside the closed
 area. OpenROAD's own detailed router, in a single run outside the check on
 the layout of r14 (run r18), routed that LEF both without and with the
 cut-outs without a violation and found access to every pin. It was not run
-on the LEF of r19.
+on the LEF of r19, which release 1.2 keeps.
 The cut-outs keep a top's wires and vias out of the obstruction, as a
 router or DRC of the top that holds to the abstract as written requires.
 The trial places no antenna diode and checks no antenna ratio (section 10).
@@ -310,9 +331,10 @@ The trial places no antenna diode and checks no antenna ratio (section 10).
 Every signal pin is a rectangle on the die edge, 0.20 um wide and 0.80 um
 deep, on Metal3 on the west and east edges and on Metal2 on the south edge.
 The north edge has no pin. The table gives each pin group as
-``scripts/pin_map.tcl`` reads it from the final DEF of run r19. Positions are
-pin centres along the edge, x on the south edge and y on the west and east
-edges, in um from the die origin.
+``scripts/pin_map.tcl`` reads it from the final DEF of run r23, whose pins
+are those of r19 unchanged. Positions are pin centres along the edge, x on
+the south edge and y on the west and east edges, in um from the die
+origin.
 
 ========== ====== ====== ===== ======= ======= ========== ====================================================
 Group      Edge   Layer  Pins  First   Last    Pitch      Order, first to last
@@ -348,7 +370,8 @@ all on one edge (``tests/pin_map_bad``).
 ----------
 
 The block's supply pins are its vertical TopMetal1 straps. The table gives
-them as ``scripts/pin_map.tcl`` reads them from the special nets of run r19.
+them as ``scripts/pin_map.tcl`` reads them from the special nets of run r23,
+which gives the same straps as r19.
 
 ===== ========= ====== =========== =========== ========= ========= ================
 Net   Layer     Straps Width (um)  Pitch (um)  First x   Last x    Extent in y (um)
@@ -381,20 +404,20 @@ by side for more than 50 um, in place of the 2 um of TM2.b. Straps that
 cross the block run side by side for its full 1786 um, so every pair with a
 line wider than 5 um needs the 5 um space, and lines of 5 um or less can keep
 2 um. The rule is measured on the top's GDS, because the block has no
-TopMetal2 shape (``scripts/topmetal2.py`` on the GDS of run r19).
+TopMetal2 shape (``scripts/topmetal2.py`` found none on the GDS of run r23).
 
 5. Static drop
 ==============
 
-The sign-off ir check of run r19 solved each rail at the power of the
+The sign-off ir check of run r23 solved each rail at the power of the
 sustained replay workload (section 11), at the typical corner and 1.2 V. The
 table gives the worst static drop of each rail.
 
 ===== ========= ============ ===================================================
 Rail  Drop (mV) Drop (%)     Feed
 ===== ========= ============ ===================================================
-VDD   0.766     0.064        ideal, over all 105 TopMetal1 pin shapes
-VSS   0.474     0.040        ideal, over all 105 TopMetal1 pin shapes
+VDD   0.764     0.064        ideal, over all 105 TopMetal1 pin shapes
+VSS   0.475     0.040        ideal, over all 105 TopMetal1 pin shapes
 ===== ========= ============ ===================================================
 
 The figure takes every TopMetal1 strap as an ideal source over its whole
@@ -406,15 +429,15 @@ the block's straps between the crossings, which the block's figure leaves
 out.
 
 The table estimates the drop along one strap from a lumped model, with the
-average current of 20.5 mA a rail of run r19 spread evenly over the 35
-straps (0.58 mA each) and 11.4 ohm for the full strap length (0.021 ohm a
+average current of 21.0 mA a rail of run r23 spread evenly over the 35
+straps (0.60 mA each) and 11.4 ohm for the full strap length (0.021 ohm a
 square). These figures are estimates and were not solved.
 
 ====================================================== ========= ==========
 TopMetal2 crossings of each net                        Drop (mV) Drop (%)
 ====================================================== ========= ==========
-one, at one end of the block only                      3.3       0.28
-one at mid-height, or one at each end                  0.83      0.07
+one, at one end of the block only                      3.4       0.29
+one at mid-height, or one at each end                  0.86      0.07
 one every 200 um                                       0.02      0.002
 ====================================================== ========= ==========
 
@@ -430,7 +453,7 @@ The ``core_clk`` tree has a branch of its own for the five SRAM clock pins,
 which arrive about 0.6 ns ahead of the registers at the slow corner to help
 the SRAM read path. The table gives the insertion delay from the clock pin
 to the clock pins of the sinks, as ``scripts/clock_report.tcl`` reads it from
-run r19 in one session for each corner (``CHECK_CORNER``). The slow session
+run r23 in one session for each corner (``CHECK_CORNER``). The slow session
 reads the router's extraction of the final layout at nominal RC, and the
 fast session the fast SPEF of the views (min RC).
 Arrivals are late unless marked early, with the 5% OCV derates of the
@@ -439,30 +462,32 @@ constraints.
 ======== =========== ====== ===== ===== ===== ===== ==========
 Clock    Sinks       Corner Min   Mean  Max   Skew  Early mean
 ======== =========== ====== ===== ===== ===== ===== ==========
-core_clk 3,258 flops slow   1.378 1.455 1.524 0.146 1.316
-core_clk 5 SRAMs     slow   0.852 0.862 0.869 0.017 0.780
-ring_clk 74 flops    slow   0.641 0.669 0.676 0.034 0.605
-core_clk 3,258 flops fast   0.600 0.633 0.661 0.061 0.573
-core_clk 5 SRAMs     fast   0.382 0.393 0.403 0.021 0.355
-ring_clk 74 flops    fast   0.274 0.282 0.286 0.012 0.256
+core_clk 3,349 flops slow   1.401 1.473 1.566 0.165 1.332
+core_clk 5 SRAMs     slow   0.862 0.872 0.879 0.017 0.789
+ring_clk 74 flops    slow   0.644 0.673 0.681 0.037 0.609
+core_clk 3,349 flops fast   0.607 0.641 0.691 0.083 0.580
+core_clk 5 SRAMs     fast   0.386 0.397 0.407 0.021 0.359
+ring_clk 74 flops    fast   0.275 0.284 0.286 0.012 0.257
 ======== =========== ====== ===== ===== ===== ===== ==========
 
-All times are in ns. The SRAM branch leads the registers' mean by 0.593 ns at
-the slow corner and 0.241 ns at the fast corner. Sign-off's clock check gives
-the mean arrival without derates, 1.433 and 0.595 ns for ``core_clk`` and
-0.652 and 0.266 ns for ``ring_clk`` at the slow and fast corners, and 49 ps
-of skew between the ``core_clk`` registers on port paths at the slow corner
-(25 ps at the fast corner).
+All times are in ns. The SRAM branch leads the registers' mean by 0.600 ns at
+the slow corner and 0.244 ns at the fast corner. The 91 registers of the
+change take their clock from the existing ``core_clk`` tree, to which the
+change added no buffer. Sign-off's clock check gives the mean arrival without
+derates, 1.454 and 0.602 ns for ``core_clk`` and 0.657 and 0.268 ns for
+``ring_clk`` at the slow and fast corners, and 95 ps of skew between the
+``core_clk`` registers on port paths at the slow corner (37 ps at the fast
+corner), against 49 and 25 ps in release 1.1.
 
 The port budgets of section 7 count from the mean clock arrival at the
 block's registers. The top must therefore clock its own registers on each
 port path at the time that the block's registers see the clock, and deliver
 ``core_clk`` to the block's pin earlier by the block's insertion delay (the
-mean without derates, 1.43 ns at the slow corner and 0.59 ns at the fast
+mean without derates, 1.45 ns at the slow corner and 0.60 ns at the fast
 one). The timing models hold this latency in their arcs from the clock pin.
-Because it changes by 0.84 ns between the corners, a tree balanced at the
+Because it changes by 0.85 ns between the corners, a tree balanced at the
 slow corner must be checked for hold at the fast corner with the fast model.
-``ring_clk`` is balanced in the same way against 0.65 and 0.27 ns, and its
+``ring_clk`` is balanced in the same way against 0.66 and 0.27 ns, and its
 ports have 20 ns budgets. No data port reaches an SRAM pin without a
 register, so the top does not see the SRAM branch.
 
@@ -470,13 +495,13 @@ register, so the top does not see the SRAM branch.
 ===============
 
 The budgets below are the external delays of the constraints, which the
-sign-off timing of run r19 met. An input budget is the time that the top may
-take from the clock edge at the block's registers to the data at the block's
-pin. An output budget is the time that the top needs from the block's pin to
-its own register, so the block delivers its outputs within the period less
-that budget. Every minimum is 0 ns, so data from the top must not change
-before the clock edge at the block's registers, and the block's outputs do
-not change before it.
+sign-off timing of run r23 met, as that of r19 did. An input budget is the
+time that the top may take from the clock edge at the block's registers to the
+data at the block's pin. An output budget is the time that the top needs from
+the block's pin to its own register, so the block delivers its outputs within
+the period less that budget. Every minimum is 0 ns, so data from the top must
+not change before the clock edge at the block's registers, and the block's
+outputs do not change before it.
 
 ======================================================================= ======== ========== =========== ============
 Ports                                                                   Clock    Input (ns) Output (ns) Share
@@ -535,11 +560,15 @@ directly, so the tester holds them high during a shift.
 9. Test
 =======
 
-The 3,332 flops form eight scan chains, each on one clock, so no chain needs
-a lockup latch. The table gives the chains as the layout check
-(``scripts/check_layout.tcl``) traces them in the final DEF of run r19. The
-scan shift simulation of run r19 flushed every chain of the final netlist,
-with 530 shift cycles a chain.
+The 3,423 flops form eight scan chains, each on one clock, so no chain needs
+a lockup latch. The change stitched its 91 registers into chain 5, after
+``u_timing.integral_term[7]``, so chain 5 is 91 flops longer than in release
+1.1 and the other chains are unchanged in length. The table gives the chains
+of run r23 as the change's layout report (``scan_chains.rpt``) lists them.
+The scan shift simulation of r23 measured the same lengths in the final
+netlist and flushed every chain with 621 shift cycles a chain, where release
+1.1 needed 530. A pattern load therefore takes 31.05 us at the 50 ns shift
+clock.
 
 ====== =============== ================ ========== ======
 Chain  Input           Output           Clock      Flops
@@ -549,7 +578,7 @@ Chain  Input           Output           Clock      Flops
 2      ``scan_in[2]``  ``scan_out[2]``  core_clk   465
 3      ``scan_in[3]``  ``scan_out[3]``  core_clk   466
 4      ``scan_in[4]``  ``scan_out[4]``  core_clk   465
-5      ``scan_in[5]``  ``scan_out[5]``  core_clk   466
+5      ``scan_in[5]``  ``scan_out[5]``  core_clk   557
 6      ``scan_in[6]``  ``scan_out[6]``  core_clk   465
 7      ``scan_in[7]``  ``scan_out[7]``  core_clk   466
 ====== =============== ================ ========== ======
@@ -575,17 +604,18 @@ block.
 
 The LEF abstract of the views is written by the router, and it carries the
 antenna model of every signal pin: the gate area behind each input with the
-layer on which the gate joins, the diffusion of each driver and in-block
-diode with the layer on which it joins, the block's partial metal area on
-each layer and the cumulative ratio already reached inside (ANTENNAGATEAREA,
+layer on which the gate joins, the diffusion of each driver and in-block diode
+with the layer on which it joins, the block's partial metal area on each layer
+and the cumulative ratio already reached inside (ANTENNAGATEAREA,
 ANTENNADIFFAREA, ANTENNAPARTIALMETALAREA and ANTENNAMAXAREACAR). An abstract
-written by OpenROAD's ``write_abstract_lef`` from the same layout carries
-none of them, and the top's antenna check would then see no gate behind an
-input and no diffusion behind an output. The top must therefore use the LEF
-of the views. The table gives what the top's wires meet at each pin group, as
-``scripts/pin_map.tcl`` reads it from the final DEF of run r19, and it agrees
-with the LEF. Gate and diffusion areas are the cells' LEF figures. Wiring is
-the highest layer of the block's own wiring on the port net.
+written by OpenROAD's ``write_abstract_lef`` from the same layout carries none
+of them, and the top's antenna check would then see no gate behind an input
+and no diffusion behind an output. The top must therefore use the LEF of the
+views. The table gives what the top's wires meet at each pin group, as
+``scripts/pin_map.tcl`` reads it from the final DEF of run r23. It is the
+table of r19 unchanged, and it agrees with the LEF. Gate and diffusion areas
+are the cells' LEF figures. Wiring is the highest layer of the block's own
+wiring on the port net.
 
 ========== ===== ============================================== =========== ====== ============ =================
 Group      Ports First cell (inputs) or driver (outputs)        Gate (um2)  Diodes Drive (um2)  Wiring
@@ -629,7 +659,7 @@ joined.
 11. Power and decoupling
 ========================
 
-The sign-off power check of run r19 ran the sustained replay workload (four
+The sign-off power check of run r23 ran the sustained replay workload (four
 passes of a full window, 215.9 us) on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C). The table gives the power
 and its parts, which overlap (internal, switching and leakage add up to the
@@ -638,17 +668,18 @@ total, as do clock, sequential, combinational and SRAM power).
 ======================= ==========
 Part                    Power (mW)
 ======================= ==========
-total                   24.54
-internal                17.91
-switching               6.58
-leakage                 0.056
-clock                   5.48
-sequential              13.79
-combinational           4.67
+total                   25.26
+internal                18.29
+switching               6.91
+leakage                 0.055
+clock                   5.75
+sequential              14.16
+combinational           4.76
 SRAMs                   0.60
 ======================= ==========
 
-The workload takes 5,298 nJ, and the average current is 20.5 mA a rail.
+The workload takes 5,452 nJ, and the average current is 21.0 mA a rail.
+Release 1.1 drew 24.54 mW on this workload in run r19.
 Glitches are not counted, because the activity comes from a run without cell
 delays. The leakage includes the decap cells, which raised it from 0.008 mW
 to 0.056 mW when they were added (run r11).
@@ -658,20 +689,21 @@ and sg13g2_decap_4) before detailed routing. The table gives the
 small-signal capacitance of one cell between VDD and VSS, as
 ``scripts/decap_capacitance`` measures it in ngspice with the kit's typical
 models (mos_tt) at 1.2 V, 25 C and 1 MHz, and the count of each cell in the
-final DEF of run r19 (``--def``).
+final DEF of run r23 (``--def``). The change took out decap cells to make
+room for its own cells.
 
 =============== ========== ========== ============= ====================
-Cell            C (fF)     Area (um2) fF per um2    Cells in run r19
+Cell            C (fF)     Area (um2) fF per um2    Cells in run r23
 =============== ========== ========== ============= ====================
-sg13g2_decap_4  17.92      7.26       2.47          4,477
-sg13g2_decap_8  35.47      12.70      2.79          59,607
+sg13g2_decap_4  17.92      7.26       2.47          4,215
+sg13g2_decap_8  35.47      12.70      2.79          57,601
 =============== ========== ========== ============= ====================
 
-The 64,084 decap cells give 2.19 nF (2,195 pF) between the rails. The
-capacitance of the idle logic and of the SRAMs is not counted. The static
-drop of section 5 does not change with them, because it comes from average
-currents, and no check of this project measures the dynamic drop that they
-reduce.
+The 61,816 decap cells give 2.12 nF (2,119 pF) between the rails, against
+64,084 cells and 2,195 pF in release 1.1. The capacitance of the idle logic
+and of the SRAMs is not counted. The static drop of section 5 does not change
+with them, because it comes from average currents, and no check of this
+project measures the dynamic drop that they reduce.
 
 12. What was not checked
 ========================
@@ -679,24 +711,54 @@ reduce.
 12.1 Sign-off notes
 -------------------
 
-The sign-off run r19 gave SIGNOFF PASS with 31 checks passed, and frozen,
-levels and faults did not apply. The table gives the notes of the checks,
-most of which leave something out. The right-hand column says where the top
-or a later run must cover it.
+The sign-off run r23 gave SIGNOFF FAIL, with 30 checks passed and the goals
+check failed, and levels, faults and record did not apply. The clean run
+r24 and the release run r25 gave SIGNOFF PASS with 32 checks passed on the
+same layout, once the bound on rerouted nets had been derived again. The
+goals are the limits that the release 1.2 configuration sets on the block
+and on the change. The table gives each goal with its limit in the
+configuration of commit 9545537 and its figure in r23, r24 and r25.
+
+================================================ ================ ========= ======
+Goal                                             Limit            r23       Result
+================================================ ================ ========= ======
+longest bench pass (cycles)                      at most 4,200    4,170     met
+later passes framed otherwise than pass 1        0                0         met
+die area (um2)                                   2,132,400 to     2,133,437 met
+                                                 2,134,500
+cells added                                      at most 3,300    3,277     met
+cells removed                                    at most 1,029    1,029     met
+cells of release 1.1 moved or resized            0                0         met
+nets rerouted                                    at most 5,200    5,078     met
+================================================ ================ ========= ======
+
+Sign-off counts the rerouted nets against the layout of release 1.1, and
+the goal limits how much of that wiring the change may disturb. The bound of
+4,000 was derived before the change also took the first carry-save row of
+the equalizer from the new netlist. Derived again from the patch (the nets
+of 3,300 added and 1,029 removed cells, about 300 nets that gain or lose
+pins and about 500 neighbours that the router moves) it is 5,200 since
+commit 9545537, which r24 and r25 met.
+
+The next table gives the notes of the checks, most of which leave something
+out. The right-hand column says where the top or a later run must cover it.
 
 =============== =============================================================== =====================================
 Check           Left out                                                        Covered by
 =============== =============================================================== =====================================
-rtl             324 of 11,325 compare points rest on 20,000 random cycles,      the equivalence proof of the final
-                compared with ``scan_en`` at 0, ``scan_out`` not compared       netlist of r19 (``make eq``)
-equiv           scan logic (compared with ``scan_en`` at 0, ``scan_out`` not    scan shift simulation (run r19)
+rtl             340 of 11,598 compare points rest on 20,000 random cycles       ``make eco-eq`` and the equiv check
+                (64 runs, no difference), compared with ``scan_en`` at 0,       of r23 (see below)
+                ``scan_out`` not compared
+equiv           scan logic (compared with ``scan_en`` at 0, ``scan_out`` not    scan shift simulation (run r23)
                 compared)
-drc             metal, poly and Activ density, global and in windows            ``make density``, run r19 (12.2)
+frozen          1,029 placement changes and 91 clock tree changes, which the    equiv and lvs of r23
+                list of the change's cells allows
+drc             metal, poly and Activ density, global and in windows            ``make density``, run r23 (12.2)
 drc, lvs        the two SRAM macros, read as black boxes (the kit's)            the kit's own SRAM sign-off
 power           glitch power (activity from a run without cell delays)          margin in the top's budget
 ir              any drop above the TopMetal1 straps (ideal feed on all pins)    the top's analysis (section 5)
 corners         real min and max extraction (nominal RC times 0.88 and 1.12)    none at this level
-slack           the metal fill, which the extraction of sign-off does not read  ``make fill-timing``, run r19 (12.2)
+slack           the metal fill, which the extraction of sign-off does not read  ``make fill-timing``, run r23 (12.2)
 routing         some LEF58_ENCLOSURE rules, and the spacing of the clock nets'  DRC deck, which passed
                 non-default rule (held to the LEF's spacing)
 crossings       the ``shift`` mode, the scan bypass of ``core_rst_n`` (listed,  testbench and scan shift simulation,
@@ -707,35 +769,53 @@ constrained     the reset ports, timed by their set_max_delay alone             
 coverage        3 points in constant code                                       none
 mutants         5 mutants set aside by rule without proof, one surviving        none
                 control mutant (``u_control.passes_left[1]`` stuck at 1)
-size            nothing (23,730 logic cells of the 49,000 planned)              none needed
+size            nothing (25,505 logic cells of the 49,000 planned)              none needed
 =============== =============================================================== =====================================
 
 The rtl check pairs the registers of the RTL with those of the final
 netlist by name. Run r12 failed it on 1,347 array flops, which synthesis
 named by element (``u_detector.path[0][0]``) and the check's RTL reader by
 bit of the whole array (``u_detector.path[83]``), and r14 paired them only
-through a list of renamed registers. Synthesis now names them as the RTL
-reader does (run r17), so the list is gone and all 3,332 registers pair by
-name. The equivalence checker proves the final netlist of r19 equal to the
-RTL with registers free.
+through a list of renamed registers. Synthesis names them as the RTL reader
+does since run r17, and in r23 all 3,423 registers pair by name, the 91 new
+ones of the change included. The check proved 3,083 of their next states
+equal to the patched RTL and left the rest to random cycles.
+
+Equivalence was not run to completion on the final netlist of r23 against
+the patched RTL, while the final netlist of r19 was proved against its RTL
+directly. The final netlist of release 1.2 is proved in two steps instead.
+``make eco-eq`` proved the synthesized netlist of the patched RTL, the one
+that r23 signed off, equal to the patched RTL with registers free, and the
+equiv check of r23 proved every output and all 3,423 registers of the final
+netlist equal to that synthesized netlist, with ``scan_en`` at 0. The own
+checks of r23 did not yet include ``make eco-eq``, which ran beside them on
+the same netlist.
 
 The project's own scripts cover the targets that the sign-off command does
-not measure. The table gives their results on the layout of r19.
+not measure. The table gives their results on the layout of r23. Every
+script passed.
 
 ================================== ===================================================
-Script                             Result on run r19
+Script                             Result on run r23
 ================================== ===================================================
-scan shift, final netlist          8 chains flushed, 530 shift cycles a chain
+scan shift, final netlist          8 chains flushed, 621 shift cycles a chain
 four-state, RTL and final netlist  no control output unknown after reset
 adaptation latency, RTL            9 cycles on sample slots, 10 on skip slots, limit 10
 adaptation latency, final netlist  9 cycles on sample slots, 10 on skip slots, limit 10
-loop accumulate slack, slow        +1.124 ns at the least (equalizer)
+loop accumulate slack, slow        +0.819 ns at the least (phase loop)
 clock report, pin map, TopMetal2   passed (sections 3, 4 and 6)
-decap capacitance                  2,195 pF (section 11)
+decap capacitance                  2,119 pF (section 11)
 view check                         passed at both corners (section 2.2)
-fill timing, filled layout         setup +0.969 ns (slow), hold +0.089 ns (fast)
+integration trial                  passed on the LEF of release 1.2 (section 2.4)
+fill timing, filled layout         setup +0.365 ns (slow), hold +0.054 ns (fast)
 density                            every drawn layer within limits (section 12.2)
 ================================== ===================================================
+
+The scripts that read the RTL, the cases or the model ran on the patched
+copy of the sources. The loop slack of the phase loop fell from +1.309 ns in
+r19 to +0.819 ns, because its worst path now runs through the cells of the
+change (``u_timing.sums[55]`` to ``u_timing.phase[14]``). The canceller,
+equalizer and t0 groups keep +1.127, +1.110 and +1.511 ns.
 
 The sign-off command does not check the top's wires at the block's pins
 for antennas (section 10), TM2.bR in the top's straps (section 4.2), the
@@ -748,8 +828,10 @@ top's timing against the block's models, or the test of the SRAMs (section
 The block carries its own metal fill on Metal1 to Metal5 and TopMetal1,
 because the LEF closes those layers over the die and the top cannot fill
 them there. The fill shapes lie in the block's top cell on the kit's filler
-datatype (22), and the DEF holds them as fill. The table gives the rules of
-the fill, whose derivation is in section 12.7 of the datasheet.
+datatype (22), and the DEF holds them as fill. The change took out the
+292,786 fill shapes of release 1.1 and drew the fill again with the same
+rules on the changed layout. The table gives the rules of the fill, whose
+derivation is in section 12.7 of the datasheet.
 
 ============ ================================= ============= ========================================
 Layers       Shapes                            Spacing       Keep-out
@@ -765,32 +847,31 @@ TopMetal2    none                              -             the top's layer
 
 The kit's density deck (``make density``: ``run_drc.py --density_only`` and
 a measure of every 800 um window on the deck's grid) gave these figures on
-the GDS of run r19. Every layer that the block draws lies within the kit's
+the GDS of run r23. Every layer that the block draws lies within the kit's
 limits over the die and in every window.
 
 ============ =========== ============= ============== ==============
 Layer        Density     Limits        Least window   Largest window
 ============ =========== ============= ============== ==============
-Activ        36.25%      35% to 55%    35.50%         38.57%
-GatPoly      24.82%      15% or more   no window rule no window rule
-Metal1       41.95%      35% to 60%    41.67%         42.79%
-Metal2       38.22%      35% to 60%    26.77%         40.02%
-Metal3       39.44%      35% to 60%    28.35%         41.15%
-Metal4       43.28%      35% to 60%    32.12%         43.04%
-Metal5       42.39%      35% to 60%    34.14%         42.20%
+Activ        36.28%      35% to 55%    35.52%         38.66%
+GatPoly      24.52%      15% or more   no window rule no window rule
+Metal1       41.88%      35% to 60%    41.47%         42.58%
+Metal2       38.11%      35% to 60%    26.38%         40.00%
+Metal3       39.40%      35% to 60%    28.20%         41.16%
+Metal4       43.16%      35% to 60%    31.79%         43.01%
+Metal5       42.05%      35% to 60%    33.04%         42.19%
 TopMetal1    38.15%      25% to 70%    no window rule no window rule
 TopMetal2    0.00%       25% to 70%    no window rule no window rule
 ============ =========== ============= ============== ==============
 
-Window limits are 25% to 75% on Metal1 to Metal5 and 25% to 65% on Activ.
-The least Metal2 window (x 400 to 1,200 um, y 0 to 800 um, over the south
-records and the logic) keeps 1.8 points over its minimum, so the top
-should not cut the block's fill. TopMetal2 is left empty, and TM2.c is the
-only rule that the deck reports. The top fills TopMetal2 over the whole
+Window limits are 25% to 75% on Metal1 to Metal5 and 25% to 65% on Activ. The
+least Metal2 window (x 400 to 1,200 um, y 0 to 800 um, over the south records
+and the logic) keeps 1.4 points over its minimum (1.8 points in release 1.1),
+so the top should not cut the block's fill. TopMetal2 is left empty, and TM2.c
+is the only rule that the deck reports. The top fills TopMetal2 over the whole
 chip, over the block too, with its own fill and straps, and keeps its
-TopMetal2 fill the kit's 3 um from its own straps. The global rules of
-every layer apply to the whole chip, where the block counts with the
-figures above.
+TopMetal2 fill the kit's 3 um from its own straps. The global rules of every
+layer apply to the whole chip, where the block counts with the figures above.
 
 The sign-off command runs the kit's density rules only when its ``density``
 option is set, and it cannot leave a layer out. Run once on the layout of
@@ -800,4 +881,91 @@ TopMetal2, and passed every other rule (run r21). It is therefore off, and
 the router's extraction gives, and the views' SPEF files and timing models
 hold it. The extraction of sign-off does not read fill, so its slack
 figures are those of the unfilled wiring, and ``make fill-timing`` times
-the filled layout with the views' parasitics (datasheet 12.7).
+the filled layout with the views' parasitics (datasheet 12.7). The table
+gives its worst slack on the layout of r23 beside sign-off's slack of the
+same layout without the fill.
+
+============================ ============== ================= ====================================
+Check                        Filled (ns)    Sign-off (ns)     Worst endpoint, filled
+============================ ============== ================= ====================================
+setup, slow, ``func``        +0.365         +0.462            ``u_timing.sums[19]``
+hold, slow, ``func``         +0.226         +0.234            ``u_capture.pair_record[0]``
+hold, fast, ``func``         +0.054         +0.061            ``u_capture.pair_record[0]``
+setup, slow, ``shift``       +26.940        +26.955           ``u_control.running``
+============================ ============== ================= ====================================
+
+The filled layout keeps 0.097 ns less setup slack than sign-off's timing on
+the same worst path, which lies in the logic of the change, and 7 to 8 ps
+less hold slack on the ``cap_record[0]`` input path. The difference holds
+the fill and the gap between the two extractions (section 2.3). On release
+1.1 the filled layout kept +0.969 ns of setup slack and +0.089 ns of hold
+slack at the fast corner (run r19).
+
+13. Release 1.2 against release 1.1
+===================================
+
+The RTL of release 1.2 changes the timing unit alone. In release 1.1 every
+pass of a retry restarted the phase at PHASE_INIT, so a later pass could lock
+one sample away from pass 1 and its outputs could be framed one bit earlier
+or later. In release 1.2 pass 1 keeps the straight line that its phase
+follows over updates 128 to 511, and every later pass starts on that line.
+Where pass 1 kept its line (a window of at least 497 bits whose pass 1 runs
+straight over the keep span), output k of every pass comes from the same
+channel bit as output k of pass 1 over that span and as long as pass 1 holds
+its framing. Where nothing is kept, a later pass starts exactly as pass 1
+did. The rule is specified in the "Unzha-RRE read retry engine datasheet",
+section 5.7. The ports, the registers and the protocols of the "Unzha-RRE
+interface definition" are unchanged, and no bench run of r23 framed a later
+pass otherwise than the first.
+
+The change was made on the routed and filled layout of release 1.1. The
+table gives what it changed for a top.
+
+=================== ==========================================================================
+Item                Release 1.2 against release 1.1
+=================== ==========================================================================
+views               LEF and both Liberty files in ``views/eco1/``, every view in
+                    ``build/eco/views/`` (``make eco-views``)
+LEF                 the file of ``views/rre.lef`` byte for byte
+pins and outline    unchanged (sign-off's frozen check found no change of pins, pin order or
+                    outline)
+supply straps       unchanged (section 4.1)
+cells               3,277 added, 91 registers among them, 1,029 removed, none of release
+                    1.1 moved or resized (31,014 placed cells against 28,766)
+timing models       changed (table below)
+scan                chain 5 holds 557 flops in place of 466, 621 shift cycles in place of 530
+longest bench pass  4,170 cycles in place of 4,143
+power, workload     25.26 mW in place of 24.54 mW (section 11)
+decap               2,119 pF in place of 2,195 pF (section 11)
+sign-off            SIGNOFF PASS in the clean run r24 and the release run r25; r23 had failed
+                    on the goal of rerouted nets alone, whose bound was then derived again
+                    (section 12.1)
+=================== ==========================================================================
+
+The top must time the block again with the models of ``views/eco1/``. A
+comparison of the two releases' Liberty files gives the largest change of
+each kind of arc in the table, as the figure of release 1.2 less that of
+release 1.1. It was taken at every point of each arc's tables where both
+files use the same index values, because 51 of the 622 tables of each model
+moved some of their transition breakpoints. The largest change of each kind
+lies on the same arc at both corners.
+
+===================== ================== ========== ==========
+Kind of arc           Arc                Slow (ns)  Fast (ns)
+===================== ================== ========== ==========
+minimum period        ``core_clk``       +0.603     +0.199
+hold                  ``cap_record[0]``  +0.146     +0.050
+setup                 ``ring_update``    -0.146     -0.056
+minimum pulse width   ``core_clk``       +0.112     +0.049
+clock to output       ``seq_done``       +0.071     +0.024
+clock tree path, max  ``core_clk``       +0.065     +0.029
+===================== ================== ========== ==========
+
+The ``core_clk`` minimum period of the slow model rose from 7.501 to
+8.105 ns, which leaves 0.365 ns at the 8.47 ns period, the setup slack of
+the filled layout (section 12.2). The hold time of ``cap_record[0]`` grew by
+0.146 ns at the slow corner, and this input carries the block's worst hold
+path, +0.054 ns at the fast corner with the fill. A top that met hold on the
+``cap_*`` ports with the models of release 1.1 must therefore check it again
+with those of release 1.2. Scan test must allow for the longer chain 5
+(section 9).

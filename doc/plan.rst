@@ -812,16 +812,20 @@ read path and the hold requirement of the SRAM inputs. The ring domain has
 its own small tree next to the south pins. After the tree the SDC is read
 again with the tree built, so port budgets count from the propagated mean
 arrival, and timing is repaired at the slow and fast corners. On the final
-layout of run r19 (commit 6acecf5) the ``core_clk`` registers see 1.38 to
-1.52 ns of insertion at the slow corner (0.15 ns of skew), the SRAM pins
-0.85 to 0.87 ns, 0.59 ns ahead of the registers' mean, and the ``ring_clk``
+layout of release 1.2 (run r23) the ``core_clk`` registers see 1.40 to
+1.57 ns of insertion at the slow corner (0.165 ns of skew), the SRAM pins
+0.86 to 0.88 ns, 0.60 ns ahead of the registers' mean, and the ``ring_clk``
 registers 0.64 to 0.68 ns (``scripts/clock_report.tcl``, late arrivals with
-the 5% derate).
+the 5% derate). The ECO of release 1.2 keeps the tree and hangs its 91 new
+registers on existing leaves, which raised the largest slew at a register
+clock pin to 104 ps at the typical corner.
 
 The record output registers are not placed in rows along the record pin
-edges, as first planned. In run r19 their read paths keep 1.32 ns of setup
-slack at the least, against 1.11 ns on the block's worst path (a canceller
-coefficient update), so no placement guidance is used.
+edges, as first planned. In release 1.1 (run r19) their read paths kept
+1.32 ns of setup slack at the least, against 1.11 ns on the block's worst
+path (a canceller coefficient update), so no placement guidance is used.
+In release 1.2 the worst path, +0.46 ns, runs from the integral to the kept
+sums (run r23).
 
 12.7 Metal fill
 ---------------

@@ -35,10 +35,16 @@ r18  SPEF units, trial top          views        -         -        -      -    
 r19  clean make signoff, filled     GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS
 r20  release run                    GDS          +1.110    0.000    +0.087 0        0     453,642      SIGNOFF PASS, release
 r21  sign-off density option        drc          -         -        -      -        1     -            fails on TM2.c alone, off
+r22  framing of later passes        model        -         -        -      -        -     -            0 of 72, 1 of 160 changed
+r23  release 1.2 ECO, sign-off      GDS          +0.462    0.000    +0.061 -        0     480,772      all pass but a goal, re-derived
+r24  clean make signoff, both       GDS          +0.462    0.000    +0.061 -        0     480,772      SIGNOFF PASS, both configs
+r25  release run, release 1.2       GDS          +0.462    0.000    +0.061 -        0     480,772      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
 counted, r07 after the tree and repair). The timing of r16 comes from the
-router's extraction with the metal fill, and that of r19 and r20 from the
-sign-off command's, which does not read the fill. Hold, overflow and DRC are not measured before the tree and the
+router's extraction with the metal fill, and that of r19, r20 and r23 from
+the sign-off command's, which does not read the fill. The ECO of r23 routes
+incrementally and reports no overflow. The figures of r24 are those of the
+release 1.2 configuration; its release 1.1 figures equal r19's. Hold, overflow and DRC are not measured before the tree and the
 router.

@@ -11,82 +11,97 @@ SRAMs and a 20 MHz register ring.
 
 ![Routed layout](doc/layout.png)
 
-## Release 1.1
+The picture shows release 1.2's layout without its metal fill (run r23,
+commit d90a6c7), drawn by `make eco-layout-image`.
 
-Release 1.1 is commit 6acecf5. It keeps the frozen RTL and adds metal fill
-to the kit's density rules, an abstract whose obstruction opens around each
-pin, SPEF files in plain units, and synthesis names that let the sign-off's
-rtl check pair every register. One `make signoff` from a clean checkout of
-that commit rebuilt the design from synthesis to the filled GDS and the
-views, gave SIGNOFF PASS, and every own script passed (run r19). The
-release run `signoff run signoff/rre.toml --release` on that layout gave
-SIGNOFF PASS with nothing open (run r20). The figures below come from r19
-unless the table names another run, and the run records are in `runs/`.
-Release 1.0 was commit 6ad3d78 (runs r14 and r15).
+## Release 1.2
 
-| Target | Specification | Measured | Run |
+Release 1.2 is commit 9545537. It keeps the frozen RTL of release 1.1 and
+changes one behavior as an engineering change: pass 1 of a retry keeps the
+straight line that its phase follows, and every later pass starts on it
+with the slope held, so that every pass is framed as pass 1 (datasheet
+section 5.7, design review V5 and T1 to T8). The change is a patch in
+`eco/`, applied to a copy of the sources, and a scripted stage on release
+1.1's routed, filled database (`make eco`). `make signoff` rebuilds and
+signs off release 1.1 with `signoff/rre.toml`, then builds the ECO and
+signs it off with `signoff/rre_eco1.toml`, whose `[frozen]` table holds
+pins, outline, placement and clock tree to release 1.1's layout.
+
+One `make signoff` from a clean checkout of that commit rebuilt both
+releases, gave SIGNOFF PASS for `signoff/rre.toml` (31 checks) and for
+`signoff/rre_eco1.toml` (32 checks), and every own script passed on both
+layouts (run r24, 62 minutes). The release run `signoff run
+signoff/rre_eco1.toml --release` gave SIGNOFF PASS with nothing open (run
+r25). Both final DEF files, both synthesized netlists and the views of each
+release came out byte-identical to those of the stepwise builds (r19 and
+r23).
+
+The table compares the two releases. Release 1.2's figures come from run
+r23 (the ECO's whole sign-off and own scripts at commit d90a6c7, whose
+layout the later commits do not change), and release 1.1's from r19.
+
+| Target | Specification | Release 1.1 (r19) | Release 1.2 (r23) |
 |---|---|---|---|
-| Cells | about 31,000, at most 49,000 | 24,340 cells and 5 SRAMs after synthesis, 28,766 placed | r19 |
-| Setup at 8.47 ns, slow corner, OCV | met | +1.110 ns after routing, extracted without fill; +0.969 ns with the fill in the router's extraction | r19 |
-| Hold, slow and fast corners | met | +0.326 ns slow, +0.087 ns fast; +0.336 and +0.089 ns with the fill | r19 |
-| Outline | 3:2 at 53% starting utilization, fixed at RTL freeze | die 1786.08 x 1194.48 um, core 1765.92 x 1171.80 um, 52.98% | r06, r19 |
-| Pass length | at most 4,200 cycles | 4,143 cycles, longest bench run | r19 |
-| Adaptation latency, RTL and gate level | at most 10 cycles | 9 on sample slots, 10 on skip slots, in RTL and in the final netlist | r19 |
-| Loop accumulate | one cycle | slack of phase loop +1.309 ns, canceller +1.170, equalizer +1.124, t0 +1.597 | r19 |
-| Static IR drop | 3% per rail, workload | 0.064% VDD, 0.040% VSS, fed over the TopMetal1 pins | r19 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal1, Metal5, TopMetal1, fill Metal1 to TopMetal1, no TopMetal2 | r19 |
-| Clocks | built trees | core_clk skew 0.117 ns, SRAM branch 0.59 ns early, slew 52.3 ps | r19 |
-| DRC, LVS, antennas | clean | 0 markers with every rule, LVS clean with the fill, 0 antenna violations | r19 |
-| Density | the kit's rules | Activ to TopMetal1 within limits over the die and in every 800 um window, least window 26.8% (Metal2); TopMetal2 left to the top | r19 |
-| Power | reported | 24.5 mW on the workload, typical corner | r19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | r19 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 97.6% of branches | r19 |
-| Timing loop lock range | stated in the datasheet | -1/286 to +1/286 at the reset TIMING 0x0021 | r10 |
-| Decoupling | in the free rows | 64,084 decap cells, 2.19 nF | r11, r19 |
+| Framing of later passes | every pass framed as pass 1 | 13 of 72 four-pass retries changed in the model (design sweep) | 0 of 72; 1 of 160 on held-out seeds, a pass 1 that slips itself (r22); bench `framing_shifts` 0 |
+| Written-pass bit errors, model | not above release 1.1 | 177 of 290,304 (design sweep), 820 of 645,120 (held-out) | 112 and 321 (r22) |
+| Cells | about 31,000, at most 49,000 | 24,340 after synthesis, 28,766 placed | 26,071 after synthesis; 3,277 added and 1,029 removed by the ECO |
+| Setup at 8.47 ns, slow corner, OCV | met | +1.110 ns | +0.462 ns (integral to the new sums) |
+| Hold, slow and fast corners | met | +0.326 ns, +0.087 ns | +0.234 ns, +0.061 ns |
+| Timing with the metal fill (router's extraction) | met | setup +0.969 ns, hold +0.089 ns | setup +0.365 ns, hold +0.054 ns |
+| Outline, pins, placement, clock tree | kept from release 1.1 | - | 0 changes; 0 release cells moved or resized; 91 new clock sinks |
+| Pass length | at most 4,200 cycles | 4,143 cycles | 4,170 cycles (42 skips, 43 stalls) |
+| Adaptation latency, RTL and gate level | at most 10 cycles | 9 and 10 | 9 and 10 |
+| Loop accumulate | one cycle | phase loop +1.309 ns, canceller +1.170, equalizer +1.124, t0 +1.597 | phase loop +0.819 ns, canceller +1.127, equalizer +1.110, t0 +1.511 |
+| Static IR drop | 3% per rail, workload | 0.064% VDD, 0.040% VSS | 0.064% VDD, 0.040% VSS |
+| Clocks | built trees | clock skew 0.117 ns, slew 52.3 ps | clock skew 0.179 ns, slew 104.2 ps at a new register (limit 150 ps) |
+| DRC, LVS, antennas | clean | clean | clean |
+| Density | the kit's rules | within limits, least window 26.8% (Metal2) | within limits, least window 26.4% (Metal2) |
+| Power | reported | 24.5 mW | 25.3 mW |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.5%, 97.6% | 99.1%, 97.2% |
+| Lock range | stated in the datasheet | -1/286 to +1/286 | unchanged (pass 1 unchanged) |
+| Decoupling | in the free rows | 2,195 pF | 2,119 pF |
 
-The latency is measured as the datasheet defines it (section 2.4). At the
-interpolator phases that give a new sample no weight, the first accumulator
-that the sample changes comes up to 11 cycles after its slot
-(runs/r02_latency_canceller.rst). The block has one level, so flat timing
-across a hierarchy does not apply. The sign-off command extracts without
-the metal fill, so its slack is that of the unfilled wiring, and
-`make fill-timing` times the filled layout with the views' parasitics,
-which the router extracts with the fill (datasheet 12.7).
+The run records are in `runs/`: r22 (framing in the model), r23 (the ECO),
+r24 (the clean `make signoff`) and r25 (the release run). Release 1.1 was commit 6acecf5 (runs r19 and r20), release 1.0
+commit 6ad3d78 (r14 and r15).
 
 ### Closed and open
 
-Closed in this release: metal fill with the kit's density rules met on
-every layer that the block draws (r16, r19), the cause of the rtl check's
-renamed-register list, which is gone (design review H1, r17), SPEF files
-that hold each corner's values in plain units (H2), and an abstract that a
-trial top routes to and feeds without entering its obstruction (H3, r18).
+Closed in this release: V5 (later passes framed as pass 1), V7 (integral
+on both rails at ki 0 and 1 in the bench), the change's review findings T1
+to T8 (doc/design_review.rst).
 
 Open, each with its figure:
 
-- The sign-off command's extraction does not read the metal fill, so its
-  slack figures are those of the unfilled wiring. The router's extraction
-  does, and the filled layout keeps +0.969 ns of setup and +0.089 ns of
-  hold (`make fill-timing`).
-- The sign-off command's density option is off. Run once on this layout,
-  it failed only on TM2.c, the kit's 25% minimum of TopMetal2, which is the
-  top's layer (r21). `make density` runs the same deck and counts every
-  rule but TopMetal2's.
-- No bench case reaches the slip bound of 63 skips a pass (about 4,190
-  cycles), so the longest measured pass is 4,143 cycles (review V4).
-- A later pass can lock one sample away from the first, so the written pass
-  is framed one bit off in 13 of 72 four-pass retries of the reference model
-  near a half-sample signal phase (review V5, datasheet 5.6).
-- No bench case runs the integral on a rail at ki 0 or 1 (review V7).
-- The static drop is computed with every TopMetal1 pin as an ideal source,
-  so it holds only the drop below the straps (integration notes, section 5).
-- One control mutant survives (`passes_left` after the last pass), which no
-  port can show.
-- The integration trial routes straight 150 um wires to pins that face the
-  block's pins, and it places no antenna diode, so turns near the block's
-  edge and the top's antenna rules were not tried.
-- The record output registers are not placed in rows along the record pins,
-  as first planned. Their read paths keep over 1.3 ns of slack, and the
-  worst setup path is now a canceller coefficient update.
+- The held-out sweep of the model still counts 1 of 160 retries as
+  changed: pass 1 itself slips a cycle after its keep span at +1/286, and
+  the later passes keep pass 1's earlier framing (r22). The issue's
+  requirement of no change on that sweep is therefore not met by this
+  measure.
+- Windows under 497 bits keep nothing, and their later passes restart as
+  pass 1 did, which still changed framing in 2 of 48 retries at 300 bits
+  (32 of 192 short retries in release 1.1).
+- Beyond the lock range (1/273 to 1/250) the written pass of release 1.2
+  made more errors after output 1,024 than release 1.1's (1,681 against
+  1,423 in 192 retries), although it changed framing less often (r22).
+- No bench case reaches the slip bound of 63 skips (V4): the loop does not
+  follow a phase that reverses at full step every 33 updates, and the
+  longest bench pass has 42 skips and 4,170 cycles.
+- The kept integral's saturation is not reached by any case (one arm
+  cannot be), and kept lines exactly on the wrap thresholds were not found,
+  so a change of > to >= there would go unseen by the bench.
+- The ECO's stage never exercised its repair on the routed layout or its
+  antenna repair, and the router moved about 500 neighbour nets, clock
+  wires among them, beyond the nets whose pins changed.
+- Scan chain 5 holds the 91 new flops (557 flops), so a shift takes 621
+  cycles against 530.
+- Carried over from release 1.1: the sign-off command's extraction does
+  not read the metal fill (`make fill-timing` stands in), its density
+  option is off (r21), the static drop is computed with every TopMetal1
+  pin as an ideal source, one control mutant survives (`passes_left`
+  after the last pass, which no port can show), and the integration trial
+  routes straight wires and places no antenna diode.
 
 ## Building and testing
 
@@ -95,20 +110,28 @@ The test command, which `.ci/run` calls on a clean checkout, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, synthesis, the layout flow through detailed placement with its checks
+checks of both releases (release 1.2's on the patched copy that
+`make eco-cases` writes into `build/eco/src`), synthesis, the layout flow through detailed placement with its checks
 (`make layout-check`, and `make layout-check-bad`, which must see the check
 fail on bad inputs), the equivalence of the placed scan netlist to the RTL,
 `signoff run --early` on the placed DEF and `scripts/measure_latency`.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, the
-layout to the filled GDS (`make final`), the views (`make views`), the whole
-sign-off run and the project's own scripts (`make own-checks`: scan shift
-through every chain, four-state on the RTL and the netlist, latency on the
-RTL and the final netlist, loop slack, clock report at both corners, pin
-map, TopMetal2, decap capacitance, the view check with its integration
-trial, timing of the filled layout and the kit's density deck). It took
-36 minutes in run r19, most of it in the sign-off command's DRC and the
-density deck. The build folder `build/` should be a link to a folder outside the
+`make signoff` rebuilds everything from a clean checkout. For release
+1.1 it runs synthesis, the layout to the filled GDS (`make final`), the
+views (`make views`), the whole sign-off run with `signoff/rre.toml` and
+the project's own scripts (`make own-checks`: scan shift through every
+chain, four-state on the RTL and the netlist, latency on the RTL and the
+final netlist, loop slack, clock report at both corners, pin map,
+TopMetal2, decap capacitance, the view check with its integration trial,
+timing of the filled layout and the kit's density deck). It then runs
+`make eco-signoff`: the patched sources and cases (`make eco-sources`,
+`make eco-cases`), the release run's synthesis choices and the patched
+netlist (`make eco-choices`, `make eco-synth`), the ECO (`make eco`), its
+views (`make eco-views`), the whole sign-off run with
+`signoff/rre_eco1.toml` and the same own scripts on the ECO's layout and
+the patched RTL (`make eco-own-checks`, with `make eco-eq`, the proof of
+the patched netlist against the patched RTL). It took 62 minutes in run r24, most of it in the sign-off command's DRC
+and the density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
@@ -117,13 +140,21 @@ checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make density-bad` and `make fill-timing-bad`.
 `python3 model/gen_cases.py` regenerates the test cases in `tests/cases`
 from the reference model, and `python3 model/lock_range.py` measures the
-timing loop's lock range.
+timing loop's lock range. `scripts/framing_sweep.py MODEL_DIR` counts the
+retries whose later passes are framed otherwise than pass 1, on `model/`
+or on the patched model in `build/eco/src/model`. An edited copy of
+`rtl/`, `model/` and `tb/` becomes the patches of `eco/` with
+`scripts/eco_patch EDIT_DIR`, and `scripts/eco_frozen.py` writes the
+`[frozen]` table of `signoff/rre_eco1_frozen.toml` from the ECO's reports.
+`make eco-layout-image` draws the ECO's layout into `doc/layout.png`.
 
 ## Views
 
-`make views` writes the hand-off views of the final layout into
-`build/views/`. The LEF and the two Liberty files are also kept in `views/`,
-and the sign-off run compares them with each new build.
+`make eco-views` writes the hand-off views of release 1.2 from the ECO's
+layout into `build/eco/views/`, and `make views` those of release 1.1 into
+`build/views/`. The LEF and the two Liberty files of each are kept in
+`views/eco1/` and `views/`, and each sign-off configuration compares its
+own with each new build. The LEF is the same in both releases.
 
 | File | View |
 |---|---|
@@ -143,7 +174,7 @@ The project needs the installed sign-off command `signoff`, which judges the
 design against the limits in `signoff/rre.limits.toml`; only its SIGNOFF PASS
 counts as signed off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys, KLayout,
-ngspice, Verilator and Python 3. Synthesis, place and route, simulation and
+ngspice, Verilator, Python 3 and GNU patch. Synthesis, place and route, simulation and
 equivalence use the team's tools, which are named, with their versions and
 the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 
@@ -152,7 +183,8 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | Folder | Contents |
 |---|---|
 | `doc/` | datasheet and specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, review findings, layout picture |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file, held by the lock |
+| `eco/` | release 1.2's change as patches to the RTL, model and testbench, its make rules, design file and rebuilt registers |
 | `model/` | bit-exact reference model, channel generator, case generator, lock range |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases, latency bench, integration trial top, bad inputs of the own checks |
@@ -160,6 +192,6 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `flow/` | floorplan, power grid, scan, placement, decap, ECO, metal fill and view settings and scripts |
 | `scripts/` | own checks, view scripts, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `views/` | committed LEF and Liberty views |
+| `views/` | committed LEF and Liberty views, release 1.2's in `views/eco1/` |
 | `runs/` | run table and run records |
 | `tools/` | synthesis script, tool layer of the Makefile, tool notes |
