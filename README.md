@@ -70,7 +70,7 @@ commit 6ad3d78 (r14 and r15).
 
 Closed in this release: V5 (later passes framed as pass 1), V7 (integral
 on both rails at ki 0 and 1 in the bench), the change's review findings T1
-to T8 (doc/design_review.rst).
+to T8 (Unzha-RRE design review, section 1).
 
 Open, each with its figure:
 
