@@ -17,9 +17,16 @@ if {$mode ni {func shift}} {
 # Clocks
 # =============================================================================
 
-# core_clk runs at the ring rate while the chains shift
+# core_clk runs at the ring rate while the chains shift. CORE_PERIOD gives
+# the functional period of a faster grade, 8.47 ns where it is not set.
 if {$mode eq "func"} {
-    set core_period 8.47
+    if {[info exists ::CORE_PERIOD]} {
+        set core_period $::CORE_PERIOD
+    } elseif {[info exists ::env(CORE_PERIOD)]} {
+        set core_period $::env(CORE_PERIOD)
+    } else {
+        set core_period 8.47
+    }
 } else {
     set core_period 50.0
 }
@@ -72,11 +79,18 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-# Every port gets 40% of its period while the chains shift
+# Each interface gets its share of the core_clk period. The specification
+# states these budgets in steps of 0.1 ns (5.5, 3.8 and 4.2 ns at 8.47 ns),
+# so each share is rounded to the nearest 0.1 ns. Every port gets 40% of its
+# period while the chains shift.
+set capture_share    0.65
+set stream_share     0.45
+set sequence_share   0.50
+
 if {$mode eq "func"} {
-    set capture_budget   5.5
-    set stream_budget    3.8
-    set sequence_budget  4.2
+    set capture_budget   [expr {round(10.0 * $capture_share  * $core_period) / 10.0}]
+    set stream_budget    [expr {round(10.0 * $stream_share   * $core_period) / 10.0}]
+    set sequence_budget  [expr {round(10.0 * $sequence_share * $core_period) / 10.0}]
 } else {
     set capture_budget   [expr {0.4 * $core_period}]
     set stream_budget    [expr {0.4 * $core_period}]
