@@ -1,0 +1,167 @@
+# =============================================================================
+# clock_slew.tcl : slew at every pin of the clock trees
+# =============================================================================
+
+source [file join [file dirname [info script]] load_design.tcl]
+
+set limit_ps 150.0
+if {[info exists ::env(CHECK_CLOCK_SLEW_PS)] && $::env(CHECK_CLOCK_SLEW_PS) ne ""} {
+  set limit_ps $::env(CHECK_CLOCK_SLEW_PS)
+}
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set misses 0
+
+if {!$::clock_tree_built} {
+  puts "error: no clock tree to measure"
+  puts "FAIL"
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Tree pins
+# -----------------------------------------------------------------------------
+
+# The walk starts at each clock port and passes through buffers, inverters
+# and clock gates. Every pin that it meets is a pin of the tree: the inputs
+# and outputs of those cells, and the clock pins of the registers and SRAMs
+# at the leaves.
+proc pin_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set pin    [[$iterm getMTerm] getName]
+  if {[$master getType] eq "BLOCK"} {
+    return sram_clock
+  }
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return gate_[expr {[$iterm isOutputSignal] ? "output" : "input"}]
+  }
+  if {[$master findMTerm CLK] ne "NULL"} {
+    return register_clock
+  }
+  return buffer_[expr {[$iterm isOutputSignal] ? "output" : "input"}]
+}
+
+proc passes_clock {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    return 0
+  }
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return 1
+  }
+  set inputs  0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [$master findMTerm CLK] eq "NULL"}]
+}
+
+set tree_pins {}
+set seen_nets {}
+foreach port {core_clk ring_clk} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen_nets [$net getName]]} {
+      continue
+    }
+    dict set seen_nets [$net getName] $port
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend tree_pins [list $port [pin_kind $iterm] [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      # A clock gate's enable and test pins carry data, not the clock
+      set pin_name [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && $pin_name ne "CLK"} {
+        continue
+      }
+      lappend tree_pins [list $port [pin_kind $iterm] [$inst getName]/$pin_name]
+      if {[passes_clock $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend tree_pins [list $port [pin_kind $output] [$inst getName]/[[$output getMTerm] getName]]
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set tree_pins [lsort -unique $tree_pins]
+
+# -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+proc pin_slew_ps {name} {
+  set pin [get_pins $name]
+  set worst ""
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      return ""
+    }
+    set value [expr {1000.0 * $value}]
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set worst [dict create]
+set no_slew {}
+set over {}
+foreach entry $tree_pins {
+  lassign $entry port kind name
+  set slew [pin_slew_ps $name]
+  if {$slew eq ""} {
+    lappend no_slew $name
+    continue
+  }
+  set key "$port $kind"
+  if {![dict exists $worst $key] || $slew > [lindex [dict get $worst $key] 0]} {
+    dict set worst $key [list $slew $name [expr {[dict exists $worst $key] ? [lindex [dict get $worst $key] 2] + 1 : 1}]]
+  } else {
+    dict set worst $key [lreplace [dict get $worst $key] 2 2 [expr {[lindex [dict get $worst $key] 2] + 1}]]
+  }
+  if {$slew > $limit_ps} {
+    lappend over [format "%s %.1f ps" $name $slew]
+  }
+}
+
+puts ""
+puts "mode        $mode"
+puts [format "%-9s %-15s %6s %10s  %s" clock pins count "worst (ps)" "at"]
+foreach key [lsort [dict keys $worst]] {
+  lassign $key port kind
+  lassign [dict get $worst $key] slew name count
+  puts [format "%-9s %-15s %6d %10.1f  %s" $port $kind $count $slew $name]
+}
+puts [format "tree pins   %d, limit %.0f ps" [llength $tree_pins] $limit_ps]
+
+if {[llength $tree_pins] == 0} {
+  puts "error: the walk found no tree pin"
+  incr misses
+}
+if {[llength $no_slew] > 0} {
+  puts "error: [llength $no_slew] tree pins have no slew: [lrange $no_slew 0 4]"
+  incr misses
+}
+if {[llength $over] > 0} {
+  puts "error: [llength $over] tree pins over the limit: [lrange $over 0 4]"
+  incr misses
+}
+
+puts [expr {$misses == 0 ? "PASS" : "FAIL"}]
+exit [expr {$misses == 0 ? 0 : 1}]
