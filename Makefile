@@ -15,6 +15,7 @@ SIGNOFF   := signoff/rre.toml
 include tools/tools.mk
 -include flow/flow.mk
 include eco/eco.mk
+include g133/g133.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
 # reruns when their content changes and not when their dates do.
@@ -40,7 +41,7 @@ SYNTH_EXTRA_INPUTS ?=
 synth: $(SYNTH_DIR)/rre.v $(SYNTH_DIR)/rre.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_VERSION) taps=$(CANCEL_TAPS) by_module=$(SYNTH_BY_MODULE),$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS) design.json)
+	$(call content_stamp,$(SYNTH_VERSION) taps=$(CANCEL_TAPS) by_module=$(SYNTH_BY_MODULE)$(if $(CORE_PERIOD), period=$(CORE_PERIOD)),$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_EXTRA_INPUTS) design.json)
 
 $(SYNTH_DIR)/rre.v: $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_STEP)
@@ -100,6 +101,7 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST) EQ_SCAN=1
 	$(MAKE) early
 	python3 scripts/measure_latency
+	$(MAKE) g133-ci
 
 # =============================================================================
 # Own sign-off scripts

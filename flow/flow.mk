@@ -6,13 +6,14 @@ LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_DIR     ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/rre.v
 LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/rre.sdc
+LAYOUT_CONFIG  ?= $(LAYOUT_ROOT)/flow/config.mk
 LAYOUT_RESULTS  = $(LAYOUT_DIR)/results/ihp-sg13g2/rre/base
 
 # The netlist comes from synthesis, so the flow's own synthesis step is
 # bypassed. Its two outputs are copied in by layout-inputs and marked as up
 # to date with -o.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_DIR) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) \
@@ -34,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
                 $(filter-out $(LAYOUT_ROOT)/flow/eco_change.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*.tcl)) \
                 $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_ROOT)/flow/metal_fill.py \
-                $(LAYOUT_ROOT)/flow/config.mk
+                $(LAYOUT_ROOT)/flow/config.mk $(filter-out $(LAYOUT_ROOT)/flow/config.mk,$(LAYOUT_CONFIG))
 
 layout-inputs:
 	@test -x "$(ROUTER_EXE)" || { echo "the router is not set"; exit 1; }
@@ -97,7 +98,7 @@ final: route-eco
 
 CHECK_ENV = CHECK_DEF=$(LAYOUT_RESULTS)/detail_place.def \
             CHECK_START_DEF=$(LAYOUT_RESULTS)/stitched.def \
-            CHECK_CONFIG=$(LAYOUT_ROOT)/flow/config.mk
+            CHECK_CONFIG="$(sort $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_CONFIG))"
 
 layout-check: place
 	$(CHECK_ENV) $(ROUTER_EXE) -no_init -exit $(LAYOUT_ROOT)/scripts/check_layout.tcl
@@ -169,8 +170,9 @@ fill-timing-bad:
 # -----------------------------------------------------------------------------
 
 # Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
-# is made on its final database and signed off with its own configuration.
-# Every check runs, and any failure fails the target.
+# is made on its final database and signed off with its own configuration,
+# and last the 133 MHz grade, whose frozen outline and pins are release
+# 1.2's. Every check runs, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
@@ -179,6 +181,7 @@ signoff:
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory g133-signoff || status=1; \
 	exit $$status
 
 clean::

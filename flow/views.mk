@@ -49,7 +49,7 @@ VIEWS_INPUTS = $(VIEWS_ODB) $(VIEWS_GDS) $(LAYOUT_SDC) $(VIEWS_SCRIPTS)/check_le
 
 $(VIEWS_WORK)/inputs.sha256: FORCE
 	@test -f $(VIEWS_ODB) || { echo "no final layout $(VIEWS_ODB): run make final"; exit 1; }
-	$(call content_stamp,views cap=$(VIEWS_CAP_SLOW)/$(VIEWS_CAP_FAST) cut=$(VIEWS_PIN_CUT)/$(VIEWS_STRAP_CUT),$(VIEWS_INPUTS))
+	$(call content_stamp,views cap=$(VIEWS_CAP_SLOW)/$(VIEWS_CAP_FAST) cut=$(VIEWS_PIN_CUT)/$(VIEWS_STRAP_CUT)$(if $(CORE_PERIOD), period=$(CORE_PERIOD)),$(VIEWS_INPUTS))
 
 # -----------------------------------------------------------------------------
 # Layout views

@@ -21,7 +21,7 @@ proc result {ok name detail} {
   }
 }
 
-foreach path [list $placed_def $stitched_def $settings] {
+foreach path [list $placed_def $stitched_def {*}$settings] {
   if {![file readable $path]} {
     puts "MISS  input                  $path cannot be read"
     exit 1
@@ -55,12 +55,15 @@ proc master_area {master} {
 # -----------------------------------------------------------------------------
 
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set config [read [open $settings]]
+# CHECK_CONFIG may list several settings files, a later one setting a value
+# over an earlier one as make includes them.
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-  if {[regexp -line "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(\\S+)" $config -> value]} {
-    set layer($name) $value
-  } else {
-    set layer($name) none
+  set layer($name) none
+  foreach file_name $settings {
+    set config [read [open $file_name]]
+    if {[regexp -line "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(\\S+)" $config -> value]} {
+      set layer($name) $value
+    }
   }
 }
 set low  [lsearch -exact $signal_layers $layer(MIN_ROUTING_LAYER)]
@@ -137,9 +140,15 @@ while {[gets $def_file line] >= 0} {
   }
 }
 close $def_file
+# A faster grade in the frozen outline starts from its own netlist, so
+# CHECK_START_UTILIZATION gives its figure in place of the outline's 53%.
+set start_target 53.0
+if {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne ""} {
+  set start_target $::env(CHECK_START_UTILIZATION)
+}
 set start_util [expr {100.0 * $start_area / $core_area}]
-result [expr {abs($start_util - 53.0) <= 0.5}] "start utilization" \
-  [format "%.2f %% of %.0f um2 core, target 53 +/- 0.5" $start_util $core_area]
+result [expr {abs($start_util - $start_target) <= 0.5}] "start utilization" \
+  [format "%.2f %% of %.0f um2 core, target %g +/- 0.5" $start_util $core_area $start_target]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

@@ -54,12 +54,19 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / $core_area}]
 
-set note [expr {abs($start_utilization - 53.0) <= 0.5 ? "" : "  MISS"}]
+# CHECK_START_UTILIZATION gives a faster grade's own figure in the frozen
+# outline
+set start_target 53.0
+if {[info exists ::env(CHECK_START_UTILIZATION)] && $::env(CHECK_START_UTILIZATION) ne ""} {
+  set start_target $::env(CHECK_START_UTILIZATION)
+}
+set note [expr {abs($start_utilization - $start_target) <= 0.5 ? "" : "  MISS"}]
 if {$note ne ""} {
   incr misses
 }
 puts ""
-puts [format "start utilization    %6.2f %%  target 53 +/- 0.5, from %s%s" $start_utilization $start_def $note]
+puts [format "start utilization    %6.2f %%  target %g +/- 0.5, from %s%s" $start_utilization $start_target \
+  $start_def $note]
 puts [format "present utilization  %6.2f %%  of %.0f um2 core, without fill and decap" $utilization $core_area]
 
 # -----------------------------------------------------------------------------
