@@ -126,7 +126,7 @@ if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "from $spef_file"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
   set parasitics "extracted from the routing"
 } else {
   source $platform/setRC.tcl
