@@ -42,7 +42,12 @@ set location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu
 set branch   [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sram_pins -location $location \
                 -buffer_name sram_clock -net_name sram_clock]
 set branch_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $branch]/X]]]
-clock_tree_synthesis -clk_nets $branch_net -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+# CTS_SRAM_ARGS adds options of the tree builder for this branch alone
+set sram_args {}
+if {[info exists ::env(CTS_SRAM_ARGS)]} {
+  set sram_args $::env(CTS_SRAM_ARGS)
+}
+clock_tree_synthesis -clk_nets $branch_net -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$sram_args
 
 # The branch starts about 0.8 ns ahead of the registers. Buffers are added in
 # front of it, one at a time, until the SRAM clock pins arrive about 0.5 ns
@@ -61,6 +66,38 @@ for {set count 0} {$count < 8} {incr count} {
   estimate_parasitics -placement
 }
 puts "SRAM branch: $count delay buffers"
+
+# -----------------------------------------------------------------------------
+# Clock gate outputs
+# -----------------------------------------------------------------------------
+
+# The clock gate comes in one size, and the tree builder can put the large
+# buffer that a gate drives tens of microns away from it. With
+# CLOCK_GATE_ROOTS set, that buffer moves next to its gate, so the gate
+# drives only the buffer's input and the buffer drives the long wire.
+if {[info exists ::env(CLOCK_GATE_ROOTS)] && $::env(CLOCK_GATE_ROOTS)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$gated getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set buffer [lindex $loads 0]
+    $buffer setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+    incr moved
+  }
+  puts "clock gates: $moved root buffers moved next to their gates"
+}
 
 detailed_placement
 
