@@ -19,7 +19,9 @@ new loop gains of L1 and reported V1 to V7. A review of release 1.0 and of
 its hand-off views added H1 to H3. The change of release 1.2, which keeps
 pass 1's timing for the later passes, was reviewed by a reviewer with no
 part in it, given only the requirements and the changed sections of the
-datasheet, who reported T1 to T8. The table
+datasheet, who reported T1 to T8. A reading of release 1.2 for the 133 MHz
+grade added E1 to E3, which the grade answers without a change of the RTL
+or of the architecture. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -359,3 +361,34 @@ the test or run that covers it.
      - low
      - Plan 9.3 counts skips and stalls.
      - Case ``keep_497`` (keep span past the record's end).
+   * - E1
+     - Scan chain 5 of release 1.2 took the change's 91 new flops (557
+       flops against 465 or 466), so one chain sets the shift time of the
+       release (621 cycles against 530).
+     - low
+     - The grade stitches all its flops afresh by location, so chains 1
+       to 7 hold 478 or 479 ``core_clk`` flops each. Release 1.2 keeps its
+       chains, because its layout is frozen.
+     - The layout check's chain balance (within one flop) in CI and the
+       scan shift simulation of the grade (run r26, r29).
+   * - E2
+     - The change's new clock sinks hang on existing leaves of release
+       1.1's tree, which raised the largest register clock slew from 52.3
+       to 104.2 ps and the skew from 0.117 to 0.179 ns.
+     - low
+     - The grade builds its tree for all its sinks, with sg13g2_buf_8 and
+       sg13g2_buf_16 at most 400 um apart, a leaf buffer for each SRAM and
+       each clock gate's buffer next to the gate, and holds every tree pin
+       under 150 ps at both corners and in both modes.
+     - ``scripts/clock_slew.tcl`` in the grade's own checks; slew, skew
+       and insertion delay against release 1.1's in run records r27 and
+       r28.
+   * - E3
+     - Release 1.2's bound on rerouted nets was derived again after the
+       first bound had failed (run r23).
+     - low
+     - The grade keeps release 1.2's pins, pin order, outline and
+       TopMetal1 layer by its ``[frozen]`` table, which takes no bound
+       derived from a run, and sets no goal of its own beyond the locked
+       limits.
+     - The frozen check of every sign-off run of the grade.

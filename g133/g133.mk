@@ -27,7 +27,8 @@ G133_CHECK_VARS  = $(G133_LAYOUT_VARS) VIEWS_DIR=$(G133_VIEWS) INTEG_DIR=$(LAYOU
 
 .PHONY: g133-synth g133-floorplan g133-global-place g133-place g133-cts g133-global-route g133-final \
         g133-views g133-views-check-bad g133-layout-check g133-layout-check-bad g133-layout-image \
-        g133-eq g133-early g133-bench g133-ci g133-own-checks g133-clock-slew-bad g133-signoff
+        g133-eq g133-early g133-bench g133-ci g133-own-checks g133-clock-slew-bad g133-lef-check \
+        g133-lef-check-bad g133-signoff
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL at the grade's period
@@ -112,13 +113,38 @@ g133-own-checks: eco-cases
 	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(G133_LAYOUT)/final.gds || status=1; \
 	python3 scripts/decap_capacitance --def $(G133_LAYOUT)/final.def --work $(G133_CHECKS)/decap || status=1; \
 	$(MAKE) --no-print-directory views-check $(G133_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory g133-lef-check || status=1; \
 	$(MAKE) --no-print-directory fill-timing $(G133_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory density $(G133_CHECK_VARS) || status=1; \
 	exit $$status
 
+# Chip integration places either grade in one hole, so the grade's LEF must
+# be release 1.2's but for the antenna figures, which follow each layout's
+# own wiring at the pins. G133_LEF names another LEF to compare.
+G133_LEF ?= $(G133_VIEWS)/rre.lef
+
+g133-lef-check:
+	@mkdir -p $(G133_CHECKS)
+	grep -v ANTENNA views/eco1/rre.lef > $(G133_CHECKS)/lef_release.txt
+	grep -v ANTENNA $(G133_LEF) > $(G133_CHECKS)/lef_grade.txt
+	grep -q "^MACRO rre" $(G133_CHECKS)/lef_grade.txt
+	if diff $(G133_CHECKS)/lef_release.txt $(G133_CHECKS)/lef_grade.txt > $(G133_CHECKS)/lef.diff; then \
+	  echo "lef: $(G133_LEF) equals views/eco1/rre.lef but for $$(grep -c ANTENNA $(G133_LEF)) antenna lines"; echo PASS; \
+	else head -8 $(G133_CHECKS)/lef.diff; echo FAIL; exit 1; fi
+
+# The LEF check must fail on a LEF with a moved pin
+g133-lef-check-bad:
+	@mkdir -p $(G133_CHECKS)
+	tclsh tests/views_bad/damage.tcl lef $(G133_VIEWS)/rre.lef $(G133_CHECKS)/moved_pin.lef
+	if $(MAKE) --no-print-directory g133-lef-check G133_LEF=$(G133_CHECKS)/moved_pin.lef > $(G133_CHECKS)/lef_bad.log 2>&1; then \
+	  echo "the LEF check passed a moved pin"; exit 1; fi
+	grep -m 2 "^[<>]" $(G133_CHECKS)/lef_bad.log
+	grep -qx FAIL $(G133_CHECKS)/lef_bad.log
+
 # The slew check must fail on the grade's tree with a 100 ps limit
 g133-clock-slew-bad:
-	if $(G133_DESIGN) CHECK_CORNER=slow SIGNOFF_MODE=func CHECK_CLOCK_SLEW_PS=100 \
+	@mkdir -p $(G133_CHECKS)
+	if $(G133_DESIGN) CHECK_CORNER=slow SIGNOFF_MODE=func CHECK_CLOCK_SLEW_PS=100 CHECK_SPEF=$(G133_VIEWS)/rre_slow.spef \
 	  $(ROUTER_EXE) -no_init -exit scripts/clock_slew.tcl > $(G133_CHECKS)/clock_slew_bad.log 2>&1; then \
 	  echo "the clock slew check passed a 100 ps limit"; exit 1; fi
 	grep "^error" $(G133_CHECKS)/clock_slew_bad.log
