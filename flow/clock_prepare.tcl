@@ -48,3 +48,32 @@ for {set k 0} {$k < 8} {incr k} {
   $buffer setLocation [[[lindex [$port getBPins] 0] getBBox] xMin] $core_bottom
   $buffer setPlacementStatus PLACED
 }
+
+# -----------------------------------------------------------------------------
+# Scan inputs
+# -----------------------------------------------------------------------------
+
+# The chains start up to 1 mm west of their pins in the south channel. With
+# SCAN_IN_BUFFERS set, each scan input drives a buffer at its pin, which
+# then drives the long wire, so the port net stays short and the timing
+# model need not stand in for a millimetre of wire behind the port. The
+# buffers are kept out of the timing repair, which removes buffers.
+if {[info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS)} {
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  for {set k 0} {$k < 8} {incr k} {
+    set port     [$block findBTerm "scan_in\[$k\]"]
+    set port_net [$port getNet]
+    set chain_net [odb::dbNet_create $block "scan_in_buffered_$k"]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $chain_net
+    $buffer setLocation [[[lindex [$port getBPins] 0] getBBox] xMin] $core_bottom
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  puts "scan inputs: 8 buffers at the pins"
+}

@@ -36,3 +36,12 @@ export CTS_SRAM_ARGS = -sink_clustering_max_diameter 200 -buf_list {sg13g2_buf_8
 # The clock gate comes in one size, so the buffer that it drives moves next
 # to it
 export CLOCK_GATE_ROOTS = 1
+
+# -----------------------------------------------------------------------------
+# Scan inputs
+# -----------------------------------------------------------------------------
+
+# scan_in[1] reaches its chain's first flop over 1,017 um of wire, on which
+# the timing model and flat timing differed by 37 ps in run r29, over the
+# view check's 30 ps. Each scan input gets a buffer at its pin.
+export SCAN_IN_BUFFERS = 1
