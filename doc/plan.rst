@@ -30,7 +30,8 @@ This datasheet describes release 1.2. Release 1.2 is an engineering change
 on the layout of release 1.1, and the two differ only in how a later pass
 of a retry starts its timing loop (section 5.7). The RTL, model and
 testbench of release 1.1 are kept unchanged, and ``eco/`` holds the change
-as patches against them.
+as patches against them. Release 1.3 adds a 133 MHz grade of release 1.2,
+with the same function, outline and pin map at 7.5 ns (section 14).
 
 2. Units and pipeline
 =====================
@@ -695,6 +696,9 @@ func   8.47 ns    50 ns      scan_en 0, scan_mode 0
 shift  50 ns      50 ns      scan_en 1, scan_mode 1
 ====== ========== ========== ==============================
 
+The 133 MHz grade runs ``core_clk`` at 7.5 ns in ``func`` and keeps every
+other figure of the table (section 14).
+
 11.2 Resets
 -----------
 
@@ -941,3 +945,102 @@ accumulator that differs. The window-to-accumulator time of samples with a
 nonzero weight stands in for samples that the phase gives no weight (section
 2.4). The equalizer step shift is set to 6 in both copies so that a single
 sample always moves an accumulator.
+
+14. 133 MHz grade
+=================
+
+14.1 Grade
+----------
+
+The 133 MHz grade is release 1.2's function with ``core_clk`` at 7.5 ns at
+the slow corner (1.08 V, 125 C). Its RTL is release 1.2's, the frozen RTL
+with the patch of ``eco/``, at four canceller taps. Its testbench, cases
+and model are release 1.2's, and every run of the testbench runs at
+7.5 ns. It is synthesized and laid out afresh, not changed on release
+1.2's layout, but in release 1.2's die, core, pin map and TopMetal1
+straps, so that chip integration can place either grade in the same hole. Its layout is built by ``make g133-final`` into
+``build/g133`` with release 1.1's flow stages and the settings of
+``g133/config.mk``.
+
+14.2 Constraints
+----------------
+
+One SDC serves both grades. It takes the functional period from
+``CORE_PERIOD`` (8.47 ns where that is not set) and gives each interface
+its share of the period, rounded to 0.1 ns as the specification states its
+budgets. The table gives the budgets of both grades. Each rounded budget of
+the grade lies at or above its share, so it is no easier than the
+specification's.
+
+================ ======= ================= ================= =================
+Interface        Share   8.47 ns           7.5 ns, share     7.5 ns, SDC
+================ ======= ================= ================= =================
+``cap_*``        65%     5.5 ns            4.875 ns          4.9 ns
+``out_ready``,   45%     3.8 ns            3.375 ns          3.4 ns
+``out_*``
+``seq_*``        50%     4.2 ns            3.75 ns           3.8 ns
+``scan_*``       40%     3.388 ns          3.0 ns            3.0 ns
+``ring_*``       -       20 ns             20 ns             20 ns
+================ ======= ================= ================= =================
+
+At 8.47 ns every command of the SDC evaluates as before, so releases 1.1
+and 1.2 rebuild to the same netlists and layouts. The shift mode and
+``ring_clk`` stay at 50 ns. The capture flops get 2.6 ns from the west pins.
+
+14.3 Layout
+-----------
+
+The grade's netlist holds 26,399 cells, 3,423 of them registers, against
+26,071 for release 1.2 at 8.47 ns. In the frozen outline it starts at
+54.2% utilization with scan flops counted, against the 53% that sized the
+outline. Macro places, halos, pins, power grid, placement density (0.60),
+scan chains and repair margins are release 1.1's. At the first placement
+only the record and result reads and the canceller accumulates failed, by
+up to 0.30 ns with ideal clocks, and the SRAM branch of the tree and the
+repair after it closed them as in release 1.1 (run r26). The grade's scan
+chains hold 478 or 479 ``core_clk`` flops each, so a shift takes 543
+cycles.
+
+The clock tree is the grade's own. Every pin of the tree must keep its
+slew under 150 ps at the slow corner with the metal fill and maximum RC,
+and release 1.1's settings left ten pins at 150 to 166 ps (run r27). The
+grade builds the tree of sg13g2_buf_8 and sg13g2_buf_16 with at most
+400 um between its cells, gives each SRAM a leaf buffer of its own, and
+moves the buffer that each clock gate drives next to the gate, because the
+gate comes in one size (run r28). The SRAM branch has no distance limit,
+so its clock pins still arrive about 0.5 ns ahead of the registers for the
+record reads. The larger tree cells raise the clock power of the workload
+from 6.1 to 7.8 mW. Each scan input drives a buffer at its pin, because the
+chains start up to 1 mm west of their pins and the timing model could not
+stand in for that wire behind a port (run r29).
+
+14.4 Margins
+------------
+
+The table gives the worst setup slack of each class of path on the
+grade's final layout at the slow corner, with OCV, uncertainty and the
+flow's extraction (``scripts/path_classes.tcl``, run r30). The classes
+with more than 1 ns of slack (record and result writes, stream and
+sequencer outputs) are left out.
+
+=============================== ============ ====================================================
+Class                           Slack (ns)   Worst path
+=============================== ============ ====================================================
+phase loop                      +0.627       ``u_timing.sums[51]`` to ``u_timing.phase[10]``
+integral to kept sums           +0.477       ``u_timing.integral_value[0]`` to ``u_timing.sums[73]``
+canceller accumulates           +0.524       ``u_regs.cancel_shift[0]`` to an accumulator
+equalizer accumulates           +0.507       ``u_regs.eq_shift[1]`` to ``eq_coef[56]``
+t0 accumulator                  +0.894       ``u_detector.gradient_down`` to ``u_detector.t0_accumulator[5]``
+record reads                    +0.409       ``u_rec_inner`` ``A_DOUT[50]`` to its output register
+result reads                    +0.419       ``u_result`` ``A_DOUT[6]`` to ``u_output.g_entry[1].word[6]``
+capture inputs                  +1.407       ``cap_first`` to ``u_capture.pair_first``
+sequencer inputs                +0.576       ``seq_window_len[0]`` to ``u_control.running``
+equalizer products and trees    +0.465       ``eq_coef[27]`` to ``u_equalizer.g_row[0].c[20]``
+timing unit interpolator        +0.503       ``u_canceller.cancel_phase[9]`` to ``u_timing.g_row[0].c[14]``
+detector                        +0.645       ``u_detector.path[71]`` to ``u_detector.release_distance[7]``
+canceller products and sums     +0.881       ``u_regs.cancel_enable[2]`` to ``u_canceller.cancel_sample[3]``
+=============================== ============ ====================================================
+
+Every accumulate closes in one cycle, as at 8.47 ns, and the adaptation
+latency stays at 9 cycles on sample slots and 10 on skip slots, because the
+pipeline is unchanged.

@@ -13,6 +13,21 @@ rre,setup_slack_ns,1.01232
 rre,synth_cells,24336
 rre,timed_endpoints,20418
 rre,wire_length_um,1.41249e+06
+rre_133,bench_framing_shifts,0
+rre_133,bench_pass_cycles,4128
+rre_133,cell_area_um2,479849
+rre_133,core_area_um2,2.06931e+06
+rre_133,die_area_um2,2.13344e+06
+rre_133,excepted_endpoints,7286
+rre_133,exceptions,15
+rre_133,hold_slack_ns,0.066145
+rre_133,max_delays_ns,57.5
+rre_133,period_ns,7.5
+rre_133,power_mw,29.639
+rre_133,setup_slack_ns,0.416065
+rre_133,synth_cells,26394
+rre_133,timed_endpoints,20964
+rre_133,wire_length_um,1.47672e+06
 rre_eco1,bench_framing_shifts,0
 rre_eco1,bench_pass_cycles,4128
 rre_eco1,cell_area_um2,480772
