@@ -969,3 +969,190 @@ path, +0.054 ns at the fast corner with the fill. A top that met hold on the
 ``cap_*`` ports with the models of release 1.1 must therefore check it again
 with those of release 1.2. Scan test must allow for the longer chain 5
 (section 9).
+
+14. The 133 MHz grade
+=====================
+
+14.1 What stays
+---------------
+
+The 133 MHz grade of release 1.3 is release 1.2's function at 7.5 ns
+(133 MHz at the slow corner), laid out afresh in release 1.2's outline and
+pin map, so a top can place either grade in the same hole. Its views are
+built by ``make g133-views`` into ``build/g133/views/``, and its LEF and
+Liberty files are kept in ``views/g133/``. Its figures come from run r30,
+the sign-off run of ``signoff/rre_133.toml`` with ``--record`` and the own
+scripts (``make g133-own-checks``) on the layout of commit f38da2b, which
+gave SIGNOFF PASS with 31 checks. Sign-off's frozen check found the die,
+core, pins, pin order and TopMetal1 layer equal to release 1.2's final
+layout. The table gives what the grade keeps of release 1.2.
+
+=================== ==========================================================================
+Item                Grade against release 1.2
+=================== ==========================================================================
+LEF                 the file of ``views/eco1/rre.lef`` line for line, but for the antenna
+                    figures of the pins (``make g133-lef-check``)
+die, pins, straps   unchanged (sections 3 and 4)
+ports, protocols    unchanged, as the "Unzha-RRE interface definition" gives them
+resets, ring, test  unchanged ports, modes and reset lengths (sections 8 and 9)
+``ring_clk``, shift 50 ns
+integration trial   passed on the grade's LEF: 112 of 112 nets, 0 open, 0 router markers
+=================== ==========================================================================
+
+14.2 What differs
+-----------------
+
+The top must time the grade with the models of ``views/g133/`` and check
+its antennas with the grade's LEF. The table gives what differs.
+
+=================== ==========================================================================
+Item                Grade against release 1.2
+=================== ==========================================================================
+``core_clk``        7.5 ns in place of 8.47 ns
+port budgets        65, 45 and 50% of 7.5 ns, rounded to 0.1 ns (section 14.3)
+timing models       ``views/g133/``, minimum ``core_clk`` period 7.218 ns slow
+clock tree          its own, insertion delay 1.433 ns at the slow corner (section 14.4)
+power, workload     29.64 mW in place of 25.26 mW (section 14.5)
+antennas            63 inputs without a diode inside, in place of 55 (section 10)
+scan                chains of 478 or 479 flops, 543 shift cycles in place of 621
+decap               2,113 pF in place of 2,119 pF
+=================== ==========================================================================
+
+The scan inputs of the grade drive a buffer at their pins, so the eight
+``scan_in`` ports join the inputs that need a diode from the top.
+
+14.3 Port budgets
+-----------------
+
+The constraints of the grade give each interface its share of 7.5 ns,
+rounded to 0.1 ns, which is at or above the share. The table gives the
+budgets, which count from the mean clock arrival at the block's registers
+as in section 7.
+
+================================================= ======== ========== =========== =======
+Ports                                             Clock    Input (ns) Output (ns) Share
+================================================= ======== ========== =========== =======
+``cap_*``                                         core_clk 4.9                    65%
+``out_ready``                                     core_clk 3.4                    45%
+``out_valid``, ``out_data``, ``out_last``         core_clk            3.4         45%
+``seq_*`` inputs                                  core_clk 3.8                    50%
+``seq_busy``, ``seq_done``                        core_clk            3.8         50%
+``scan_in[1:7]``, ``scan_out[1:7]``               core_clk 3.0        3.0         40%
+``ring_*``, ``scan_in[0]``, ``scan_out[0]``       ring_clk 20.0       20.0        40%
+every port in the ``shift`` mode                  both     20.0       20.0        40% of 50 ns
+================================================= ======== ========== =========== =======
+
+The drive and load of section 7 (sg13g2_buf_4, 20 fF) hold for the grade.
+The capture flops keep 1.407 ns of their 2.6 ns from the west pins, and
+the sequencer inputs 0.576 ns (datasheet 14.4).
+
+The table compares the two releases' slow and fast models. For each kind of
+arc it gives the arc whose largest table value changed most, as the figure
+of the grade less that of release 1.2.
+
+===================== ========================== ========== ==========
+Kind of arc           Arc                        Slow (ns)  Fast (ns)
+===================== ========================== ========== ==========
+minimum period        ``core_clk``               -0.887     -0.356
+hold                  ``seq_window_first[1]``    -0.345     -0.116
+clock to output       ``out_data[4]``            -0.339     -0.099
+setup                 ``ring_capture``           +0.469     +0.172
+clock tree path, max  ``core_clk``               -0.164     -0.045
+===================== ========================== ========== ==========
+
+The slow model's minimum ``core_clk`` period is 7.218 ns against release
+1.2's 8.105 ns. The largest hold time of a ``cap_*`` input falls from 1.725
+to 1.454 ns at the slow corner (``cap_valid``) and from 0.769 to 0.681 ns at
+the fast one. The largest setup time of ``out_ready`` rises from 0.677 to
+0.945 ns and of a ``seq_*`` input from 1.802 to 2.053 ns at the slow corner,
+within the budgets' 7.5 ns periods.
+
+14.4 Clocks
+-----------
+
+The grade's tree is built of sg13g2_buf_8 and sg13g2_buf_16 with at most
+400 um between its cells, a leaf buffer for each SRAM and a buffer next to
+each clock gate (datasheet 14.3). The table gives the insertion delay as
+``scripts/clock_report.tcl`` reads it from run r30, as in section 6.
+
+======== =========== ====== ===== ===== ===== ===== ==========
+Clock    Sinks       Corner Min   Mean  Max   Skew  Early mean
+======== =========== ====== ===== ===== ===== ===== ==========
+core_clk 3,349 flops slow   1.332 1.445 1.504 0.172 1.308
+core_clk 5 SRAMs     slow   0.884 0.886 0.889 0.004 0.802
+ring_clk 74 flops    slow   0.598 0.605 0.608 0.010 0.548
+core_clk 3,349 flops fast   0.589 0.646 0.679 0.090 0.584
+core_clk 5 SRAMs     fast   0.393 0.398 0.403 0.010 0.360
+ring_clk 74 flops    fast   0.269 0.274 0.278 0.009 0.248
+======== =========== ====== ===== ===== ===== ===== ==========
+
+All times are in ns. The SRAM branch leads the registers' mean by 0.559 ns
+at the slow corner and 0.247 ns at the fast one. Sign-off's clock check
+gives the mean arrival without derates, 1.433 ns for ``core_clk`` at the
+slow corner, and 47 ps of skew between the ``core_clk`` registers on port
+paths, against 95 ps in release 1.2. The top balances its tree against
+these figures as section 6 says for release 1.2. The slowest edge of the
+tree is 129.5 ps at the slow corner with the fill and maximum RC, at the
+root buffer's input, and 68.3 ps at the fast corner
+(``scripts/clock_slew.tcl``, every tree pin, both modes).
+
+14.5 Power and drop
+-------------------
+
+The sign-off power check of run r30 ran the sustained replay workload
+(191.9 us at 7.5 ns) on the grade's final netlist at the typical corner.
+
+======================= ==========
+Part                    Power (mW)
+======================= ==========
+total                   29.64
+internal                21.88
+switching               7.70
+leakage                 0.055
+clock                   7.77
+sequential              15.97
+combinational           5.22
+SRAMs                   0.67
+======================= ==========
+
+The workload takes 5,688 nJ, and the average current is 24.7 mA a rail.
+The clock power rose from 5.75 mW in release 1.2 to 7.77 mW, with the
+period and with the larger tree cells. The static drop with the straps as
+ideal sources is 0.666 mV (0.056%) on VDD and 0.475 mV (0.040%) on VSS, so
+the top keeps 2.94% a rail. Along one strap, the lumped estimate of section
+5 scales with the current: 0.71 mA a strap gives 4.0 mV with one TopMetal2
+crossing at one end of the block and 1.0 mV with one at mid-height.
+
+14.6 Checks of the grade
+------------------------
+
+Every own script passed on the grade's layout in run r30. The table gives
+their results.
+
+================================== ===================================================
+Script                             Result on run r30
+================================== ===================================================
+scan shift, final netlist          8 chains flushed, 543 shift cycles a chain
+four-state, RTL and final netlist  no control output unknown after reset
+adaptation latency, RTL and final  9 cycles on sample slots, 10 on skip slots, limit 10
+netlist
+loop accumulate slack, slow        phase loop +0.627 ns, canceller +0.524, equalizer
+                                   +0.507, t0 +0.894
+clock report, slow and fast        passed (section 14.4), start utilization 54.21%
+clock slew, every tree pin         129.5 ps slow, 68.3 ps fast, both modes, limit 150
+pin map, TopMetal2                 passed
+LEF against release 1.2            equal but for 774 antenna lines
+decap capacitance                  2,113 pF
+view check                         passed, largest difference 13.6 ps (``cap_valid``)
+integration trial                  passed on the grade's LEF
+fill timing, filled layout         setup +0.301 ns (slow), hold +0.084 ns (fast)
+density                            every drawn layer within limits, least window
+                                   Metal2 26.14%
+================================== ===================================================
+
+The notes of section 12.1 hold for the grade as for release 1.2, but for
+the frozen check, which holds pins, pin order, outline and TopMetal1 alone,
+and the rtl check, which left 349 of 11,598 compare points to random
+cycles. The grade's final netlist was proved equal to its synthesized
+netlist by sign-off's equiv check, and the placed netlist equal to the RTL
+by ``make g133-eq`` in CI.

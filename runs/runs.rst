@@ -39,6 +39,11 @@ r22  framing of later passes        model        -         -        -      -    
 r23  release 1.2 ECO, sign-off      GDS          +0.462    0.000    +0.061 -        0     480,772      all pass but a goal, re-derived
 r24  clean make signoff, both       GDS          +0.462    0.000    +0.061 -        0     480,772      SIGNOFF PASS, both configs
 r25  release run, release 1.2       GDS          +0.462    0.000    +0.061 -        0     480,772      SIGNOFF PASS, release
+r26  grade, first layout at 7.5 ns  GDS          +0.385    0.000    +0.104 0        0     475,396      3 classes fail placed, closed
+r27  grade, first whole sign-off    GDS          +0.382    0.000    +0.099 0        0     475,507      clock slew 166 ps, fails
+r28  grade, clock tree trials       GDS          +0.424    0.000    +0.106 0        0     479,292      trial D, 131.7 ps, passes
+r29  grade, sign-off of the tree    GDS          +0.424    0.000    +0.106 0        0     479,292      view check 37 ps, fails
+r30  grade, recorded sign-off       GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, recorded
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -46,5 +51,9 @@ counted, r07 after the tree and repair). The timing of r16 comes from the
 router's extraction with the metal fill, and that of r19, r20 and r23 from
 the sign-off command's, which does not read the fill. The ECO of r23 routes
 incrementally and reports no overflow. The figures of r24 are those of the
-release 1.2 configuration; its release 1.1 figures equal r19's. Hold, overflow and DRC are not measured before the tree and the
+release 1.2 configuration; its release 1.1 figures equal r19's. Runs r26
+to r30 are those of the 133 MHz grade at 7.5 ns. The figures of r26, r28
+and r29 are the flow's own after its routed repair (area at global
+route), and those of r27 and
+r30 sign-off's. Hold, overflow and DRC are not measured before the tree and the
 router.

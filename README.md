@@ -5,14 +5,79 @@ When a code row fails, it replays four captured reads (the target track, both
 neighbor tracks and the adjacent layer) through a crosstalk canceller, timing
 recovery, a 7-tap adaptive equalizer and a 6-state PRML detector, and streams
 the detected bits with 3-bit reliabilities and erasure flags to the
-product-code decoder. It is hardened as one flat IHP SG13G2 macro, `rre`, at
-118 MHz (8.47 ns at the slow corner, 1.08 V, 125 C), with five single-port
-SRAMs and a 20 MHz register ring.
+product-code decoder. It is hardened as one flat IHP SG13G2 macro, `rre`,
+with five single-port SRAMs and a 20 MHz register ring, in two speed grades
+of one outline and pin map: 118 MHz (8.47 ns at the slow corner, 1.08 V,
+125 C) and 133 MHz (7.5 ns).
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 1.2's layout without its metal fill (run r23,
-commit d90a6c7), drawn by `make eco-layout-image`.
+The picture shows the 133 MHz grade's layout without its metal fill (run
+r30, commit f38da2b), drawn by `make g133-layout-image`.
+
+## Release 1.3: the 133 MHz grade
+
+Release 1.3 adds a 133 MHz grade of release 1.2 (datasheet section 14,
+integration notes section 14). It runs release 1.2's RTL, testbench, cases
+and model at 7.5 ns, synthesized and laid out afresh in release 1.2's die,
+pins and TopMetal1 straps, which its sign-off configuration
+`signoff/rre_133.toml` holds by a `[frozen]` table against release 1.2's
+final layout. The grade changes no RTL. Its flow is release 1.1's with the
+settings of `g133/config.mk`: a clock tree built for 150 ps at every tree
+pin (runs r27, r28) and buffers at the scan inputs (r29). Releases 1.1 and
+1.2 are unchanged and rebuild as before, because the constraints give each
+port its share of the period rounded to 0.1 ns, which at 8.47 ns are the
+budgets of release 1.1.
+
+The whole sign-off run of the grade gave SIGNOFF PASS with 31 checks, and
+every own script passed on its layout (run r30). The table gives the
+grade's targets against its measured results beside release 1.2's.
+Release 1.2's figures come from run r23 and the grade's from run r30
+(sign-off, own scripts and `scripts/path_classes.tcl` on the layout of
+commit f38da2b, recorded at commit acdec77).
+
+| Target | Specification | Release 1.2 (r23) | Grade (r30) |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV, extracted | met at the period | +0.462 ns at 8.47 ns | +0.416 ns at 7.5 ns; shift +26.88 ns at 50 ns |
+| Hold, slow and fast corners, both modes | met | +0.234 ns, +0.061 ns | +0.146 ns, +0.066 ns (`func`); +0.295 ns, +0.087 ns (`shift`) |
+| Port budgets | 65, 45, 50% of the period | 5.5, 3.8, 4.2 ns | 4.9, 3.4, 3.8 ns; port register skew 47 ps (limit 500) |
+| Capture flops from the west pins | 35% of the period | 2.97 ns window | +1.407 ns of 2.6 ns |
+| Adaptation latency, RTL and final netlist | at most 10 cycles | 9 and 10 | 9 and 10 |
+| Loop accumulate, one cycle | phase loop and every coefficient accumulate | phase loop +0.819 ns, canceller +1.127, equalizer +1.110, t0 +1.511 | phase loop +0.627 ns, canceller +0.524, equalizer +0.507, t0 +0.894 |
+| Throughput | at most 4,200 cycles a pass | 4,170 | 4,170 (bench at 7.5 ns) |
+| Framing | every pass as pass 1 | 0 shifts | 0 shifts |
+| Outline, pins, pin order, TopMetal1 | release 1.2's | - | frozen check 4 of 4; LEF equal but for antenna figures |
+| Cells | at most 49,000 | 26,071 after synthesis | 26,394 after synthesis, 30,592 placed |
+| Static IR drop, workload | 3% per rail | 0.064% VDD, 0.040% VSS | 0.056% VDD, 0.040% VSS |
+| Power, workload | reported | 25.26 mW at 118 MHz | 29.64 mW at 133 MHz |
+| Clock slew, every tree pin | 150 ps, both corners and modes | 104 ps at a register (typical) | 129.5 ps slow, 68.3 ps fast |
+| Clock skew and insertion, slow | reported | 0.179 ns, 1.45 ns | 0.169 ns, 1.43 ns |
+| Scan | 8 chains, `core_clk` chains within one flop | 465 to 557 flops, 621 shift cycles | 478 or 479 flops, 543 shift cycles |
+| DRC, LVS, antennas | clean | clean | clean |
+| Density, kit's deck after fill | within limits | least window 26.4% (Metal2) | least window 26.1% (Metal2) |
+| Filled layout timing | met | setup +0.365 ns, hold +0.054 ns | setup +0.301 ns, hold +0.084 ns |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 30/30, 19/20; 99.1%, 97.2% | 30/30, 19/20; 99.1%, 97.2% |
+
+At the first placement at 7.5 ns the record and result reads and the
+canceller accumulates failed by up to 0.30 ns with ideal clocks, and
+release 1.1's SRAM branch and post-tree repair closed them (run r26). No
+class of path needed an RTL change. The run records are in `runs/`: r26
+(first layout, paths by class), r27 (first sign-off, clock slew), r28
+(clock tree), r29 (scan inputs) and r30 (recorded sign-off).
+
+### Open items of the grade
+
+- The clean `make signoff` of all three layouts and the release run of the
+  grade are recorded in the run table; until they pass, release 1.3 is
+  not signed off.
+- The grade's tree raises the clock power of the workload from 5.75 to
+  7.77 mW, with sg13g2_buf_8 as its smallest cell.
+- Its inputs without a diode inside rise from 55 to 63, the eight scan
+  inputs among them, since each drives a buffer at its pin (integration
+  notes sections 10 and 14.2).
+- The port budgets of the grade are rounded up to 0.1 ns, 25 to 50 ps above
+  the shares that the specification's limits give.
+- Carried over from release 1.2: the open items below.
 
 ## Release 1.2
 
@@ -22,80 +87,28 @@ straight line that its phase follows, and every later pass starts on it
 with the slope held, so that every pass is framed as pass 1 (datasheet
 section 5.7, design review V5 and T1 to T8). The change is a patch in
 `eco/`, applied to a copy of the sources, and a scripted stage on release
-1.1's routed, filled database (`make eco`). `make signoff` rebuilds and
-signs off release 1.1 with `signoff/rre.toml`, then builds the ECO and
-signs it off with `signoff/rre_eco1.toml`, whose `[frozen]` table holds
-pins, outline, placement and clock tree to release 1.1's layout.
-
-One `make signoff` from a clean checkout of that commit rebuilt both
-releases, gave SIGNOFF PASS for `signoff/rre.toml` (31 checks) and for
-`signoff/rre_eco1.toml` (32 checks), and every own script passed on both
-layouts (run r24, 62 minutes). The release run `signoff run
-signoff/rre_eco1.toml --release` gave SIGNOFF PASS with nothing open (run
-r25). Both final DEF files, both synthesized netlists and the views of each
-release came out byte-identical to those of the stepwise builds (r19 and
-r23).
-
-The table compares the two releases. Release 1.2's figures come from run
-r23 (the ECO's whole sign-off and own scripts at commit d90a6c7, whose
-layout the later commits do not change), and release 1.1's from r19.
-
-| Target | Specification | Release 1.1 (r19) | Release 1.2 (r23) |
-|---|---|---|---|
-| Framing of later passes | every pass framed as pass 1 | 13 of 72 four-pass retries changed in the model (design sweep) | 0 of 72; 1 of 160 on held-out seeds, a pass 1 that slips itself (r22); bench `framing_shifts` 0 |
-| Written-pass bit errors, model | not above release 1.1 | 177 of 290,304 (design sweep), 820 of 645,120 (held-out) | 112 and 321 (r22) |
-| Cells | about 31,000, at most 49,000 | 24,340 after synthesis, 28,766 placed | 26,071 after synthesis; 3,277 added and 1,029 removed by the ECO |
-| Setup at 8.47 ns, slow corner, OCV | met | +1.110 ns | +0.462 ns (integral to the new sums) |
-| Hold, slow and fast corners | met | +0.326 ns, +0.087 ns | +0.234 ns, +0.061 ns |
-| Timing with the metal fill (router's extraction) | met | setup +0.969 ns, hold +0.089 ns | setup +0.365 ns, hold +0.054 ns |
-| Outline, pins, placement, clock tree | kept from release 1.1 | - | 0 changes; 0 release cells moved or resized; 91 new clock sinks |
-| Pass length | at most 4,200 cycles | 4,143 cycles | 4,170 cycles (42 skips, 43 stalls) |
-| Adaptation latency, RTL and gate level | at most 10 cycles | 9 and 10 | 9 and 10 |
-| Loop accumulate | one cycle | phase loop +1.309 ns, canceller +1.170, equalizer +1.124, t0 +1.597 | phase loop +0.819 ns, canceller +1.127, equalizer +1.110, t0 +1.511 |
-| Static IR drop | 3% per rail, workload | 0.064% VDD, 0.040% VSS | 0.064% VDD, 0.040% VSS |
-| Clocks | built trees | clock skew 0.117 ns, slew 52.3 ps | clock skew 0.179 ns, slew 104.2 ps at a new register (limit 150 ps) |
-| DRC, LVS, antennas | clean | clean | clean |
-| Density | the kit's rules | within limits, least window 26.8% (Metal2) | within limits, least window 26.4% (Metal2) |
-| Power | reported | 24.5 mW | 25.3 mW |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.5%, 97.6% | 99.1%, 97.2% |
-| Lock range | stated in the datasheet | -1/286 to +1/286 | unchanged (pass 1 unchanged) |
-| Decoupling | in the free rows | 2,195 pF | 2,119 pF |
-
-The run records are in `runs/`: r22 (framing in the model), r23 (the ECO),
-r24 (the clean `make signoff`) and r25 (the release run). Release 1.1 was commit 6acecf5 (runs r19 and r20), release 1.0
-commit 6ad3d78 (r14 and r15).
-
-### Closed and open
-
-Closed in this release: V5 (later passes framed as pass 1), V7 (integral
-on both rails at ki 0 and 1 in the bench), the change's review findings T1
-to T8 (Unzha-RRE design review, section 1).
+1.1's routed, filled database (`make eco`), signed off with
+`signoff/rre_eco1.toml` (runs r23 to r25). Release 1.1 was commit 6acecf5
+(runs r19 and r20), release 1.0 commit 6ad3d78 (r14 and r15).
 
 Open, each with its figure:
 
 - The held-out sweep of the model still counts 1 of 160 retries as
   changed: pass 1 itself slips a cycle after its keep span at +1/286, and
-  the later passes keep pass 1's earlier framing (r22). The issue's
-  requirement of no change on that sweep is therefore not met by this
-  measure.
+  the later passes keep pass 1's earlier framing (r22).
 - Windows under 497 bits keep nothing, and their later passes restart as
-  pass 1 did, which still changed framing in 2 of 48 retries at 300 bits
-  (32 of 192 short retries in release 1.1).
+  pass 1 did, which still changed framing in 2 of 48 retries at 300 bits.
 - Beyond the lock range (1/273 to 1/250) the written pass of release 1.2
   made more errors after output 1,024 than release 1.1's (1,681 against
   1,423 in 192 retries), although it changed framing less often (r22).
-- No bench case reaches the slip bound of 63 skips (V4): the loop does not
-  follow a phase that reverses at full step every 33 updates, and the
-  longest bench pass has 42 skips and 4,170 cycles.
-- The kept integral's saturation is not reached by any case (one arm
-  cannot be), and kept lines exactly on the wrap thresholds were not found,
-  so a change of > to >= there would go unseen by the bench.
+- No bench case reaches the slip bound of 63 skips (V4): the longest bench
+  pass has 42 skips and 4,170 cycles.
+- The kept integral's saturation is not reached by any case, and kept lines
+  exactly on the wrap thresholds were not found.
 - The ECO's stage never exercised its repair on the routed layout or its
-  antenna repair, and the router moved about 500 neighbour nets, clock
-  wires among them, beyond the nets whose pins changed.
-- Scan chain 5 holds the 91 new flops (557 flops), so a shift takes 621
-  cycles against 530.
+  antenna repair, and the router moved about 500 neighbour nets. Scan chain
+  5 of release 1.2 holds the 91 new flops (621 shift cycles); the grade's
+  chains are balanced (E1).
 - Carried over from release 1.1: the sign-off command's extraction does
   not read the metal fill (`make fill-timing` stands in), its density
   option is off (r21), the static drop is computed with every TopMetal1
@@ -114,7 +127,12 @@ checks of both releases (release 1.2's on the patched copy that
 `make eco-cases` writes into `build/eco/src`), synthesis, the layout flow through detailed placement with its checks
 (`make layout-check`, and `make layout-check-bad`, which must see the check
 fail on bad inputs), the equivalence of the placed scan netlist to the RTL,
-`signoff run --early` on the placed DEF and `scripts/measure_latency`.
+`signoff run --early` on the placed DEF and `scripts/measure_latency`. It
+then runs the same for the 133 MHz grade (`make g133-ci`): lock, design,
+bench at 7.5 ns, mutants and coverage with `signoff/rre_133.toml`, the
+grade's synthesis and layout through detailed placement with the layout
+checks, the equivalence of its placed netlist and `signoff run --early` on
+its placed DEF.
 
 `make signoff` rebuilds everything from a clean checkout. For release
 1.1 it runs synthesis, the layout to the filled GDS (`make final`), the
@@ -130,14 +148,26 @@ netlist (`make eco-choices`, `make eco-synth`), the ECO (`make eco`), its
 views (`make eco-views`), the whole sign-off run with
 `signoff/rre_eco1.toml` and the same own scripts on the ECO's layout and
 the patched RTL (`make eco-own-checks`, with `make eco-eq`, the proof of
-the patched netlist against the patched RTL). It took 62 minutes in run r24, most of it in the sign-off command's DRC
+the patched netlist against the patched RTL). Last it runs
+`make g133-signoff`: the grade's synthesis (`make g133-synth`), layout
+(`make g133-final`), views (`make g133-views`), the whole sign-off run
+with `signoff/rre_133.toml`, whose `[frozen]` table reads release 1.2's
+final DEF, and the own scripts on the grade's layout (`make
+g133-own-checks`, with the clock slew at every tree pin at both corners
+and modes and the LEF against release 1.2's). It took 62 minutes for the
+first two releases in run r24, most of it in the sign-off command's DRC
 and the density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
 `make layout-image`. The checks that must fail on bad inputs are
 `make layout-check-bad`, `make views-check-bad`, `make pin-map-bad`,
-`make density-bad` and `make fill-timing-bad`.
+`make density-bad` and `make fill-timing-bad`, and for the grade
+`make g133-layout-check-bad`, `make g133-clock-slew-bad` and
+`make g133-lef-check-bad`. Every layout and view target of the grade has
+the prefix `g133-` and works in `build/g133`.
+`scripts/path_classes.tcl` reports the worst setup path of each class of
+path on any stage's DEF (`CHECK_DESIGN`, `CHECK_SPEF`, `CORE_PERIOD`).
 `python3 model/gen_cases.py` regenerates the test cases in `tests/cases`
 from the reference model, and `python3 model/lock_range.py` measures the
 timing loop's lock range. `scripts/framing_sweep.py MODEL_DIR` counts the
@@ -155,6 +185,10 @@ layout into `build/eco/views/`, and `make views` those of release 1.1 into
 `build/views/`. The LEF and the two Liberty files of each are kept in
 `views/eco1/` and `views/`, and each sign-off configuration compares its
 own with each new build. The LEF is the same in both releases.
+`make g133-views` writes the 133 MHz grade's views into
+`build/g133/views/`, kept in `views/g133/`. Its LEF equals release 1.2's
+but for the pins' antenna figures, and its Liberty files time the block at
+7.5 ns.
 
 | File | View |
 |---|---|
@@ -171,7 +205,8 @@ resets, test, antennas and power for chip integration.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the
-design against the limits in `signoff/rre.limits.toml`; only its SIGNOFF PASS
+design against the limits in `signoff/rre.limits.toml` and, for the 133 MHz
+grade, `signoff/rre_133.limits.toml`; only its SIGNOFF PASS
 counts as signed off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys, KLayout,
 ngspice, Verilator, Python 3 and GNU patch. Synthesis, place and route, simulation and
@@ -185,13 +220,14 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `doc/` | datasheet and specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, review findings, layout picture |
 | `rtl/` | SystemVerilog RTL of release 1.1, one module per file, held by the lock |
 | `eco/` | release 1.2's change as patches to the RTL, model and testbench, its make rules, design file and rebuilt registers |
+| `g133/` | the 133 MHz grade's make rules, layout settings and design file |
 | `model/` | bit-exact reference model, channel generator, case generator, lock range |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases, latency bench, integration trial top, bad inputs of the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes of both grades |
 | `flow/` | floorplan, power grid, scan, placement, decap, ECO, metal fill and view settings and scripts |
-| `scripts/` | own checks, view scripts, layout picture |
+| `scripts/` | own checks, view scripts, path classes, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `views/` | committed LEF and Liberty views, release 1.2's in `views/eco1/` |
+| `views/` | committed LEF and Liberty views, release 1.2's in `views/eco1/`, the grade's in `views/g133/` |
 | `runs/` | run table and run records |
 | `tools/` | synthesis script, tool layer of the Makefile, tool notes |
