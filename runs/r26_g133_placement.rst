@@ -77,8 +77,12 @@ the repair after the tree took them from -0.263 to +0.201 ns:
   final |     969 |    3855 |      752 | ... |  0.259 |   0.0 |    0 | u_replay.g_record\[1\].word_held\[62\]$_DFF_PP0_/D
 
 The phase loop, the integral to the kept sums of release 1.2 and the
-capture flops kept slack at every stage. The capture inputs keep more than
-1 ns of their 2.6 ns from the west pins (4.9 ns budget at 7.5 ns).
+capture flops kept slack at every stage. The capture flops get 2.6 ns from
+the west pins (4.9 ns budget at 7.5 ns), and the worst of them,
+``cap_first`` to ``u_capture.pair_first``, kept +1.451 ns after placement
+and +1.407 ns on the final layout of r30. The sequencer inputs, at +0.063
+ns after placement (``seq_window_first[1]`` to ``u_control.running``), are
+the nearest port class to failing.
 
 Route
 =====
