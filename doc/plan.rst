@@ -991,15 +991,15 @@ and 1.2 rebuild to the same netlists and layouts. The shift mode and
 -----------
 
 The grade's netlist holds 26,399 cells, 3,423 of them registers, against
-26,071 for release 1.2 at 8.47 ns. In the frozen outline it starts at
+26,071 for release 1.2 at 8.47 ns, and in the frozen outline it starts at
 54.2% utilization with scan flops counted, against the 53% that sized the
-outline. Macro places, halos, pins, power grid, placement density (0.60),
+outline (run r26). Macro places, halos, pins, power grid, placement density (0.60),
 scan chains and repair margins are release 1.1's. At the first placement
 only the record and result reads and the canceller accumulates failed, by
 up to 0.30 ns with ideal clocks, and the SRAM branch of the tree and the
 repair after it closed them as in release 1.1 (run r26). The grade's scan
 chains hold 478 or 479 ``core_clk`` flops each, so a shift takes 543
-cycles.
+cycles (run r30).
 
 The clock tree is the grade's own. Every pin of the tree must keep its
 slew under 150 ps at the slow corner with the metal fill and maximum RC,
@@ -1010,7 +1010,7 @@ moves the buffer that each clock gate drives next to the gate, because the
 gate comes in one size (run r28). The SRAM branch has no distance limit,
 so its clock pins still arrive about 0.5 ns ahead of the registers for the
 record reads. The larger tree cells raise the clock power of the workload
-from 6.1 to 7.8 mW. Each scan input drives a buffer at its pin, because the
+from 6.1 to 7.8 mW (runs r27 and r30). Each scan input drives a buffer at its pin, because the
 chains start up to 1 mm west of their pins and the timing model could not
 stand in for that wire behind a port (run r29).
 
