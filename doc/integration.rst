@@ -983,7 +983,10 @@ built by ``make g133-views`` into ``build/g133/views/``, and its LEF and
 Liberty files are kept in ``views/g133/``. Its figures come from run r30,
 the sign-off run of ``signoff/rre_133.toml`` with ``--record`` and the own
 scripts (``make g133-own-checks``) on the layout of commit f38da2b, which
-gave SIGNOFF PASS with 31 checks. Sign-off's frozen check found the die,
+gave SIGNOFF PASS with 31 checks. The clean ``make signoff`` of commit
+acdec77 (run r31) rebuilt that layout byte for byte and gave SIGNOFF PASS
+for all three configurations, and the release run r32 gave SIGNOFF PASS
+with nothing open. Sign-off's frozen check found the die,
 core, pins, pin order and TopMetal1 layer equal to release 1.2's final
 layout. The table gives what the grade keeps of release 1.2.
 

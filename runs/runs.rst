@@ -44,6 +44,8 @@ r27  grade, first whole sign-off    GDS          +0.382    0.000    +0.099 0    
 r28  grade, clock tree trials       GDS          +0.424    0.000    +0.106 0        0     479,292      trial D, 131.7 ps, passes
 r29  grade, sign-off of the tree    GDS          +0.424    0.000    +0.106 0        0     479,292      view check 37 ps, fails
 r30  grade, recorded sign-off       GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, recorded
+r31  clean make signoff, all three  GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, three configs
+r32  release run, 133 MHz grade     GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -52,7 +54,8 @@ router's extraction with the metal fill, and that of r19, r20 and r23 from
 the sign-off command's, which does not read the fill. The ECO of r23 routes
 incrementally and reports no overflow. The figures of r24 are those of the
 release 1.2 configuration; its release 1.1 figures equal r19's. Runs r26
-to r30 are those of the 133 MHz grade at 7.5 ns. The figures of r26, r28
+to r32 are those of the 133 MHz grade at 7.5 ns, and r31 gives the grade's
+figures; its release 1.1 and 1.2 figures equal r19's and r23's. The figures of r26, r28
 and r29 are the flow's own after its routed repair (area at global
 route), and those of r27 and
 r30 sign-off's. Hold, overflow and DRC are not measured before the tree and the

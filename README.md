@@ -29,12 +29,18 @@ pin (runs r27, r28) and buffers at the scan inputs (r29). Releases 1.1 and
 port its share of the period rounded to 0.1 ns, which at 8.47 ns are the
 budgets of release 1.1.
 
-The whole sign-off run of the grade gave SIGNOFF PASS with 31 checks, and
-every own script passed on its layout (run r30). The table gives the
-grade's targets against its measured results beside release 1.2's.
-Release 1.2's figures come from run r23 and the grade's from run r30
-(sign-off, own scripts and `scripts/path_classes.tcl` on the layout of
-commit f38da2b, recorded at commit acdec77).
+Release 1.3 is commit acdec77. One `make signoff` from a fresh clone of
+it, with an empty build folder and home, rebuilt release 1.1, the ECO of
+release 1.2 and the grade, gave SIGNOFF PASS for `signoff/rre.toml` (31
+checks), `signoff/rre_eco1.toml` (32) and `signoff/rre_133.toml` (32),
+and every own script passed on the three layouts (run r31, 82 minutes).
+Releases 1.1 and 1.2 came out byte-identical to run r24. The release run
+`signoff run signoff/rre_133.toml --release` gave SIGNOFF PASS with
+nothing open (run r32). The table gives the grade's targets against its
+measured results beside release 1.2's. Release 1.2's figures come from
+run r23 and the grade's from run r30 (sign-off, own scripts and
+`scripts/path_classes.tcl` on the layout of commit f38da2b, which r31
+rebuilt byte for byte from acdec77).
 
 | Target | Specification | Release 1.2 (r23) | Grade (r30) |
 |---|---|---|---|
@@ -63,13 +69,11 @@ canceller accumulates failed by up to 0.30 ns with ideal clocks, and
 release 1.1's SRAM branch and post-tree repair closed them (run r26). No
 class of path needed an RTL change. The run records are in `runs/`: r26
 (first layout, paths by class), r27 (first sign-off, clock slew), r28
-(clock tree), r29 (scan inputs) and r30 (recorded sign-off).
+(clock tree), r29 (scan inputs), r30 (recorded sign-off), r31 (the clean
+`make signoff`) and r32 (the release run).
 
 ### Open items of the grade
 
-- The clean `make signoff` of all three layouts and the release run of the
-  grade are recorded in the run table; until they pass, release 1.3 is
-  not signed off.
 - The grade's tree raises the clock power of the workload from 5.75 to
   7.77 mW, with sg13g2_buf_8 as its smallest cell.
 - Its inputs without a diode inside rise from 55 to 63, the eight scan
@@ -154,9 +158,9 @@ the patched netlist against the patched RTL). Last it runs
 with `signoff/rre_133.toml`, whose `[frozen]` table reads release 1.2's
 final DEF, and the own scripts on the grade's layout (`make
 g133-own-checks`, with the clock slew at every tree pin at both corners
-and modes and the LEF against release 1.2's). It took 62 minutes for the
-first two releases in run r24, most of it in the sign-off command's DRC
-and the density deck. The build folder `build/` should be a link to a folder outside the
+and modes and the LEF against release 1.2's). It took 82 minutes for the
+three in run r31, most of it in the sign-off command's DRC and the
+density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
