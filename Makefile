@@ -125,6 +125,11 @@ own-checks:
 	$(FINAL_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
 	CHECK_CORNER=fast CHECK_DESIGN=$(FINAL_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/rre_fast.spef CHECK_CLOCK_TREE=1 \
 	    $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_DESIGN=$(FINAL_DIR)/final.def CHECK_CLOCK_TREE=1 \
+	    CHECK_SPEF=$(VIEWS_DIR)/rre_$$corner.spef CHECK_CLOCK_SLEW_OPEN=signoff/clock_slew_open_rre.tsv \
+	    $(ROUTER_EXE) -no_init -exit scripts/clock_slew.tcl || status=1; \
+	done; done; \
 	CHECK_DESIGN=$(FINAL_DIR)/final.def $(ROUTER_EXE) -no_init -exit scripts/pin_map.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(FINAL_DIR)/final.gds || status=1; \
 	python3 scripts/decap_capacitance --def $(FINAL_DIR)/final.def || status=1; \
@@ -132,6 +137,21 @@ own-checks:
 	$(MAKE) --no-print-directory fill-timing || status=1; \
 	$(MAKE) --no-print-directory density || status=1; \
 	exit $$status
+
+# The clock slew check must fail when a listed figure is 5 ps under the
+# measured one
+.PHONY: clock-slew-open-bad
+clock-slew-open-bad:
+	@mkdir -p build/clock_slew_open_bad
+	awk -F '\t' -v OFS='\t' '$$1 == "slow" && !lowered { $$3 = sprintf("%.1f", $$3 - 5); lowered = 1 } { print }' \
+	  signoff/clock_slew_open_rre.tsv > build/clock_slew_open_bad/open.tsv
+	if CHECK_CORNER=slow SIGNOFF_MODE=func CHECK_DESIGN=$(FINAL_DIR)/final.def CHECK_CLOCK_TREE=1 \
+	  CHECK_SPEF=$(VIEWS_DIR)/rre_slow.spef CHECK_CLOCK_SLEW_OPEN=build/clock_slew_open_bad/open.tsv \
+	  $(ROUTER_EXE) -no_init -exit scripts/clock_slew.tcl > build/clock_slew_open_bad/clock_slew.log 2>&1; then \
+	  echo "the clock slew check passed a lowered figure"; exit 1; fi
+	grep "^error" build/clock_slew_open_bad/clock_slew.log
+	grep -q "worse than its listed" build/clock_slew_open_bad/clock_slew.log
+	tail -1 build/clock_slew_open_bad/clock_slew.log | grep -qx FAIL
 
 # The pin map check must fail on a moved and on a missing pin
 .PHONY: pin-map-bad

@@ -392,3 +392,21 @@ the test or run that covers it.
        derived from a run, and sets no goal of its own beyond the locked
        limits.
      - The frozen check of every sign-off run of the grade.
+   * - F1
+     - The 150 ps limit on the slew at every clock tree pin was held on
+       the 133 MHz grade alone, without a reason in the datasheet. The
+       slew check never ran on releases 1.1 and 1.2, whose tree settings
+       left ten pins of the grade's first layout at 150 to 166 ps at the
+       slow corner with the fill (run r27).
+     - low
+     - Plan 14.5 derives the limit from the clock-pin tables of the
+       register, clock gate and SRAM models. The own checks of releases
+       1.1 and 1.2 run the slew check at both corners and in both modes.
+       Their 15 and 79 pins over the limit, all at the slow corner, stay
+       open, each held to its measured figure.
+     - ``scripts/clock_slew.tcl`` in ``make own-checks`` and
+       ``make eco-own-checks`` with the lists
+       ``signoff/clock_slew_open_rre.tsv`` and
+       ``signoff/clock_slew_open_rre_eco1.tsv``;
+       ``make clock-slew-open-bad`` (a listed figure under the measured
+       one).

@@ -491,6 +491,35 @@ slow corner must be checked for hold at the fast corner with the fast model.
 ports have 20 ns budgets. No data port reaches an SRAM pin without a
 register, so the top does not see the SRAM branch.
 
+The trees of releases 1.1 and 1.2 were built before the 133 MHz grade set
+its limit of 150 ps on the slew at every tree pin (datasheet section
+14.5), and at the slow corner some of their pins lie over it. The table
+gives the slowest edge of each release as ``scripts/clock_slew.tcl`` reads
+it with the views' parasitics (metal fill, maximum RC at the slow corner,
+minimum RC at the fast one), and the pins over the limit, which are the
+same in both modes.
+
+======= ====== ========== ================================================
+Release Corner Worst (ps) Pins over 150 ps
+======= ====== ========== ================================================
+1.2     slow   168.9      79, at 150.3 to 168.9 ps: 56 register clock pins,
+                          12 buffer inputs, 9 buffer outputs, 2 clock gate
+                          outputs
+1.2     fast   100.9      none
+1.1     slow   163.7      15, at 150.3 to 163.7 ps: 11 buffer inputs,
+                          2 buffer outputs, 2 clock gate outputs
+1.1     fast   99.3       none
+======= ====== ========== ================================================
+
+These pins stay open. ``signoff/clock_slew_open_rre_eco1.tsv`` and
+``signoff/clock_slew_open_rre.tsv`` list each with its figure, and the own
+checks of each release fail if a listed pin gets worse by more than 1 ps,
+falls under the limit or another pin passes it. The 56 register clock
+pins of release 1.2 hang on the seven leaves that took 20 of the change's
+registers. Every one of these slews lies inside the range over which the
+pins that it reaches are characterized (datasheet section 14.5), so the
+timer reads them from the tables and does not extrapolate.
+
 7. Port budgets
 ===============
 

@@ -1044,3 +1044,51 @@ canceller products and sums     +0.881       ``u_regs.cancel_enable[2]`` to ``u_
 Every accumulate closes in one cycle, as at 8.47 ns, and the adaptation
 latency stays at 9 cycles on sample slots and 10 on skip slots, because the
 pipeline is unchanged.
+
+14.5 Clock slew limit
+---------------------
+
+Every pin of the grade's clock trees, from the root buffers to the clock
+pins of the registers, clock gates and SRAMs, must keep its slew under
+150 ps at the slow and fast corners in both modes, with the metal fill and
+the views' maximum and minimum RC. The limit follows from the clock-pin
+tables of the kit's models. The table gives, for each clock pin and
+corner, the input transitions over which its timing and power tables are
+characterized, the two points of that axis around 150 ps, and the pin's
+``max_transition``, all in ps. The register (sg13g2_sdfrbpq_1 and _2) and
+the clock gate (sg13g2_slgcp_1) have the same axes at the slow, typical and
+fast corners, and both SRAMs (512x64 and 512x32) have the same axes at each
+corner.
+
+================ ========================== ======= ================ ============= ==============
+Clock pin        Tables                     Corner  Axis             Around 150 ps max_transition
+================ ========================== ======= ================ ============= ==============
+cells, ``CLK``   delay, slew and power      all     18.6 to 2,507.4  96.6, 174.0   2,507.4
+cells, ``CLK``   setup, hold, pulse width   all     18.6 to 2,507.4  18.6, 516.4   2,507.4
+SRAM, ``A_CLK``  delay, setup and hold      slow    8.0 to 595.2     107.2, 192.0  595.2
+SRAM, ``A_CLK``  delay, setup and hold      typical 5.6 to 476.0     128.0, 244.0  476.0
+SRAM, ``A_CLK``  delay, setup and hold      fast    4.0 to 380.0     112.0, 201.6  380.0
+================ ========================== ======= ================ ============= ==============
+
+No model stops the clock slew near 150 ps. The constraints set no
+``max_transition``, and the tightest one in the models is that of the SRAM
+clock pin at the fast corner, 380 ps. The limit is set instead by the part
+of the axes that the timer can trust. Under 174.0 ps, the third point of the
+cells' axis, a clock-to-output delay, output slew or clock power of a
+register or clock gate is interpolated between points at most 78 ps apart,
+and that of an SRAM between points at most 116 ps apart. Above it the cells'
+next interval is 155.4 ps wide. The sign-off command holds the register
+clock pins to 150 ps at the typical corner. The grade takes that figure
+for every tree pin and for both corners, 24 ps under the 174.0 ps point,
+so that the buffers and gates of the tree are timed on the same close
+points as its leaves.
+
+Releases 1.1 and 1.2 keep the trees they were signed off with, which were
+built before the limit. Measured with the same check, release 1.1 has 15
+tree pins over the limit, at 150.3 to 163.7 ps, and release 1.2 has 79, at
+150.3 to 168.9 ps, all at the slow corner and in both modes. 56 of release
+1.2's pins are the register clock pins of seven leaves, each of which took
+2 to 4 of the change's 91 registers and now drives 8. At the fast corner the
+worst pin is 99.3 ps in release 1.1 and 100.9 ps in release 1.2. These pins
+stay open for their releases, each with its figure in a list that the
+release's own checks hold the layout to (design review F1).

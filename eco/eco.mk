@@ -116,6 +116,11 @@ eco-own-checks: eco-cases
 	$(ECO_DESIGN) $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
 	CHECK_CORNER=fast CHECK_DESIGN=$(ECO_LAYOUT)/final.def CHECK_SPEF=$(ECO_VIEWS)/rre_fast.spef CHECK_CLOCK_TREE=1 \
 	    $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_DESIGN=$(ECO_LAYOUT)/final.def CHECK_CLOCK_TREE=1 \
+	    CHECK_SPEF=$(ECO_VIEWS)/rre_$$corner.spef CHECK_CLOCK_SLEW_OPEN=signoff/clock_slew_open_rre_eco1.tsv \
+	    $(ROUTER_EXE) -no_init -exit scripts/clock_slew.tcl || status=1; \
+	done; done; \
 	CHECK_DESIGN=$(ECO_LAYOUT)/final.def $(ROUTER_EXE) -no_init -exit scripts/pin_map.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(ECO_LAYOUT)/final.gds || status=1; \
 	python3 scripts/decap_capacitance --def $(ECO_LAYOUT)/final.def --work $(ECO_CHECKS)/decap || status=1; \

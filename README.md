@@ -56,7 +56,7 @@ rebuilt byte for byte from acdec77).
 | Cells | at most 49,000 | 26,071 after synthesis | 26,394 after synthesis, 30,592 placed |
 | Static IR drop, workload | 3% per rail | 0.064% VDD, 0.040% VSS | 0.056% VDD, 0.040% VSS |
 | Power, workload | reported | 25.26 mW at 118 MHz | 29.64 mW at 133 MHz |
-| Clock slew, every tree pin | 150 ps, both corners and modes | 104 ps at a register (typical) | 129.5 ps slow, 68.3 ps fast |
+| Clock slew, every tree pin | 150 ps, both corners and modes | 104 ps at a register (typical); 168.9 ps slow with 79 pins over 150 ps (open), 100.9 ps fast | 129.5 ps slow, 68.3 ps fast |
 | Clock skew and insertion, slow | reported | 0.179 ns, 1.45 ns | 0.169 ns, 1.43 ns |
 | Scan | 8 chains, `core_clk` chains within one flop | 465 to 557 flops, 621 shift cycles | 478 or 479 flops, 543 shift cycles |
 | DRC, LVS, antennas | clean | clean | clean |
@@ -113,6 +113,15 @@ Open, each with its figure:
   antenna repair, and the router moved about 500 neighbour nets. Scan chain
   5 of release 1.2 holds the 91 new flops (621 shift cycles); the grade's
   chains are balanced (E1).
+- The slew at every clock tree pin, to which the 133 MHz grade set a
+  limit of 150 ps (datasheet section 14.5), is over that limit at the slow
+  corner with the fill and maximum RC, in both modes. 79 pins of release
+  1.2 lie at 150.3 to 168.9 ps, among them the 56 register clock pins of the
+  seven leaves that took 20 of the change's registers, and 15 pins of
+  release 1.1 at 150.3 to 163.7 ps. The fast corner keeps 100.9 and
+  99.3 ps at most. `signoff/clock_slew_open_rre_eco1.tsv` and
+  `signoff/clock_slew_open_rre.tsv` list every such pin with its figure,
+  and the own checks fail if one gets worse or another pin passes the limit.
 - Carried over from release 1.1: the sign-off command's extraction does
   not read the metal fill (`make fill-timing` stands in), its density
   option is off (r21), the static drop is computed with every TopMetal1
@@ -143,7 +152,8 @@ its placed DEF.
 views (`make views`), the whole sign-off run with `signoff/rre.toml` and
 the project's own scripts (`make own-checks`: scan shift through every
 chain, four-state on the RTL and the netlist, latency on the RTL and the
-final netlist, loop slack, clock report at both corners, pin map,
+final netlist, loop slack, clock report at both corners, clock slew at
+every tree pin at both corners and modes against its list of open pins, pin map,
 TopMetal2, decap capacitance, the view check with its integration trial,
 timing of the filled layout and the kit's density deck). It then runs
 `make eco-signoff`: the patched sources and cases (`make eco-sources`,
@@ -166,7 +176,8 @@ checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
 `make layout-image`. The checks that must fail on bad inputs are
 `make layout-check-bad`, `make views-check-bad`, `make pin-map-bad`,
-`make density-bad` and `make fill-timing-bad`, and for the grade
+`make clock-slew-open-bad`, `make density-bad` and `make fill-timing-bad`,
+and for the grade
 `make g133-layout-check-bad`, `make g133-clock-slew-bad` and
 `make g133-lef-check-bad`. Every layout and view target of the grade has
 the prefix `g133-` and works in `build/g133`.
