@@ -153,6 +153,26 @@ clock-slew-open-bad:
 	grep -q "worse than its listed" build/clock_slew_open_bad/clock_slew.log
 	tail -1 build/clock_slew_open_bad/clock_slew.log | grep -qx FAIL
 
+# Power by group, unit, register bank, tree level and clock gate, from a
+# sign-off run's instance power and activity
+POWER_RUN       ?= build/signoff/rre_eco1
+POWER_REGISTERS ?= build/eco/synth/registers.tsv
+POWER_LAYOUT    ?= build/eco/layout/results/ihp-sg13g2/rre/base/6_final.odb
+POWER_DIR       ?= build/power/$(notdir $(POWER_RUN))
+
+.PHONY: power-profile power-profile-bad
+
+$(POWER_DIR)/clock_tree.tsv: $(POWER_LAYOUT) scripts/clock_tree_dump.tcl
+	@mkdir -p $(@D)
+	CHECK_DESIGN=$(POWER_LAYOUT) CLOCK_TREE_OUT=$@ $(ROUTER_EXE) -no_init -exit scripts/clock_tree_dump.tcl
+
+power-profile: $(POWER_DIR)/clock_tree.tsv
+	python3 scripts/power_profile.py $(POWER_RUN) --registers $(POWER_REGISTERS) --tree $< --out $(POWER_DIR)/profile.txt
+
+# The profile must refuse damaged inputs
+power-profile-bad: $(POWER_DIR)/clock_tree.tsv
+	python3 tests/power_profile/profile_bad.py $(POWER_RUN) $(POWER_REGISTERS) $< $(POWER_DIR)/bad "$(ROUTER_EXE)"
+
 # The pin map check must fail on a moved and on a missing pin
 .PHONY: pin-map-bad
 pin-map-bad:
