@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include eco/eco.mk
 include g133/g133.mk
+include lp/lp.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
 # reruns when their content changes and not when their dates do.
@@ -102,6 +103,7 @@ ci:
 	$(MAKE) early
 	python3 scripts/measure_latency
 	$(MAKE) g133-ci
+	$(MAKE) lp-ci
 
 # =============================================================================
 # Own sign-off scripts
