@@ -58,3 +58,7 @@ ROUTER_EXE = $(or $(shell command -v laypnr),$(error the router is not on PATH))
 
 SIMULATOR          = poppy sim
 SIMULATOR_VERILATE = poppy verilate
+
+# Options that write the activity below a scope as SAIF; the caller fills in
+# {file} and {scope}
+SIMULATOR_SAIF     = --activity {file} --activity-scope {scope}
