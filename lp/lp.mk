@@ -125,6 +125,28 @@ lp-ci: lp-sources
 	$(MAKE) --no-print-directory lp-early
 
 # -----------------------------------------------------------------------------
+# Power of the placed design
+# -----------------------------------------------------------------------------
+
+# The workload's power on the database after the clock tree, with wires
+# estimated from the placement, to judge a change before routing. The
+# router prices the registers about 1.46 times lower than sign-off does
+# (run r34), so only differences between layouts are read from it.
+LP_PLACED_DB ?= $(LP_RESULTS)/4_cts.odb
+LP_POWER_ENV  = SIMULATOR="$(SIMULATOR)" SIMULATOR_SAIF="$(SIMULATOR_SAIF)" ROUTER_EXE=$(ROUTER_EXE)
+
+.PHONY: lp-placed-power lp-placed-power-bad
+
+lp-placed-power: lp-cts
+	$(LP_POWER_ENV) scripts/placed_power $(LP_PLACED_DB) --design-json lp/design.json --build $(LP_DIR)/placed_power
+
+# The script must fail on another layout's activity, a missing activity file
+# and a layout without clock trees
+lp-placed-power-bad: lp-cts
+	$(LP_POWER_ENV) python3 tests/placed_power/placed_power_bad.py $(ECO_RESULTS)/6_final.odb \
+	  $(LP_RESULTS)/4_cts.odb $(LP_RESULTS)/3_place.odb $(LP_DIR)/placed_power_bad
+
+# -----------------------------------------------------------------------------
 # Own sign-off scripts on the build's layout
 # -----------------------------------------------------------------------------
 
