@@ -99,6 +99,112 @@ if {[info exists ::env(CLOCK_GATE_ROOTS)] && $::env(CLOCK_GATE_ROOTS)} {
   puts "clock gates: $moved root buffers moved next to their gates"
 }
 
+# -----------------------------------------------------------------------------
+# Trunk slew
+# -----------------------------------------------------------------------------
+
+# The tree builder aims its slew at the register pins, and can leave a
+# trunk buffer of size 1 or 2 on a long wire well over that at the slow
+# corner. With CLOCK_SLEW_REPAIR set (ps), each root buffer whose input is
+# over it moves to its clock pin, and each tree buffer whose output or load
+# pins are over it takes the next larger size, or gets a second buffer if it
+# has the largest, until none is. The placement
+# estimate reads within 2% of the final slew on the median tree net, and
+# 1.3 times less on the worst.
+proc clock_pin_slew {pin} {
+  expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc worst_load_slew {iterm} {
+  set worst 0.0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set slew [clock_pin_slew [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(CLOCK_SLEW_REPAIR)] && $::env(CLOCK_SLEW_REPAIR) ne ""} {
+  set slew_limit  $::env(CLOCK_SLEW_REPAIR)
+  set core_bottom [[$block getCoreArea] yMin]
+  estimate_parasitics -placement
+  foreach port {core_clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    set root_input [lindex [[$bterm getNet] getITerms] 0]
+    if {[clock_pin_slew [get_pins [[$root_input getInst] getName]/A]] > $slew_limit} {
+      [$root_input getInst] setLocation [[[lindex [$bterm getBPins] 0] getBBox] xMin] $core_bottom
+      puts "clock slew repair: [[$root_input getInst] getName] moved to the $port pin"
+    }
+  }
+
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        continue
+      }
+      if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set output_slew [clock_pin_slew [get_pins [$inst getName]/X]]
+      if {max($output_slew, [worst_load_slew $output]) > $slew_limit} {
+        replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+        incr upsized
+      }
+    }
+
+    # A largest buffer whose far loads are still over the limit is held back
+    # by its wire, so a second buffer halfway to those loads drives them.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne [lindex $sizes end] || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set far_pins {}
+      set far_x 0
+      set far_y 0
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {[clock_pin_slew $pin] > $slew_limit} {
+          lappend far_pins $pin
+          lassign [[$load getInst] getLocation] x y
+          set far_x [expr {$far_x + $x}]
+          set far_y [expr {$far_y + $y}]
+        }
+      }
+      if {[llength $far_pins] == 0} {
+        continue
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set dbu [$block getDbUnitsPerMicron]
+      set middle [list [expr {($driver_x + $far_x / [llength $far_pins]) / 2.0 / $dbu}] \
+                       [expr {($driver_y + $far_y / [llength $far_pins]) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell [lindex $sizes end] -load_pins $far_pins -location $middle \
+        -buffer_name clkbuf_slew -net_name clkbuf_slew
+      incr upsized
+    }
+    puts "clock slew repair: round $round, $upsized tree buffers upsized or split"
+    if {$upsized == 0} {
+      break
+    }
+  }
+}
+
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -116,6 +222,14 @@ read_sdc $::env(PROJECT_SDC)
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# With POWER_RECOVERY set, spare setup slack beyond POWER_RECOVERY_MARGIN is
+# given back as smaller cells on that share of paths, and setup and hold are
+# repaired again for what the smaller cells took.
+if {[info exists ::env(POWER_RECOVERY)] && $::env(POWER_RECOVERY) ne ""} {
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(POWER_RECOVERY_MARGIN)
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect
