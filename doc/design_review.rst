@@ -21,7 +21,12 @@ pass 1's timing for the later passes, was reviewed by a reviewer with no
 part in it, given only the requirements and the changed sections of the
 datasheet, who reported T1 to T8. A reading of release 1.2 for the 133 MHz
 grade added E1 to E3, which the grade answers without a change of the RTL
-or of the architecture. The table
+or of the architecture. A reading of release 1.3 added F1 and F2. The
+low-power build's clock gates were reviewed by a reviewer with no part in
+them, given the requirements, the changed sections of the datasheet and
+the patch, who hunted the faults that gating brings and found none (G1 to
+G5 give what was hunted and what covers it). Its update vectors were
+reviewed the same way by another, who reported P1 to P3. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -410,3 +415,77 @@ the test or run that covers it.
        ``signoff/clock_slew_open_rre_eco1.tsv``;
        ``make clock-slew-open-bad`` (a listed figure under the measured
        one).
+   * - F2
+     - ``.ci/run`` installed ``patch`` without reading the package lists, so
+       on a machine whose lists are empty the install stopped with "Unable
+       to locate package" before any test ran.
+     - low
+     - ``.ci/run`` runs ``apt-get update`` before the install.
+     - ``.ci/run`` on a clean checkout at each landing.
+   * - G1
+     - Hunted for the low-power build's gates: a cycle in which a register
+       of a gated bank would change while its gate is closed, on any
+       branch of its always block (``retry_start``, ``pass_start``,
+       ``closed``, configuration writes). None was found.
+     - none
+     - Each enable is the block's own load condition, widened where a
+       branch needs it (datasheet 15.2).
+     - ``make lp-enable-proof`` (release 1.2's netlist against the gated
+       RTL) and ``make lp-enable-proof-bad``; a side-by-side random
+       simulation of each changed unit against release 1.2's in the review.
+   * - G2
+     - Hunted: the first cycle after a core reset, a ring reset or both, and
+       the state of a gate's latch when the reset ends. None was found:
+       every new enable is 0 in reset and the latch follows it before the
+       first edge.
+     - none
+     - None needed.
+     - The locked bench's ``resets`` and ``ring_resets`` runs on the build's
+       RTL and final netlist (sign-off bench and gatesim); four-state runs.
+   * - G3
+     - Hunted: the ring's reads of gated registers (``core_read_data``, the
+       configuration through the read mux) and the ring command bit that
+       drives two gate enables. None was found: the bit is stable while
+       the core can use it, and its path is bounded with 6.9 ns to spare.
+     - none
+     - None needed.
+     - Sign-off's crossings and constrained checks; the bench's ``race``
+       and ``refusals`` runs.
+   * - G4
+     - Hunted: shift and capture through the new gates. None was found:
+       ``scan_en`` opens every new gate as it does the existing ones.
+     - none
+     - None needed.
+     - ``scripts/scan_shift`` through all 8 chains of the build's final
+       netlist (``make lp-own-checks``).
+   * - G5
+     - Hunted: a pass or retry that starts while a unit's clock is off.
+       None was found: every gate whose bank a pass start or retry start
+       sets has that start in its enable.
+     - none
+     - None needed.
+     - ``make lp-enable-proof``; every bench run on the build's RTL and
+       final netlist, the ``workload`` run with four passes among them.
+   * - P1
+     - The datasheet named a proof of the update vectors that the
+       repository did not yet hold, so nothing committed compared the
+       build's state with release 1.2's after the gates-only proof.
+     - high
+     - The miter of release 1.2's four pipeline units against the build's
+       is committed and runs in the build's own checks.
+     - ``make lp-vector-proof`` and ``make lp-vector-proof-bad``.
+   * - P2
+     - The assertion ``a_pass_start_quiet`` had no run in which it fires.
+       With the pass gap cut to 6 cycles it fires in the workload run, and
+       at 7 it stays silent.
+     - low
+     - A patch that cuts the gap, and a target that expects the bench to
+       fail on it.
+     - ``make lp-pass-quiet-bad``.
+   * - P3
+     - Datasheet 15.3 used T for the count of takes, where sections 4.1 and
+       4.2 use T for the number of canceller taps, so a reader could take
+       the line position i + 5 + T for a tap count.
+     - low
+     - The count is K, and the line depth is given as CANCEL_TAPS + 11.
+     - Datasheet 15.3.

@@ -1092,3 +1092,130 @@ tree pins over the limit, at 150.3 to 163.7 ps, and release 1.2 has 79, at
 worst pin is 99.3 ps in release 1.1 and 100.9 ps in release 1.2. These pins
 stay open for their releases, each with its figure in a list that the
 release's own checks hold the layout to (design review F1).
+
+15. Low-power build
+===================
+
+15.1 Build
+----------
+
+The low-power build is release 1.2's function at 118 MHz (8.47 ns at the
+slow corner), drawing at most 21.5 mW on the sustained replay workload
+against release 1.2's 25.26 mW. Its testbench, cases, model and
+constraints are release 1.2's. Its RTL is release 1.2's with two patches of
+its own on top, ``lp/rtl.patch``, which adds clock gates, and
+``lp/vectors.patch``, which reads the update vectors from longer delay
+lines (section 15.3). Neither changes a port's behaviour, a latency or an
+accumulate. It is synthesized at four canceller taps and laid
+out afresh by ``make lp-final`` into ``build/lp``, in release 1.2's die,
+core, pin map and TopMetal1 straps, with release 1.1's flow stages and the
+settings of ``lp/config.mk``.
+
+15.2 Clock gates
+----------------
+
+Release 1.2 already gates the banks of the replay pipeline, whose clocks
+open in 64.5% of the workload's cycles, the share in which it replays, so
+they do not run during capture and drain (run r33). Its other 437
+``core_clk`` flops were clocked in every cycle and drew 2.12 mW, most of
+them holding their value. The build gives the banks among them that load
+in few cycles a clock gate of their own. Each is an ``rre_clock_gate``,
+opened by ``scan_en`` in shift as the existing gates are, and its enable is
+a condition that the unit already forms, widened where needed so that it
+covers every cycle in which any register of the bank can change. The
+registers keep their code, reset and names. The table gives each new gate,
+its bank, its enable and the bank's flops.
+
+================================ ======================================= ============================================================ =====
+Gate                             Bank                                    Enable                                                       Flops
+================================ ======================================= ============================================================ =====
+``u_regs.u_config_gate``         configuration registers                 ``execute & write & ~busy``                                  87
+``u_control.u_window_gate``      ``window_first``, ``window_len``        ``load`` (``seq_start & ~seq_busy``)                         25
+``u_timing.u_sums_gate``         ``first_pass``, ``updates``, ``wraps``, ``retry_start | pass_start |``                               90
+                                 ``sums``                                ``(first_pass & loop_valid & updates != 511)``
+``u_ring.u_read_gate``           ``core_read_data``                      ``execute & ~command[23]``                                   16
+``u_replay.u_gate_pass``         ``state``, ``sample_index``,            ``pass_start | (state != IDLE)``                             39
+                                 ``read_word``, ``remaining``
+``u_capture.u_gate_state``       ``armed``, ``record``, ``pair_count``,  ``accept | (closed & armed)``                                18
+                                 ``complete``
+``u_output.u_gate_count``        ``bits_left``, ``lane``                 ``retry_start | take_bit``                                   16
+``u_output.u_gate_write``        ``write_count``                         ``retry_start | write_enable``                               10
+``u_output.u_gate_read``         ``read_count``, ``final_word``          ``retry_start | read_enable``                                19
+================================ ======================================= ============================================================ =====
+
+The configuration holds between accepted writes, the window snapshot
+between idle starts, and the timing unit's sums fill only during the 511
+loop updates of pass 1 and then hold for the rest of the retry. The ring's
+read data loads only on a read command. The replay's pass state changes
+only from ``pass_start`` to the end of the pass, since in ``IDLE`` no slot
+issues, takes or reads. A closed capture only clears ``armed``, so its read
+state changes on an accepted pair or while a read is still armed. The
+output counters change only on the event that counts them and on the
+reset of a retry, so ``write_count``, ``read_count`` and ``final_word``
+move into always blocks of their own, apart from the flags beside them
+that load in every cycle.
+
+Not gated are the registers that load in nearly every cycle or follow a
+port or another register in every cycle: ``pair_data`` and the other
+capture port flops, the write address, the phase copies ``slot_phase``,
+``cancel_phase`` and ``product_phase``, the status flags and the
+synchronizers.
+
+Every gate opens in each cycle in which its bank could load without it.
+``make lp-enable-proof`` proves release 1.2's synthesized netlist, which
+has none of the new gates, equal to the patched RTL with every register
+free, and it fails on a configuration gate that misses the writes to odd
+addresses (``make lp-enable-proof-bad``). An asynchronous reset reaches a
+gated register as before, and a gate's latch follows its enable in the
+low phase of the first clock after reset, before any edge reaches the
+bank.
+
+15.3 Update vectors
+-------------------
+
+Each canceller output carries the 12 neighbor samples of its update
+vector (section 4.2), and each equalizer output its window Z' (section
+6), down the pipeline to the accumulators of cycle 9. In release 1.2
+that is 672 flops of canceller vectors and 210 of equalizer windows,
+copied once a slot through six and three stages, which drew 4.9 mW of the
+workload's 25.26 mW with their share of the tree (run r33). The build
+keeps each vector where it already lies and reads it once, in cycle 8,
+into the register that the accumulators read in cycle 9.
+
+The canceller's sample x_j[n-i-4] lies at line position i + 5 in cycle 2
+of the slot of r[n]. The line shifts on each take, so at the end of cycle
+8 the sample lies at position i + 5 + K, where K counts the takes of
+cycles 2 to 7 of that slot (at most 6). The lines are 6 places longer
+(CANCEL_TAPS + 11, 15 in all), four flops keep the last takes, and the
+update register loads line position i + 5 + K when the detector's metric
+stage is valid. For a stall slot, K names the newest taken sample, as the
+carried vector did.
+Likewise the equalizer's window Z' of an output lies at positions 0 to 6
+in cycle 6 and has shifted once for each valid output of cycles 6 and 7
+by the end of cycle 8, so the window is 9 entries long and the update
+register loads entries U to U + 6, U being that count. The build has
+2,875 flops against 3,423, and the values that reach the accumulators are
+release 1.2's in every cycle.
+
+A pass start clears the lines and the window, so it must not fall within
+cycles 1 to 7 of a slot still in flight, where release 1.2 had already
+copied the vector. A pass starts only after the last slot of the one
+before it has left cycle 9 (section 9.2), in cycle 13 of that slot, and
+the assertion ``a_pass_start_quiet`` in ``rre.sv`` fails any bench run in
+which a pass starts within 7 cycles of a take or an output. A disabled
+neighbor's line stands still while K counts on, so its slice of the update
+register differs from release 1.2, but no accumulator reads it, since that
+neighbor's coefficients are gated off for the whole retry.
+
+The equivalence checker pairs registers and cannot relate the two
+structures. ``make lp-vector-proof`` proves the build's canceller, timing
+unit, equalizer and detector equal to release 1.2's at the accumulators
+by k-induction, from reset, for any pattern of takes, outputs, stalls and
+skips, with constant configuration and pass starts at least 7 cycles
+after a slot. It fails when a pass start may come one cycle earlier
+(``make lp-vector-proof-bad``).
+
+Sections 4.2, 5.1, 6 and 9.1 describe the carried vectors of release 1.2.
+Their values, and the rule that a pass start sets them to 0, hold for the
+build too.
+

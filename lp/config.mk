@@ -29,3 +29,13 @@ export CLOCK_SLEW_REPAIR = 115
 # tree pins over 150 ps at the slow corner (run r27).
 export CTS_SRAM_ARGS    = -sink_clustering_max_diameter 200 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 export CLOCK_GATE_ROOTS = 1
+
+# -----------------------------------------------------------------------------
+# Scan inputs
+# -----------------------------------------------------------------------------
+
+# scan_in[1] reaches its chain's first flop over a long wire, on which the
+# timing model and flat timing differed by 38 ps in the build's first views,
+# over the view check's 30 ps, as in the grade (run r29). Each scan input
+# gets a buffer at its pin.
+export SCAN_IN_BUFFERS = 1

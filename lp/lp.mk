@@ -17,7 +17,7 @@ LP_CHECKS  := $(LAYOUT_ROOT)/$(LP_DIR)/checks
 
 # The build's netlist fills release 1.2's outline to this share at the first
 # placement, against the 53% that sized it.
-LP_START_UTILIZATION := 53.8
+LP_START_UTILIZATION := 52.7
 
 # Every layout, view and check target of flow.mk and views.mk runs on the
 # build's netlist, settings and folders, at release 1.2's period.
@@ -89,19 +89,29 @@ lp-bench: lp-sources
 	signoff run $(LP_SIGNOFF) --only lock,design,bench --out $(LP_DIR)/signoff_bench
 
 # Release 1.2's synthesized netlist has none of the new clock gates. Proved
-# equal to the patched RTL, register for register, it shows that every new
-# gate opens in each cycle in which its registers would load.
-lp-enable-proof: lp-sources eco-synth
-	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_DIR)/synth/rre.v RTL_FILES="$(LP_RTL)" \
+# equal to release 1.2's RTL with the gates of lp/rtl.patch alone, it shows
+# that every new gate opens in each cycle in which its registers would load.
+# lp/vectors.patch changes state and has a proof of its own.
+LP_GATES_SRC := $(LP_DIR)/gates/src
+
+$(LP_GATES_SRC)/applied: $(LP_SRC)/applied
+	rm -rf $(LP_GATES_SRC) && mkdir -p $(LP_GATES_SRC)
+	cp -r $(ECO_SRC)/rtl $(LP_GATES_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(LP_GATES_SRC) < lp/rtl.patch
+	cp $< $@
+
+lp-enable-proof: $(LP_GATES_SRC)/applied eco-synth
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_DIR)/synth/rre.v \
+	  RTL_FILES="$(addprefix $(LP_GATES_SRC)/,$(RTL_FILES))" \
 	  EQ_HINTS=$(ECO_DIR)/synth/stages EQ_DIR=$(LP_DIR)/eq_enable
 
 # The proof must fail on a configuration gate that misses the writes to odd
 # addresses
 LP_BAD_SRC := $(LP_DIR)/enable_bad/src
 
-lp-enable-proof-bad: lp-sources eco-synth
+lp-enable-proof-bad: $(LP_GATES_SRC)/applied eco-synth
 	rm -rf $(LP_BAD_SRC) && mkdir -p $(LP_BAD_SRC)
-	cp -r $(LP_SRC)/rtl $(LP_BAD_SRC)/
+	cp -r $(LP_GATES_SRC)/rtl $(LP_BAD_SRC)/
 	patch -p1 --no-backup-if-mismatch -s -d $(LP_BAD_SRC) < tests/enable_proof/narrow.patch
 	if $(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_DIR)/synth/rre.v RTL_FILES="$(addprefix $(LP_BAD_SRC)/,$(RTL_FILES))" \
 	  EQ_HINTS=$(ECO_DIR)/synth/stages EQ_DIR=$(LP_DIR)/eq_enable_bad > $(LP_DIR)/enable_bad/eq.log 2>&1; then \
@@ -146,6 +156,9 @@ lp-placed-power-bad: lp-cts
 	$(LP_POWER_ENV) python3 tests/placed_power/placed_power_bad.py $(ECO_RESULTS)/6_final.odb \
 	  $(LP_RESULTS)/4_cts.odb $(LP_RESULTS)/3_place.odb $(LP_DIR)/placed_power_bad
 
+# The update vectors of lp/vectors.patch against release 1.2's pipeline
+include lp/vector_proof.mk
+
 # -----------------------------------------------------------------------------
 # Own sign-off scripts on the build's layout
 # -----------------------------------------------------------------------------
@@ -182,6 +195,7 @@ lp-own-checks: lp-sources
 	$(MAKE) --no-print-directory fill-timing $(LP_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory density $(LP_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory lp-enable-proof || status=1; \
+	$(MAKE) --no-print-directory lp-vector-proof || status=1; \
 	exit $$status
 
 # The build fits the hole of release 1.2, so its LEF is held to release

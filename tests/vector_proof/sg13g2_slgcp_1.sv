@@ -1,0 +1,24 @@
+// ===========================================================================
+// sg13g2_slgcp_1.sv : clock gate cell model for the formal miter
+// ===========================================================================
+
+// The kit's cell model is built from primitives that the formal reader does
+// not take, so the latch and the AND are written out here.
+module sg13g2_slgcp_1 (
+  input  logic GATE,
+  input  logic SCE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
