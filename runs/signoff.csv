@@ -43,3 +43,18 @@ rre_eco1,setup_slack_ns,0.461529
 rre_eco1,synth_cells,26071
 rre_eco1,timed_endpoints,20964
 rre_eco1,wire_length_um,1.49255e+06
+rre_lp,bench_framing_shifts,0
+rre_lp,bench_pass_cycles,4128
+rre_lp,cell_area_um2,441661
+rre_lp,core_area_um2,2.06931e+06
+rre_lp,die_area_um2,2.13344e+06
+rre_lp,excepted_endpoints,6198
+rre_lp,exceptions,15
+rre_lp,hold_slack_ns,0.076496
+rre_lp,max_delays_ns,58.47
+rre_lp,period_ns,8.47
+rre_lp,power_mw,19.2879
+rre_lp,setup_slack_ns,1.01367
+rre_lp,synth_cells,26320
+rre_lp,timed_endpoints,17698
+rre_lp,wire_length_um,1.40334e+06
