@@ -1219,3 +1219,39 @@ Sections 4.2, 5.1, 6 and 9.1 describe the carried vectors of release 1.2.
 Their values, and the rule that a pass start sets them to 0, hold for the
 build too.
 
+
+15.4 Layout
+-----------
+
+The build's netlist holds 26,320 cells, 2,875 of them registers, and
+starts at 52.7% utilization of release 1.2's core with scan flops counted.
+Macro places, halos, pins, power grid, placement density, scan chains and
+repair margins are release 1.1's. The clock tree is the build's own. With
+the builder's own aim of 83.6 ps at the register pins the tree drew
+5.55 mW of the first layout's 23.57 mW (run r34), and the registers kept
+65 ps to the 150 ps limit of section 14.5. The build aims at 130 ps, with
+at most 500 um between tree cells, which halves the leaves' drive and
+leaves the register pins at 115 ps at the slow corner with the fill. The
+builder meets its aim at the leaves only, so after the tree every tree
+pin estimated over 115 ps gets a larger buffer or a second one halfway to
+its far loads, and the root buffers move to their clock pins. Each SRAM
+gets a leaf buffer of its own and each gate's buffer moves next to the
+gate, as in the 133 MHz grade, and each scan input drives a buffer at its
+pin (run r35). The tree then has 555 cells and draws 3.86 mW, its worst
+pin is at 130.4 ps, and the SRAM clock pins arrive 0.35 ns ahead of the
+registers' mean at the slow corner (run r36).
+
+The table gives the workload's power by group in release 1.2 and in the
+build, as sign-off measures it at the typical corner.
+
+============================================ ============ ============
+Group                                        Release 1.2  Build
+============================================ ============ ============
+registers                                    14.16 mW     10.07 mW
+clock tree buffers and inverters             5.62 mW      3.86 mW
+clock gates                                  0.13 mW      0.15 mW
+logic                                        3.61 mW      3.50 mW
+other buffers, inverters and delay cells     1.10 mW      1.06 mW
+SRAMs                                        0.60 mW      0.60 mW
+total                                        25.26 mW     19.29 mW
+============================================ ============ ============
