@@ -1188,3 +1188,169 @@ and the rtl check, which left 349 of 11,598 compare points to random
 cycles. The grade's final netlist was proved equal to its synthesized
 netlist by sign-off's equiv check, and the placed netlist equal to the RTL
 by ``make g133-eq`` in CI.
+
+15. The low-power build
+=======================
+
+15.1 What stays
+---------------
+
+The low-power build of release 1.4 is release 1.2's function at 8.47 ns
+(118 MHz at the slow corner) with less power on the sustained workload,
+laid out afresh in release 1.2's outline and pin map, so a top can place
+it in release 1.2's hole. Its views are built by ``make lp-views`` into
+``build/lp/views/``, and its LEF and Liberty files are kept in
+``views/lp/``. Its figures come from run r36, the sign-off run of
+``signoff/rre_lp.toml`` with ``--record`` and the own scripts
+(``make lp-own-checks``) on the layout of commit dd924bf. Sign-off's frozen
+check found the die, core, pins, pin order and TopMetal1 layer equal to
+release 1.2's final layout. The table gives what the build keeps of
+release 1.2.
+
+=================== ==========================================================================
+Item                Build against release 1.2
+=================== ==========================================================================
+LEF                 the file of ``views/eco1/rre.lef`` line for line, but for the antenna
+                    figures of the pins (``make lp-lef-check``)
+die, pins, straps   unchanged (sections 3 and 4)
+ports, protocols    unchanged, as the "Unzha-RRE interface definition" gives them
+``core_clk``        8.47 ns, and the port budgets of section 7
+resets, ring, test  unchanged ports, modes and reset lengths (sections 8 and 9)
+integration trial   passed on the build's LEF: 112 of 112 nets, 0 open, 0 router markers
+=================== ==========================================================================
+
+15.2 What differs
+-----------------
+
+The top must time the build with the models of ``views/lp/`` and check its
+antennas with the build's LEF. The table gives what differs.
+
+=================== ==========================================================================
+Item                Build against release 1.2
+=================== ==========================================================================
+power, workload     19.29 mW in place of 25.26 mW (section 15.4)
+current, workload   16.1 mA a rail in place of 21.0 mA
+static drop         0.052% on VDD and 0.034% on VSS, in place of 0.064% and 0.040%
+clock gates         48 in place of 37 (section 15.3)
+registers           2,875 in place of 3,423
+clock tree          its own, insertion delay 1.31 ns at the slow corner (section 15.5)
+timing models       ``views/lp/``
+antennas            61 inputs without a diode inside, in place of 55 (section 10)
+scan                chains of 400 or 401 ``core_clk`` flops, 465 shift cycles in place of 621
+decap               2,223 pF in place of 2,119 pF
+=================== ==========================================================================
+
+The scan inputs of the build drive a buffer at their pins, so the eight
+``scan_in`` ports join the inputs that need a diode from the top.
+
+15.3 Clock gates in the netlist
+-------------------------------
+
+The build's netlist has eleven clock gates more than release 1.2's, each
+an sg13g2_slgcp_1 whose ``SCE`` pin is ``scan_en``, so every one is open
+in a scan shift. A top that runs its own tests, or that checks the block's
+power with its own activity, should know their enables (datasheet 15.2
+and 15.3).
+
+================================ ============================================ ===========================
+Gate (instance ``u_cell`` below) Enable                                       Open in the workload
+================================ ============================================ ===========================
+``u_regs.u_config_gate``         accepted register write                      never (no writes)
+``u_control.u_window_gate``      ``seq_start`` while idle                     once a retry
+``u_timing.u_sums_gate``         pass-1 loop updates, pass and retry starts   2.0% of cycles
+``u_ring.u_read_gate``           register read command                        never (no reads)
+``u_replay.u_gate_pass``         pass start, replay not idle                  64.6% of cycles
+``u_capture.u_gate_state``       accepted pair, or a closed capture armed     32.1% of cycles
+``u_output.u_gate_count``        output bit taken, retry start                16.1% of cycles
+``u_output.u_gate_write``        output word written, retry start             2.0% of cycles
+``u_output.u_gate_read``         output word read, retry start                2.0% of cycles
+``u_canceller.u_update_gate``    detector's metric stage valid                64.5% of cycles
+``u_equalizer.u_update_gate``    detector's metric stage valid                64.5% of cycles
+================================ ============================================ ===========================
+
+The open shares are those of the power profile of run r36 on the
+workload. The registers behind a gate still load in every cycle in which
+release 1.2's would, and sign-off proves the final netlist equal to the
+build's RTL as for release 1.2.
+
+15.4 Power and drop
+-------------------
+
+The sign-off power check of run r36 ran the sustained replay workload
+(215.9 us at 8.47 ns) on the build's final netlist at the typical corner.
+
+======================= =========== ==========
+Part                    Release 1.2 Build (mW)
+======================= =========== ==========
+total                   25.26       19.29
+internal                18.29       13.56
+switching               6.91        5.67
+leakage                 0.055       0.057
+clock                   5.75        4.01
+sequential              14.16       10.07
+combinational           4.76        4.61
+SRAMs                   0.60        0.60
+======================= =========== ==========
+
+The workload takes 4,164 nJ, against 5,452 nJ, and the average current is
+16.1 mA a rail. The static drop with the straps as ideal sources is
+0.627 mV (0.052%) on VDD and 0.402 mV (0.034%) on VSS, so the top keeps
+2.95% a rail. Along one strap, the lumped estimate of section 5 scales
+with the current: 0.46 mA a strap gives 2.6 mV with one TopMetal2 crossing
+at one end of the block and 0.6 mV with one at mid-height.
+
+15.5 Clocks
+-----------
+
+The build's tree aims at 130 ps at the registers, with its trunks repaired
+to 115 ps by the estimate, a leaf buffer for each SRAM and a buffer next to
+each clock gate (datasheet 15.4). The table gives the insertion delay as
+``scripts/clock_report.tcl`` reads it from run r36, as in section 6.
+
+======== =========== ====== ===== ===== ===== ===== ==========
+Clock    Sinks       Corner Min   Mean  Max   Skew  Early mean
+======== =========== ====== ===== ===== ===== ===== ==========
+core_clk 2,801 flops slow   1.238 1.307 1.357 0.119 1.182
+core_clk 5 SRAMs     slow   0.932 0.958 1.060 0.128 0.867
+ring_clk 74 flops    slow   0.468 0.480 0.486 0.018 0.434
+core_clk 2,801 flops fast   0.561 0.590 0.627 0.066 0.534
+core_clk 5 SRAMs     fast   0.425 0.442 0.493 0.068 0.400
+ring_clk 74 flops    fast   0.220 0.227 0.232 0.012 0.206
+======== =========== ====== ===== ===== ===== ===== ==========
+
+All times are in ns. The SRAM branch leads the registers' mean by 0.349 ns
+at the slow corner and 0.148 ns at the fast one. Sign-off's clock check
+gives the mean arrival without derates, 1.292 ns for ``core_clk`` at the
+slow corner, and 39 ps of skew between the ``core_clk`` registers on port
+paths, against 95 ps in release 1.2. The slowest edge of the tree is
+130.4 ps at the slow corner with the fill and maximum RC and 67.9 ps at
+the fast corner (``scripts/clock_slew.tcl``, every tree pin, both modes).
+
+15.6 Checks of the build
+------------------------
+
+Every own script passed on the build's layout in run r36. The table gives
+their results.
+
+================================== ===================================================
+Script                             Result on run r36
+================================== ===================================================
+scan shift, final netlist          8 chains flushed, 465 shift cycles a chain
+four-state, RTL and final netlist  no control output unknown after reset
+adaptation latency, RTL and final  9 cycles on sample slots, 10 on skip slots, limit 10
+netlist
+loop accumulate slack, slow        phase loop +1.180 ns, canceller +1.020, equalizer
+                                   +1.104, t0 +1.531
+clock report, slow and fast        passed (section 15.5), start utilization 52.68%
+clock slew, every tree pin         130.4 ps slow, 67.9 ps fast, both modes, limit 150
+pin map, TopMetal2                 passed
+LEF against release 1.2            equal but for 760 antenna lines
+decap capacitance                  2,223 pF
+view check                         passed, largest difference 14.3 ps (``cap_valid``)
+integration trial                  passed on the build's LEF
+fill timing, filled layout         setup +0.874 ns (slow), hold +0.094 ns (fast)
+density                            every drawn layer within limits, least window
+                                   Metal2 27.45%
+clock gates against release 1.2    proved (``make lp-enable-proof``)
+update vectors against release 1.2 proved by k-induction (``make lp-vector-proof``)
+================================== ===================================================

@@ -8,12 +8,97 @@ the detected bits with 3-bit reliabilities and erasure flags to the
 product-code decoder. It is hardened as one flat IHP SG13G2 macro, `rre`,
 with five single-port SRAMs and a 20 MHz register ring, in two speed grades
 of one outline and pin map: 118 MHz (8.47 ns at the slow corner, 1.08 V,
-125 C) and 133 MHz (7.5 ns).
+125 C) and 133 MHz (7.5 ns), and a low-power build of the 118 MHz part in
+the same outline.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the 133 MHz grade's layout without its metal fill (run
 r30, commit f38da2b), drawn by `make g133-layout-image`.
+
+## Release 1.4: the low-power build
+
+Release 1.4 adds a low-power build of release 1.2 at 118 MHz (datasheet
+section 15, integration notes section 15). It runs release 1.2's function,
+testbench, cases and model at 8.47 ns, laid out afresh in release 1.2's
+die, pins and TopMetal1 straps, which `signoff/rre_lp.toml` holds by a
+`[frozen]` table. Two patches of its own go on top of release 1.2's RTL in
+a copy (`make lp-sources`): `lp/rtl.patch` gives nine banks that load in
+few cycles a clock gate of their own, and `lp/vectors.patch` reads the
+canceller's and equalizer's update vectors from longer delay lines in
+place of copying them down the pipeline. Its layout settings
+(`lp/config.mk`) aim the clock tree at 130 ps at the registers and repair
+its trunks to the 150 ps limit. Releases 1.1, 1.2 and 1.3 are unchanged.
+
+![Routed layout of the low-power build](doc/layout_lp.png)
+
+The picture shows the build's layout without its metal fill, drawn by
+`make lp-layout-image` from the layout of commit dd924bf (run r36).
+
+The table gives the build's targets against its measured results beside
+release 1.2's. Release 1.2's figures come from runs r23 and r33, the
+build's from run r36 (sign-off with `--record` and `make lp-own-checks` on
+the layout of commit dd924bf).
+
+| Target | Specification | Release 1.2 (r23) | Low-power build (r36) |
+|---|---|---|---|
+| Power, workload, typical | at most 21.5 mW | 25.26 mW | 19.29 mW |
+| Setup, slow corner, 5% OCV, extracted | met at 8.47 ns; shift at 50 ns | +0.462 ns | +1.014 ns; shift +26.84 ns |
+| Hold, slow and fast corners | met in both modes | +0.234 ns, +0.061 ns | +0.288 ns, +0.076 ns (`func`); +0.334 ns, +0.089 ns (`shift`) |
+| Port budgets | 5.5, 3.8, 4.2 ns | met | met; port register skew 39 ps |
+| Adaptation latency, RTL and final netlist | at most 10 cycles | 9 and 10 | 9 and 10 |
+| Loop accumulate, one cycle | phase loop and every coefficient accumulate | phase loop +0.819 ns, canceller +1.127, equalizer +1.110, t0 +1.511 | phase loop +1.180 ns, canceller +1.020, equalizer +1.104, t0 +1.531 |
+| Throughput, framing | at most 4,200 cycles a pass; 0 shifts | 4,170; 0 | 4,170; 0 |
+| Outline, pins, pin order, TopMetal1 | release 1.2's | - | frozen check 4 of 4; LEF equal but for antenna figures |
+| Cells | at most 49,000 | 26,071 after synthesis | 26,320 after synthesis, 2,875 registers, 30,237 placed |
+| Static IR drop, workload | 3% per rail | 0.064% VDD, 0.040% VSS | 0.052% VDD, 0.034% VSS |
+| Clock slew, every tree pin | 150 ps, both corners and modes | 168.9 ps slow (79 pins over, open), 100.9 ps fast | 130.4 ps slow, 67.9 ps fast |
+| Clock skew and insertion, slow | reported | 0.179 ns, 1.45 ns | 0.119 ns, 1.31 ns |
+| Scan | 8 chains, `core_clk` chains within one flop | 465 to 557 flops, 621 shift cycles | 400 or 401 flops, 465 shift cycles; every new gate opened by `scan_en` |
+| DRC, LVS, antennas | clean | clean | clean |
+| Density, kit's deck after fill | within limits | least window 26.4% (Metal2) | least window 27.5% (Metal2) |
+| Filled layout timing | met | setup +0.365 ns, hold +0.054 ns | setup +0.874 ns, hold +0.094 ns |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 30/30, 19/20; 99.1%, 97.2% | 30/30, 19/20; 99.1%, 95.1% |
+
+The power by group, as sign-off measures it on the workload (runs r33 and
+r36), and what took it there:
+
+| Group | Release 1.2 | Build | Change |
+|---|---|---|---|
+| registers | 14.16 mW | 10.07 mW | -4.09 mW |
+| clock tree buffers and inverters | 5.62 mW | 3.86 mW | -1.76 mW |
+| clock gates | 0.13 mW | 0.15 mW | +0.02 mW |
+| logic | 3.61 mW | 3.50 mW | -0.11 mW |
+| other buffers, inverters and delay cells | 1.10 mW | 1.06 mW | -0.04 mW |
+| SRAMs | 0.60 mW | 0.60 mW | 0 |
+| total | 25.26 mW | 19.29 mW | -5.97 mW |
+
+- The nine new clock gates (run r34) took the first layout from 25.26 to
+  23.57 mW: the configuration, the window snapshot, the pass-1 sums, the
+  ring's read data, the replay's pass state, the capture read state and
+  the output counters no longer clock in every cycle. The first layout
+  was also a fresh one, not an ECO.
+- The tree aimed at 130 ps at the registers, with its trunks repaired to
+  115 ps, took it to 22.68 mW (run r34, ten trials).
+- The update vectors read from the delay lines took it to 19.29 mW (run
+  r35): 548 fewer flops, with their data and their share of the tree.
+
+The run records are in `runs/`: r33 (where release 1.2's power goes), r34
+(gates and tree trials), r35 (update vectors) and r36 (recorded
+sign-off).
+
+### Open items of the build
+
+- Its inputs without a diode inside rise from 55 to 61, the eight scan
+  inputs among them, since each drives a buffer at its pin.
+- The proof of the update vectors holds the configuration constant and
+  takes the spacing of pass starts as an assumption, which the assertion
+  `a_pass_start_quiet` checks in every bench run; control itself is not
+  proved to keep it. The equivalence checker cannot relate the two
+  structures (`tools/README.rst`).
+- One control mutant survives in `rre_control`, as in release 1.2.
+- Carried over from release 1.2: the open items below, but for the clock
+  slew, which the build meets.
 
 ## Release 1.3: the 133 MHz grade
 
@@ -145,7 +230,8 @@ then runs the same for the 133 MHz grade (`make g133-ci`): lock, design,
 bench at 7.5 ns, mutants and coverage with `signoff/rre_133.toml`, the
 grade's synthesis and layout through detailed placement with the layout
 checks, the equivalence of its placed netlist and `signoff run --early` on
-its placed DEF.
+its placed DEF. Last it runs the same for the low-power build
+(`make lp-ci`) with `signoff/rre_lp.toml` on the build's patched copy.
 
 `make signoff` rebuilds everything from a clean checkout. For release
 1.1 it runs synthesis, the layout to the filled GDS (`make final`), the
@@ -168,9 +254,15 @@ the patched netlist against the patched RTL). Last it runs
 with `signoff/rre_133.toml`, whose `[frozen]` table reads release 1.2's
 final DEF, and the own scripts on the grade's layout (`make
 g133-own-checks`, with the clock slew at every tree pin at both corners
-and modes and the LEF against release 1.2's). It took 82 minutes for the
-three in run r31, most of it in the sign-off command's DRC and the
-density deck. The build folder `build/` should be a link to a folder outside the
+and modes and the LEF against release 1.2's). Then it runs
+`make lp-signoff`: the build's sources, synthesis, layout and views
+(`make lp-sources`, `lp-synth`, `lp-final`, `lp-views`), the whole
+sign-off run with `signoff/rre_lp.toml` and the own scripts on the build's
+layout (`make lp-own-checks`, as the grade's, with the proof of the new
+clock gates against release 1.2's netlist, `make lp-enable-proof`, and the
+k-induction proof of the update vectors, `make lp-vector-proof`). It took
+82 minutes for the three in run r31, most of it in the sign-off command's
+DRC and the density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
@@ -179,8 +271,17 @@ checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make clock-slew-open-bad`, `make density-bad` and `make fill-timing-bad`,
 and for the grade
 `make g133-layout-check-bad`, `make g133-clock-slew-bad` and
-`make g133-lef-check-bad`. Every layout and view target of the grade has
-the prefix `g133-` and works in `build/g133`.
+`make g133-lef-check-bad`, and for the low-power build
+`make lp-layout-check-bad`, `make lp-enable-proof-bad`, `make lp-vector-proof-bad`,
+`make lp-pass-quiet-bad`, `make lp-placed-power-bad` and
+`make power-profile-bad`. Every layout and view target of the grade has
+the prefix `g133-` and works in `build/g133`, and those of the build have
+the prefix `lp-` and work in `build/lp`. `make power-profile` splits a
+sign-off run's workload power by group, unit, register bank, tree level
+and clock gate (`POWER_RUN`, `POWER_REGISTERS`, `POWER_LAYOUT`), and
+`make lp-placed-power` gives the workload's power on the build's layout
+after the clock tree, before routing, which reads about 15% under
+sign-off's and serves to compare layouts.
 `scripts/path_classes.tcl` reports the worst setup path of each class of
 path on any stage's DEF (`CHECK_DESIGN`, `CHECK_SPEF`, `CORE_PERIOD`).
 `python3 model/gen_cases.py` regenerates the test cases in `tests/cases`
