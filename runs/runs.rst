@@ -46,6 +46,10 @@ r29  grade, sign-off of the tree    GDS          +0.424    0.000    +0.106 0    
 r30  grade, recorded sign-off       GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, recorded
 r31  clean make signoff, all three  GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, three configs
 r32  release run, 133 MHz grade     GDS          +0.416    0.000    +0.066 0        0     479,849      SIGNOFF PASS, release
+r33  power of release 1.2 by part   GDS          -         -        -      -        -     -            registers 14.16 of 25.26 mW
+r34  low-power gates, tree trials   GDS          +0.907    0.000    +0.088 0        0     471,860      22.68 mW, goal fails
+r35  update vectors from the lines  GDS          +1.066    0.000    +0.073 0        0     441,540      19.29 mW, scan_in[1] fails
+r36  low-power, recorded sign-off   GDS          +1.014    0.000    +0.076 0        0     441,661      all pass but views
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -58,5 +62,6 @@ to r32 are those of the 133 MHz grade at 7.5 ns, and r31 gives the grade's
 figures; its release 1.1 and 1.2 figures equal r19's and r23's. The figures of r26, r28
 and r29 are the flow's own after its routed repair (area at global
 route), and those of r27 and
-r30 sign-off's. Hold, overflow and DRC are not measured before the tree and the
+r30 sign-off's. Runs r33 to r36 are those of the low-power build at 8.47 ns,
+with sign-off's figures of the chosen layout. Hold, overflow and DRC are not measured before the tree and the
 router.
