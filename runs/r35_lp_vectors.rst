@@ -23,7 +23,10 @@ Result
 
 The locked bench passed on the patched RTL at once (16 of 16 items), and
 synthesis gave 26,325 cells with 2,875 registers. With the settings of r34
-the routed layout drew 19.29 mW.
+the placed design after the tree read 16.59 mW in ``scripts/placed_power``
+against trial I's 19.26 mW, a drop of 2.67 mW in the router's lower
+pricing of the registers, and the routed layout drew 19.29 mW at
+sign-off.
 
 ============================================ ========= ========= =========
 Group (sign-off power, workload)             r34, I    r35       Change
