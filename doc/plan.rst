@@ -1155,6 +1155,24 @@ reset of a retry, so ``write_count``, ``read_count`` and ``final_word``
 move into always blocks of their own, apart from the flags beside them
 that load in every cycle.
 
+The reason for each gate is the power of its bank on the workload, which
+the table gives in release 1.2 (run r33) and in the build (run r36), as
+sign-off measures it per instance.
+
+================================ ============ ============
+Bank behind the gate             Release 1.2  Build
+================================ ============ ============
+configuration registers          0.446 mW     0.008 mW
+window snapshot                  0.127 mW     0.000 mW
+pass-1 sums block                0.383 mW     0.011 mW
+ring read data                   0.075 mW     0.001 mW
+replay pass state                0.187 mW     0.133 mW
+capture read state               0.084 mW     0.032 mW
+output bit counters              0.078 mW     0.021 mW
+output write count               0.050 mW     0.005 mW
+output read count                0.084 mW     0.004 mW
+================================ ============ ============
+
 Not gated are the registers that load in nearly every cycle or follow a
 port or another register in every cycle: ``pair_data`` and the other
 capture port flops, the write address, the phase copies ``slot_phase``,
