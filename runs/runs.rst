@@ -50,6 +50,8 @@ r33  power of release 1.2 by part   GDS          -         -        -      -    
 r34  low-power gates, tree trials   GDS          +0.907    0.000    +0.088 0        0     471,860      22.68 mW, goal fails
 r35  update vectors from the lines  GDS          +1.066    0.000    +0.073 0        0     441,540      19.29 mW, scan_in[1] fails
 r36  low-power, recorded sign-off   GDS          +1.014    0.000    +0.076 0        0     441,661      all pass but views
+r37  clean make signoff, all four   GDS          +1.014    0.000    +0.076 0        0     441,661      SIGNOFF PASS, four configs
+r38  release run, low-power build   GDS          +1.014    0.000    +0.076 0        0     441,661      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -62,6 +64,6 @@ to r32 are those of the 133 MHz grade at 7.5 ns, and r31 gives the grade's
 figures; its release 1.1 and 1.2 figures equal r19's and r23's. The figures of r26, r28
 and r29 are the flow's own after its routed repair (area at global
 route), and those of r27 and
-r30 sign-off's. Runs r33 to r36 are those of the low-power build at 8.47 ns,
-with sign-off's figures of the chosen layout. Hold, overflow and DRC are not measured before the tree and the
+r30 sign-off's. Runs r33 to r38 are those of the low-power build at 8.47 ns,
+with sign-off's figures of the chosen layout, which r37 repeated. Hold, overflow and DRC are not measured before the tree and the
 router.

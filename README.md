@@ -35,6 +35,17 @@ its trunks to the 150 ps limit. Releases 1.1, 1.2 and 1.3 are unchanged.
 The picture shows the build's layout without its metal fill, drawn by
 `make lp-layout-image` from the layout of commit dd924bf (run r36).
 
+Release 1.4 is commit 3a1fe7a. One `make signoff` from a fresh clone of
+it, with an empty build folder and home, rebuilt release 1.1, the ECO of
+release 1.2, the 133 MHz grade and the low-power build, gave SIGNOFF PASS
+for `signoff/rre.toml` (31 checks), `signoff/rre_eco1.toml` (32),
+`signoff/rre_133.toml` (32) and `signoff/rre_lp.toml` (32), and every own
+script passed on the four layouts, with the clock slew of releases 1.1 and
+1.2 open at its listed figures (run r37, 120 minutes). Releases 1.1, 1.2
+and 1.3 came out byte-identical to run r31, and the build to run r36. The
+release run `signoff run signoff/rre_lp.toml --release` gave SIGNOFF PASS
+with nothing open (run r38).
+
 The table gives the build's targets against its measured results beside
 release 1.2's. Release 1.2's figures come from runs r23 and r33, the
 build's from run r36 (sign-off with `--record` and `make lp-own-checks` on
@@ -84,8 +95,8 @@ r36), and what took it there:
   r35): 548 fewer flops, with their data and their share of the tree.
 
 The run records are in `runs/`: r33 (where release 1.2's power goes), r34
-(gates and tree trials), r35 (update vectors) and r36 (recorded
-sign-off).
+(gates and tree trials), r35 (update vectors), r36 (recorded sign-off),
+r37 (the clean `make signoff` of all four) and r38 (the release run).
 
 ### Open items of the build
 
@@ -261,7 +272,7 @@ sign-off run with `signoff/rre_lp.toml` and the own scripts on the build's
 layout (`make lp-own-checks`, as the grade's, with the proof of the new
 clock gates against release 1.2's netlist, `make lp-enable-proof`, and the
 k-induction proof of the update vectors, `make lp-vector-proof`). It took
-82 minutes for the three in run r31, most of it in the sign-off command's
+120 minutes for the four in run r37, most of it in the sign-off command's
 DRC and the density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
