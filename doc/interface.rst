@@ -196,7 +196,7 @@ table.
 Address   Name        Access  Reset   Fields
 ========= =========== ======= ======= ====================================================
 0x00      ID          RO      0x5252  identification
-0x01      STATUS      RO/W1C  0x0000  sticky flags 4:0, live state 12:8 (section 6.1)
+0x01      STATUS      RO/W1C  0x0000  sticky flags 5:0, live state 12:8 (section 6.1)
 0x02      CANCEL      RW      0x00A7  enables 2:0 (inner, outer, layer), sh_c 7:4
 0x03      EQUALIZER   RW      0x000C  sh_e 3:0
 0x04      EQ_MAIN     RW      0x0400  initial w_3, 11:0
@@ -235,6 +235,7 @@ Bit          Name            Set by
 2            WINDOW_REFUSED  ``seq_start`` with an invalid window
 3            CAP_REFUSED     a capture pair while capture is closed
 4            CAP_LOST_FIRST  a pair without ``cap_first`` outside a read
+5            ERASED          a bit of the written pass with code 0 (plan, section 17)
 11:8         COMPLETE        record complete, bit 8 + record number
 12           RUNNING         a retry is running
 ============ =============== =================================================

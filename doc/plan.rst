@@ -1273,3 +1273,124 @@ other buffers, inverters and delay cells     1.10 mW      1.06 mW
 SRAMs                                        0.60 mW      0.60 mW
 total                                        25.26 mW     19.29 mW
 ============================================ ============ ============
+
+17. ERASED status flag
+======================
+
+17.1 Function
+-------------
+
+Release 1.5 adds one function for the decoder's firmware, STATUS bit 5,
+ERASED. It is a sticky flag that sets when a bit of the written pass is
+released with reliability code 0. The written pass is the last pass of a
+retry, whose bits go into the output record. A bit has code 0 when its D is
+below ERASE_THRESHOLD or when its step's sample lies past the record's end
+(sections 7.4 and 9.3), and either sets the flag. Bits of earlier passes
+never set it. No other register bit, port, latency, pass length or
+accumulate changes. The change is made on the spare-cell base (section 16)
+in metal only, as configuration ``rre_eco2``.
+
+17.2 Set, clear and reset
+-------------------------
+
+ERASED shares the rules of STATUS bits 4:0 and reads through the ring at
+STATUS bit 5 (interface definition, section 6.1). The table gives what acts
+on it.
+
+============================================== ============================================
+Event                                          ERASED
+============================================== ============================================
+bit of the written pass released with code 0   sets at the edge that ends the cycle of the
+                                               release
+STATUS write with bit 5 at 1                   clears, unless it sets in the same cycle,
+                                               when it stays set
+STATUS write with bit 5 at 0                   unchanged
+``core_rst_n``                                 clears
+``ring_rst_n`` alone                           unchanged
+============================================== ============================================
+
+The last bit of a pass is released three cycles before the cycle in which
+``seq_done`` is high. A ring command executes in the ``core_clk`` cycle that
+starts at the second rising edge of ``core_clk`` after the rising edge of
+``ring_clk`` that takes its ``ring_update``.
+
+17.3 Logic
+----------
+
+``rre.sv`` forms the set term ``erased`` from the detector's ``bit_valid``
+and ``bit_reliability`` and from ``last_pass``, with the same
+``bit_valid & last_pass`` that ``rre_output`` takes into the record, and
+passes it to ``rre_regs`` on an input of its own. ``rre_regs`` widens its
+sticky register from 5 to 6 bits, with ``erased`` as bit 5 of the set
+vector and ``write_data[5:0]`` of a STATUS write as the clear vector, so the
+flop keeps the clear-then-set update, the asynchronous core reset and the
+ungated clock of bits 4:0. The STATUS read returns the six flags in bits 5:0
+and 0 in bits 7:6. The patch is ``eco2/rtl.patch``, applied after the
+``lp/`` patches in a copy. Synthesized alone, the patched RTL has 26,340
+cells, 2,876 of them registers, against the build's 26,325 and 2,875.
+
+17.4 Verification
+-----------------
+
+The model gives, for every case, the STATUS flags that its retry sets, and
+``status.hex`` beside each case holds them. In every case of release 1.2
+the first bits of each pass have D at or near 0, since their y is formed
+while the windows fill from 0 (section 9.1). At the reset threshold every
+such retry therefore sets ERASED, and the bench compares bit 5 in each of
+its STATUS reads. Most retries of the bench start from ERASED cleared, and
+a STATUS read in pass 1 of a retry of two passes or more, over a window of
+3,000 bits or more, must find it clear.
+
+The cases below run in the test ``erased``, which follows ``refusals`` in
+the same bench run (plusarg ``then=erased``), because the bench is held to
+twelve runs. Each retry of a new case reads STATUS about 180 cycles after
+``seq_start``, before its written pass releases an erased bit, and again
+after ``seq_done``. The table gives each case and what it shows.
+
+================ ============================ =================================================
+Case             Window, passes, ERASE        Result
+================ ============================ =================================================
+``erased_none``  512 + 1,024, 2 passes, 0     no bit erased in either pass, ERASED stays clear
+``erased_set``   as ``erased_none``, 4        bits 0 to 4 of each pass erased, ERASED set
+                                              after the retry but not early in pass 1, kept
+                                              by a write of 0x001F, cleared alone beside
+                                              CAP_LOST_FIRST by a write of 0x0020
+``erased_set``   cut by a core reset alone    ERASED set in pass 2 and cleared by the reset,
+                 100 cycles before its        the STATUS read updated at the first
+                 ``seq_done``                 ``ring_clk`` edge after the reset refused with
+                                              REFUSED_RESET, the first read taken 0x0000
+``erased_first`` 3,696 + 400, 2 passes, 0     pass 1 skips once and erases its last bit past
+                                              the record's end, pass 2 does not, ERASED
+                                              stays clear
+``erased_end``   as ``erased_first``, 1 pass  the last bit, the only erasure, lies past the
+                                              end and sets ERASED
+``erased_end``   clearing write of 0x0020     ERASED reads 1, 1 and 0 after the retry
+                 placed 1 cycle before, in
+                 and 1 cycle after the cycle
+                 that releases the last bit
+================ ============================ =================================================
+
+The clearing write is placed by the two timings of section 17.2, and the
+retry must take the same number of cycles to ``seq_done`` as the untimed
+one. Two of the wanted cases can't be made as asked. A STATUS read in the
+first cycle after a core reset ends is refused by the ring, which takes no
+update until it sees the core out of reset (interface definition, section
+5.2), so the bench checks that refusal and the first read taken. Erasures
+in pass 1 alone can't come from the threshold, since any threshold above 0
+also erases the first bits of the written pass, so ``erased_first`` makes
+them past the record's end.
+
+``make eco2-bench-bad`` runs the test ``erased`` on the patched RTL, where
+it must pass, and on a copy with each wrong flag of ``eco2/bad``, where it
+must fail on ERASED. The table gives each variant and the check that fails.
+
+=============== =================================================== ======================================
+Variant         Flag                                                Check that fails
+=============== =================================================== ======================================
+``any_pass``    set by an erased bit of any pass                    ``erased_set`` early in pass 1
+``every_bit``   set by every bit of the written pass                ``erased_none`` after the retry
+``clear_wins``  cleared when it sets in the cycle of the write      clearing write in the cycle
+``late_set``    set one cycle after the release                     clearing write 1 cycle after
+``no_clear``    not cleared by a write of 1 to bit 5                write of 0x0020
+``no_reset``    a flop without reset                                core reset in pass 2
+=============== =================================================== ======================================
