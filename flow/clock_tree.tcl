@@ -25,7 +25,7 @@ foreach port {core_clk ring_clk} {
 
 set root [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
 if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
-  error "the core_clk root [$root getName] is not a buffer"
+  error "the core_clk root [$root getName] is a [[$root getMaster] getName], not a buffer"
 }
 set root_net [[$root findITerm X] getNet]
 
