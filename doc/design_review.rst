@@ -26,7 +26,8 @@ low-power build's clock gates were reviewed by a reviewer with no part in
 them, given the requirements, the changed sections of the datasheet and
 the patch, who hunted the faults that gating brings and found none (G1 to
 G5 give what was hunted and what covers it). Its update vectors were
-reviewed the same way by another, who reported P1 to P3. The table
+reviewed the same way by another, who reported P1 to P3. A reading of
+release 1.4 added Q1 and Q2. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -489,3 +490,36 @@ the test or run that covers it.
      - low
      - The count is K, and the line depth is given as CANCEL_TAPS + 11.
      - Datasheet 15.3.
+   * - Q1
+     - The update-vector proof assumed that a pass starts at least 7
+       cycles after a slot, and only the bench assertion
+       ``a_pass_start_quiet`` checked it. Hunted on the build's RTL with
+       every port free and the skip and stall requests free: a window
+       whose first sample is in lane 7, a start in the cycle after
+       ``seq_done`` or in the first cycle after the drain, a refused
+       start, register writes at any time, and a core reset in any step
+       of a retry. None breaks the spacing, and every pass starts 12
+       cycles or more after the last slot flag. A core reset shorter than
+       3 ``core_clk`` cycles that cuts a pass, followed at once by a
+       start, fires the assertion without harm, since the reset clears
+       the slot, and lies below the minimum length of datasheet 11.2.
+     - medium
+     - None in the RTL. The spacing is proved by k-induction on the
+       build's RTL with the arithmetic cut free (datasheet 15.3).
+     - ``make spacing-proof`` and ``make spacing-proof-bad`` (pass gap
+       of 6).
+   * - Q2
+     - Branch coverage of the low-power build fell to 391 of 411 branches
+       (95.1%) from release 1.2's 388 of 399 (97.2%), and no document said
+       which branches the testbench misses or why.
+     - low
+     - Datasheet 15.5 gives the nine branches that the build adds to the
+       uncovered list, each with the reason that no case reaches it. Eight
+       are hold arms of gated register blocks, whose gates are closed in
+       every cycle in which the arm would be taken and which only
+       ``scan_en`` opens outside the enable. The ninth is the clamp of the
+       take count K, a sum of six one-bit flags that can't reach 7. No
+       case is removed and no branch is excluded.
+     - Sign-off's coverage check of the build and its uncovered list;
+       ``scripts/scan_shift`` through the gated flops of the build's final
+       netlist (``make lp-own-checks``).

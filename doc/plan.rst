@@ -1233,6 +1233,21 @@ skips, with constant configuration and pass starts at least 7 cycles
 after a slot. It fails when a pass start may come one cycle earlier
 (``make lp-vector-proof-bad``).
 
+``make spacing-proof`` proves the spacing on the build's RTL by
+k-induction with the Z3 solver. The whole block runs in the functional
+mode with every port free in every cycle, register writes and both resets
+included. The skip and stall requests are the only values of the
+arithmetic that reach the control, the replay or the valid flags, so they
+are cut to free inputs, and the records read free data. Every pass then
+starts at least 12 cycles after the last slot flag (in cycle 13 of that
+slot), whether the pass gap or ``seq_start`` starts it, and a core reset
+ends every slot in flight. ``a_pass_start_quiet`` itself, whose history a
+reset does not clear, is proved for core resets of at least 3 ``core_clk``
+cycles (section 11.2). A shorter reset that cuts a pass, followed by a
+start in the first cycle that ``seq_busy`` allows, fires it without harm.
+With the pass gap cut to 6 cycles, ``make spacing-proof-bad`` gives a
+counterexample.
+
 Sections 4.2, 5.1, 6 and 9.1 describe the carried vectors of release 1.2.
 Their values, and the rule that a pass start sets them to 0, hold for the
 build too.
@@ -1273,6 +1288,174 @@ other buffers, inverters and delay cells     1.10 mW      1.06 mW
 SRAMs                                        0.60 mW      0.60 mW
 total                                        25.26 mW     19.29 mW
 ============================================ ============ ============
+
+15.5 Branch coverage
+--------------------
+
+The locked runs reach 862 of the build's 870 lines (99.1%) and 391 of its
+411 branches (95.1%), against 388 of 399 branches (97.2%) in release 1.2.
+Eleven of the 20 missed branches are release 1.2's and are not changed by
+the build. The other nine are the hold arms of eight gated register blocks
+and the clamp of the take count K of section 15.3. None of the nine can be
+reached in the ``func`` mode, so no case is added for them. No case is
+removed and no branch is excluded, so the figure stands as measured.
+
+Each gated block keeps release 1.2's if chain, whose last arm holds the
+registers when none of the load conditions is true. The gate's enable is
+the OR of those conditions, so the gate is closed in every cycle in which
+the hold arm would be taken and the block gets no clock edge there. In
+``rre_capture`` the enable also leaves out ``closed`` with ``armed`` low,
+where the first arm would only clear an ``armed`` that is already low, and
+it still never overlaps the hold arm's condition.
+
+Only ``scan_en`` opens a gate outside its enable, and in an RTL
+simulation ``scan_en`` high reaches each of the eight hold arms in every
+cycle in which the block's enable is low. This is not a functional case,
+because ``scan_en`` is 0 in ``func`` (section 11.1). In the netlist every register
+of these blocks is a scan flop whose scan enable comes from the
+``scan_en`` tree, so in shift it loads from its chain and not the hold
+arm's value. The RTL has no chains, and a testbench run with ``scan_en``
+high would check a behaviour that the netlist does not have. Shift
+through these flops is covered on the netlist by ``scripts/scan_shift``.
+
+K is the sum of six one-bit take flags, one for each of cycles 2 to 7 of a
+slot. A slot issues in every cycle of a pass and takes at most one sample
+(section 2.2). A skip slot takes one sample and a stall slot none (section
+5.5). K therefore lies in 0 to 6 for any channel, configuration and
+pattern of skips and stalls, and it is 6 whenever six taking slots follow
+one another, which is the common case. A sum of six one-bit terms can't
+be 7. The clamp keeps the line position i + 5 + K (at most 14 with four
+taps) inside the 15-entry line for tools that do not bound the sum.
+
+The table gives each branch that the build adds to the uncovered list and
+the reason that no case reaches it. Line numbers are those of the build's
+patched RTL (``make lp-sources``).
+
+==================== ================================ ========================================================
+File and line        Branch                           Case or reason
+==================== ================================ ========================================================
+rre_capture.sv 88    hold arm of ``armed``,           ``u_gate_state`` opens on ``accept | (closed & armed)``,
+                     ``record``, ``pair_count`` and   which is low whenever ``closed`` and ``accept`` are both
+                     ``complete``                     low
+rre_control.sv 83    hold arm of ``window_first`` and ``u_window_gate`` opens on ``load``
+                     ``window_len``
+rre_output.sv 62     hold arm of ``bits_left`` and    ``u_gate_count`` opens on ``retry_start | take_bit``
+                     ``lane``
+rre_output.sv 131    hold arm of ``write_count``      ``u_gate_write`` opens on ``retry_start | write_enable``
+rre_output.sv 179    hold arm of ``read_count`` and   ``u_gate_read`` opens on ``retry_start | read_enable``
+                     ``final_word``
+rre_regs.sv 117      hold arm of the configuration    ``u_config_gate`` opens on ``execute & write & ~busy``
+                     registers
+rre_ring.sv 171      hold arm of ``core_read_data``   ``u_read_gate`` opens on ``execute & ~command[23]``
+rre_timing.sv 457    hold arm of ``first_pass``,      ``u_sums_gate`` opens on ``retry_start | pass_start |
+                     ``updates``, ``wraps`` and       (first_pass & loop_valid & updates != 511)``
+                     ``sums``
+rre_canceller.sv 311 ``count == 3'd7`` arm of         K is the sum of six one-bit flags and is at most 6
+                     ``takes``
+==================== ================================ ========================================================
+
+16. Spare cells
+===============
+
+16.1 Base
+---------
+
+Release 1.5 lays the low-power build out afresh with clusters of spare
+cells, so that a fault found after tape-out can be mended in metal alone.
+This layout is the base (``rre_spare``). Its netlist, settings, outline, pin
+map and TopMetal1 straps are the low-power build's, and the spares are
+placed before global placement, so that placement, repair, the clock tree,
+decap and filler work around them. The first metal change on the base is
+the ERASED flag of section 17.
+
+16.2 Kinds and counts
+---------------------
+
+The changes that a block of this kind needs after tape-out are small: a
+sticky flag, a decode or compare that misses a case, or a term added to an
+enable. Each takes about 5 to 20 gates and 1 or 2 flops, and a change can
+span more than one unit. A sticky flag, for example, needs a flop, an AND
+of its set terms, a NAND for the write-1 clear, an AND-OR for the hold and
+a multiplexer into the read path. A compare needs XOR gates and a tree of
+NAND and NOR gates. Each cluster holds the kinds of the table, so that
+one change of that size fits in one or two clusters.
+
+=================== ====================== ===== =====================================
+Kind                Cell                   Count Use
+=================== ====================== ===== =====================================
+inverter            sg13g2_inv_1           2     polarity, a NAND or NOR made AND or OR
+NAND2               sg13g2_nand2_1         2     decode, clear terms
+NOR2                sg13g2_nor2_1          2     decode, any-of terms
+AND2                sg13g2_and2_1          2     enable and set terms
+OR2                 sg13g2_or2_1           2     set terms, OR into a read path
+AOI21               sg13g2_a21oi_1         1     hold with set or clear
+OAI21               sg13g2_o21ai_1         1     hold with set or clear
+XOR2                sg13g2_xor2_1          1     compare bits
+MUX2                sg13g2_mux2_1          1     read path, select
+buffer              sg13g2_buf_2           1     long wire to a far load
+delay               sg13g2_dlygate4sd3_1   1     hold on a short path (0.6 ns)
+flop                sg13g2_sdfrbpq_1       1     state, the reset registers' scan flop
+low tie             sg13g2_tielo           4     holds the cluster's inputs
+high tie            sg13g2_tiehi           1     for inputs that a change leaves unused
+=================== ====================== ===== =====================================
+
+The base has 20 clusters, so 340 spares: 320 gates and 20 flops in
+4,318 um2, and 100 tie cells in 726 um2. That is enough for about 16
+changes of 20 gates or 10 changes of 2 flops, and the 340 spares are
+1.1% of the base's cells, within the usual 1 to 2%. Each low tie holds at
+most 8 inputs, the library's fanout limit, and the cells of a cluster
+stand two sites (0.96 um) apart, so that the router can reach the pins
+of a used spare. The high tie is left unloaded.
+
+16.3 Clusters and reach
+-----------------------
+
+The spares cost a change its wire, so the clusters are spread to keep every
+load near one. Six columns by three rows of clusters cover the band between
+the SRAM rows (1,766 by 749 um), at pitches of 294 and 250 um, and one
+cluster stands in each of the two channels between the records (157 by
+211 um). The north-east cluster stands in the rows above the output
+record. A cluster is placed on the nearest free row span to its site, and
+a cluster spans 87 um of its row, so a point of any row lies at most
+147 + 125 um from a cluster's centre and 43 um more from its farthest
+cell. Every register and every point of every row must therefore lie
+within 320 um, measured along x plus y, of a spare of each kind.
+
+At the slow corner a wire of 320 um has 0.66 kOhm and 55 fF (the kit's
+signal wire estimate of 2.07 Ohm and 0.173 fF per um). Driving it adds
+0.24 to 0.56 ns to the delay of a size-1 gate (inverter 0.24, NAND2 0.37,
+NOR2 and AOI21 0.48, OAI21 0.56 ns), 0.23 ns to a multiplexer and 0.12 ns
+to the buffer. A spare path that goes out to a cluster and back crosses two
+such wires and costs at most 1.1 ns, or 0.6 ns with the buffer on the long
+leg, against a period of 8.47 ns and the base's worst setup slack of about
+1 ns. A change is made where its paths keep that margin, and the ECO
+script reports the slack of every path through the new nets. The long
+wires also make hold easy, and the delay cell adds 0.6 ns where a short
+path needs it.
+
+16.4 Flops, reset, scan and ties
+--------------------------------
+
+Each spare flop hangs on a ``core_clk`` leaf of the tree, takes the reset
+of the STATUS flags (the core reset after its synchronizer and the scan
+bypass), and is stitched into a chain with its D input tied low. A used
+flop then needs no new clock or reset wire and is already scanned, and
+only its D input and its loads are rewired. The flops count in the chain
+balance, so chains 1 to 7 hold 403 flops each. The 20 flops run on the
+clock in every cycle and are counted in the power table of section 16.5.
+
+All spares and tie cells are placed FIXED and marked don't-touch, so that
+repair, the tree, decap and filler leave them. The spare flops are marked
+only after global routing, since the tree builder connects their clock and
+hold repair may buffer their scan inputs. Every input of an unused spare
+sits on a low tie of its own cluster, and every output but a flop's scan
+path is left open.
+
+The spare report (``make spare-report``) lists the spares by kind and
+cluster, checks that each is placed, fixed, don't-touch and tied as above,
+and measures the reach of each kind from every register and from points
+2 um apart along every row. It fails on a layout with one cluster taken
+out (``make spare-report-bad``).
 
 17. ERASED status flag
 ======================
