@@ -17,6 +17,11 @@ include tools/tools.mk
 include eco/eco.mk
 include g133/g133.mk
 include lp/lp.mk
+include spare/spare.mk
+include spare/spare_report.mk
+include spare/spacing_proof.mk
+include eco2/eco2.mk
+include eco2/layout.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
 # reruns when their content changes and not when their dates do.

@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # change in the content of any input removes the first database and every
 # stage runs again.
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
-                $(filter-out $(LAYOUT_ROOT)/flow/eco_change.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*.tcl)) \
+                $(filter-out $(LAYOUT_ROOT)/flow/eco_change.tcl $(LAYOUT_ROOT)/flow/eco_spare.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*.tcl)) \
                 $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_ROOT)/flow/metal_fill.py \
                 $(LAYOUT_ROOT)/flow/config.mk $(filter-out $(LAYOUT_ROOT)/flow/config.mk,$(LAYOUT_CONFIG))
 

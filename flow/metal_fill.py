@@ -6,6 +6,8 @@ import json
 import pya
 
 settings = json.load(open(rules))
+keep_fill = globals().get("keep_fill", "0")
+fill_area = globals().get("fill_area", "")
 clocks = set(open(clock_nets).read().split())
 
 # -----------------------------------------------------------------------------
@@ -33,6 +35,15 @@ def to_dbu(value):
 
 
 core = pya.Region(pya.Box(*[to_dbu(float(value)) for value in core_box.split()]))
+
+# An ECO fills only the areas that it cleared, given as a layer and a box
+# in um on each line
+areas = {}
+if fill_area:
+    for line in open(fill_area):
+        name, *box = line.split()
+        areas.setdefault(name, pya.Region()).insert(pya.Box(*[to_dbu(float(value)) for value in box]))
+
 macros = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith(settings["macro_prefix"]):
@@ -49,6 +60,15 @@ def metal(number):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer == number and info.datatype not in (22, 25):
+            region += pya.Region(top.begin_shapes_rec(index))
+    return region.merged()
+
+
+def fill(number):
+    region = pya.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and info.datatype == 22:
             region += pya.Region(top.begin_shapes_rec(index))
     return region.merged()
 
@@ -86,10 +106,16 @@ for position, layer in enumerate(settings["layers"]):
     if layer.get("avoid_cells"):
         blocked += outlines.sized(to_dbu(layer["keepout"]) - half)
     blocked += clock_wires(number).sized(to_dbu(settings["clock_keepout"]) - half)
+    # After an ECO the fill that stayed is kept, and new shapes keep the
+    # fill's spacing from it.
+    if keep_fill == "1":
+        blocked += fill(number).sized(space - half)
     for near in (position - 1, position + 1):
         if 0 <= near < len(numbers):
             blocked += clock_wires(numbers[near]).sized(to_dbu(settings["clock_cover"]) - half)
     free = core - blocked
+    if fill_area:
+        free &= areas.get(layer["name"], pya.Region())
 
     target = layout.layer(1000 + number, 22)
     for width, height in layer["shapes"]:

@@ -1,0 +1,64 @@
+# =============================================================================
+# layout.mk : the metal-only ECO on the base's final layout
+# =============================================================================
+
+ECO2_LAYOUT  := $(LAYOUT_ROOT)/build/eco2/layout
+ECO2_RESULTS := $(ECO2_LAYOUT)/results/ihp-sg13g2/rre/base
+ECO2_REPORTS := $(ECO2_LAYOUT)/reports/ihp-sg13g2/rre/base
+ECO2_CONFIG  := $(LAYOUT_ROOT)/eco2/config.mk
+ECO2_VIEWS   := $(LAYOUT_ROOT)/build/eco2/views
+ECO2_CHECKS  := $(LAYOUT_ROOT)/build/eco2/checks
+
+# The stage reads the base's final database and writes the filled database
+# of the flow's last step, from which the flow's report and GDS steps run.
+# Its inputs are marked as up to date, so that no earlier stage runs here.
+ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ECO2_CONFIG) WORK_HOME=$(ECO2_LAYOUT) \
+  LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(LP_SYNTH)/rre.v LAYOUT_SDC=$(LAYOUT_ROOT)/constraints/rre.sdc \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=8 \
+  -o $(ECO2_RESULTS)/6_1_fill.odb -o $(ECO2_RESULTS)/6_1_fill.sdc -o $(ECO2_RESULTS)/5_route.sdc
+
+ECO2_LAYOUT_VARS = LAYOUT_DIR=$(ECO2_LAYOUT) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(LP_SYNTH)/rre.v \
+                   LAYOUT_CONFIG=$(ECO2_CONFIG) CHECK_START_UTILIZATION=$(SPARE_START_UTILIZATION)
+ECO2_CHECK_VARS  = $(ECO2_LAYOUT_VARS) VIEWS_DIR=$(ECO2_VIEWS) INTEG_DIR=$(LAYOUT_ROOT)/build/eco2/integration \
+                   DENSITY_DIR=$(LAYOUT_ROOT)/build/eco2/density FILL_TIMING_DIR=$(LAYOUT_ROOT)/build/eco2/fill_timing
+
+.PHONY: eco2-final eco2-views eco2-views-check-bad eco2-layout-image
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_ROOT)/build/eco2/layout_inputs.sha256: FORCE
+	@test -f $(SPARE_RESULTS)/6_final.odb || { echo "no base layout: run make spare-final"; exit 1; }
+	$(call content_stamp,eco2 layout,$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.sdc \
+	  $(SPARE_RESULTS)/5_route.sdc $(ECO2_CONFIG) $(SPARE_CONFIG) $(LAYOUT_ROOT)/lp/config.mk \
+	  $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_ROOT)/flow/eco_spare.tcl $(LAYOUT_ROOT)/flow/stage_report.tcl \
+	  $(LAYOUT_ROOT)/flow/metal_fill.py $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_SDC))
+
+# A new base or script starts the ECO's folder afresh
+$(ECO2_RESULTS)/6_1_fill.odb: $(LAYOUT_ROOT)/build/eco2/layout_inputs.sha256
+	rm -rf $(ECO2_LAYOUT) && mkdir -p $(ECO2_RESULTS)
+	cp $(SPARE_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_base.odb
+	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_base.sdc
+	cp $(SPARE_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+eco2-final: spare-final
+	$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_1_fill.odb
+	$(ECO2_ORFS) finish
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_LAYOUT)/final.def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_LAYOUT)/final.gds
+	cp $(ECO2_RESULTS)/6_final.v   $(ECO2_LAYOUT)/final.v
+
+eco2-layout-image:
+	@test -f $(ECO2_LAYOUT)/final.def || { echo "no layout of the ECO: run make eco2-final"; exit 1; }
+	IMAGE_DEF=$(ECO2_LAYOUT)/final.def IMAGE_FILE=$(LAYOUT_ROOT)/doc/layout_eco2.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_image.tcl
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+eco2-views eco2-views-check-bad: eco2-%:
+	$(MAKE) --no-print-directory $* $(ECO2_CHECK_VARS)
