@@ -139,25 +139,34 @@ if {[info exists ::env(CLOCK_SLEW_REPAIR)] && $::env(CLOCK_SLEW_REPAIR) ne ""} {
     }
   }
 
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  # Where the builder makes its tree of inverters, they are upsized alike
+  set sizes     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set upsized 0
     foreach inst [$block getInsts] {
-      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $sizes] - 1} {
+      set family $sizes
+      set pin    X
+      set size   [lsearch -exact $family [[$inst getMaster] getName]]
+      if {$size < 0} {
+        set family $inverters
+        set pin    Y
+        set size   [lsearch -exact $family [[$inst getMaster] getName]]
+      }
+      if {$size < 0 || $size == [llength $family] - 1} {
         continue
       }
       if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock* [$inst getName]]} {
         continue
       }
-      set output [$inst findITerm X]
+      set output [$inst findITerm $pin]
       if {[$output getNet] eq "NULL"} {
         continue
       }
-      set output_slew [clock_pin_slew [get_pins [$inst getName]/X]]
+      set output_slew [clock_pin_slew [get_pins [$inst getName]/$pin]]
       if {max($output_slew, [worst_load_slew $output]) > $slew_limit} {
-        replace_cell [get_cells [$inst getName]] [lindex $sizes [expr {$size + 1}]]
+        replace_cell [get_cells [$inst getName]] [lindex $family [expr {$size + 1}]]
         incr upsized
       }
     }
