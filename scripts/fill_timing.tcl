@@ -23,20 +23,40 @@ set misses 0
 # -----------------------------------------------------------------------------
 
 # Every routed net must take its parasitics from the SPEF, or the slack
-# below would rest on wires without capacitance.
+# below would rest on wires without capacitance. An output without a net,
+# such as that of a spare cell, has no wire to annotate and is counted apart.
 if {$spef_file eq ""} {
   puts "error: CHECK_SPEF names no parasitics of the filled layout"
   incr misses
 }
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-puts [string trim $annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set open_outputs 0
+set listed       {}
+set section      ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [string trim $line] ne ""} {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open_outputs
+    } else {
+      lappend listed [string trim $line]
+    }
+  }
+}
+puts "open outputs without a net: $open_outputs"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> found] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] ||
+    $found != $open_outputs + [llength $listed]} {
   puts "error: the annotation report could not be read"
   incr misses
-} elseif {$unannotated + $partial > 0} {
+} elseif {[llength $listed] + $partial > 0} {
+  set unannotated [llength $listed]
   puts "error: $unannotated drivers without parasitics and $partial in part"
   incr misses
 }
