@@ -109,6 +109,8 @@ ci:
 	python3 scripts/measure_latency
 	$(MAKE) g133-ci
 	$(MAKE) lp-ci
+	$(MAKE) eco2-ci
+	$(MAKE) spare-ci
 
 # =============================================================================
 # Own sign-off scripts

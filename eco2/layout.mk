@@ -62,3 +62,68 @@ eco2-layout-image:
 
 eco2-views eco2-views-check-bad: eco2-%:
 	$(MAKE) --no-print-directory $* $(ECO2_CHECK_VARS)
+
+# -----------------------------------------------------------------------------
+# Own sign-off scripts on the ECO's layout
+# -----------------------------------------------------------------------------
+
+.PHONY: eco2-own-checks eco2-lef-check eco2-spare-report eco2-signoff
+
+# Scripts that read the RTL, the cases or the model run from the change's
+# patched copy. The ECO keeps the base's placement, so the clock report
+# starts from the base's stitched placement.
+ECO2_DESIGN = CHECK_DESIGN=$(ECO2_LAYOUT)/final.def CHECK_CLOCK_TREE=1
+ECO2_CLOCK  = $(ECO2_DESIGN) CHECK_START_DEF=$(SPARE_RESULTS)/stitched.def \
+              CHECK_START_UTILIZATION=$(SPARE_START_UTILIZATION)
+
+eco2-own-checks: eco2-cases
+	status=0; \
+	SIMULATOR="$(SIMULATOR)" $(ECO2_SRC)/scripts/scan_shift $(ECO2_LAYOUT)/final.v \
+	    --report $(SPARE_REPORTS)/scan_chains.rpt --build $(ECO2_CHECKS)/scan_shift || status=1; \
+	(cd $(ECO2_SRC) && SIMULATOR="$(SIMULATOR)" scripts/four_state --build $(ECO2_CHECKS)/four_state_rtl) || status=1; \
+	(cd $(ECO2_SRC) && SIMULATOR="$(SIMULATOR)" scripts/four_state --netlist $(ECO2_LAYOUT)/final.v \
+	    --build $(ECO2_CHECKS)/four_state_netlist) || status=1; \
+	(cd $(ECO2_SRC) && python3 scripts/measure_latency --build $(ECO2_CHECKS)/latency_rtl) || status=1; \
+	(cd $(ECO2_SRC) && scripts/latency_netlist $(ECO2_LAYOUT)/final.v --record $(LAYOUT_ROOT)/$(ECO2_SYNTH)/registers.tsv \
+	    --build $(ECO2_CHECKS)/latency_netlist) || status=1; \
+	$(ECO2_DESIGN) CHECK_SPEF=$(ECO2_RESULTS)/6_final.spef $(ROUTER_EXE) -no_init -exit scripts/loop_slack.tcl || status=1; \
+	$(ECO2_CLOCK) CHECK_SPEF=$(ECO2_RESULTS)/6_final.spef $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	$(ECO2_CLOCK) CHECK_CORNER=fast CHECK_SPEF=$(ECO2_VIEWS)/rre_fast.spef \
+	    $(ROUTER_EXE) -no_init -exit scripts/clock_report.tcl || status=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  $(ECO2_DESIGN) CHECK_CORNER=$$corner SIGNOFF_MODE=$$mode CHECK_SPEF=$(ECO2_VIEWS)/rre_$$corner.spef \
+	    $(ROUTER_EXE) -no_init -exit scripts/clock_slew.tcl || status=1; \
+	done; done; \
+	CHECK_DESIGN=$(ECO2_LAYOUT)/final.def $(ROUTER_EXE) -no_init -exit scripts/pin_map.tcl || status=1; \
+	$${PYTHON_EXE:-python3} scripts/topmetal2.py $(ECO2_LAYOUT)/final.gds || status=1; \
+	python3 scripts/decap_capacitance --def $(ECO2_LAYOUT)/final.def --work $(ECO2_CHECKS)/decap || status=1; \
+	$(MAKE) --no-print-directory eco2-spare-report || status=1; \
+	$(MAKE) --no-print-directory views-check $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco2-lef-check || status=1; \
+	$(MAKE) --no-print-directory fill-timing $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory density $(ECO2_CHECK_VARS) || status=1; \
+	exit $$status
+
+# The used spares pass the tie checks, and the reach of the rest is listed
+eco2-spare-report:
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DB=$(ECO2_RESULTS)/6_final.odb \
+	  SPARE_REPORT_DIR=$(ECO2_CHECKS)/spare_report SPARE_REPORT_ENV=CHECK_SPARE_USED_OK=1
+
+eco2-lef-check:
+	$(MAKE) --no-print-directory g133-lef-check G133_LEF=$(ECO2_VIEWS)/rre.lef G133_CHECKS=$(ECO2_CHECKS)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The ECO's [frozen] table starts from the base's final layout, so make
+# signoff runs this after spare-signoff.
+eco2-signoff:
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco2-cases
+	$(MAKE) --no-print-directory eco2-final
+	$(MAKE) --no-print-directory eco2-views
+	status=0; \
+	signoff run $(ECO2_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status

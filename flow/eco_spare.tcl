@@ -568,6 +568,8 @@ foreach mode {func shift} {
 }
 puts $report "\nrouter DRC markers [router_markers $::env(REPORTS_DIR)/6_0_eco_drc.rpt]"
 puts $report "antenna violations [check_antennas]"
+report_checks -path_delay max -corner slow -to [get_pins [$flag getName]/D] -digits 3 > $::env(REPORTS_DIR)/eco_spare_paths.rpt
+report_checks -path_delay min -corner fast -to [get_pins [$flag getName]/D] -digits 3 >> $::env(REPORTS_DIR)/eco_spare_paths.rpt
 report_checks -path_delay max -corner slow -through [get_nets {eco2_*}] -digits 3 -format full_clock_expanded >> $::env(REPORTS_DIR)/eco_spare_paths.rpt
 report_checks -path_delay min -corner fast -through [get_nets {eco2_*}] -digits 3 >> $::env(REPORTS_DIR)/eco_spare_paths.rpt
 close $report

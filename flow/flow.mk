@@ -171,9 +171,9 @@ fill-timing-bad:
 
 # Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
 # is made on its final database and signed off with its own configuration,
-# and last the 133 MHz grade and the low-power build, whose frozen outline
-# and pins are release 1.2's. Every check runs, and any failure fails the
-# target.
+# then the 133 MHz grade, the low-power build and the spare-cell base, whose
+# frozen outline and pins are release 1.2's, and last the metal-only ECO on
+# the base. Every check runs, and any failure fails the target.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
@@ -184,6 +184,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g133-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 clean::
