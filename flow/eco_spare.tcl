@@ -467,9 +467,17 @@ global_connect
 # Metal fill of the cleared areas
 # -----------------------------------------------------------------------------
 
-# The fill script keeps its spacing from the fill that stayed and draws only
-# in the cleared areas. TopMetal1 keeps its fill as it is.
+# A wire may leave its guide near a pin, so the fill script also drops the
+# fill within the keep-out of each rerouted net's wires. It keeps its
+# spacing from the fill that stayed and draws only in the cleared areas.
+# TopMetal1 keeps its fill as it is.
 write_def $work/routed.def
+set file [open $work/rerouted.txt w]
+foreach net $touched {
+  puts $file [$net getName]
+  puts $file [string map {\\ {}} [$net getName]]
+}
+close $file
 set clocks {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -494,7 +502,34 @@ exec klayout -b -r [file join [file dirname [info script]] metal_fill.py] \
   -rd core_box=$core_box \
   -rd keep_fill=1 \
   -rd fill_area=$work/cleared.txt \
+  -rd rerouted_nets=$work/rerouted.txt \
+  -rd removed_file=$work/removed.txt \
   -rd fill_file=$work/fill.txt >@ stdout 2>@ stderr
+
+proc fill_key {name xl yl xh yh} {
+  return [format "%s %.3f %.3f %.3f %.3f" $name $xl $yl $xh $yh]
+}
+
+set removed {}
+set file [open $work/removed.txt]
+while {[gets $file line] >= 0} {
+  dict set removed [fill_key {*}$line] 1
+}
+close $file
+set dropped 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  set key [fill_key [[$fill getTechLayer] getName] [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  if {[dict exists $removed $key]} {
+    odb::dbFill_destroy $fill
+    incr dropped
+  }
+}
+if {$dropped != [dict size $removed]} {
+  error "the fill script dropped [dict size $removed] fill shapes, of which $dropped were found"
+}
+puts "ECO: $dropped fill shapes dropped near the rerouted wires"
 
 set added {}
 set file [open $work/fill.txt]

@@ -8,6 +8,8 @@ import pya
 settings = json.load(open(rules))
 keep_fill = globals().get("keep_fill", "0")
 fill_area = globals().get("fill_area", "")
+rerouted_nets = globals().get("rerouted_nets", "")
+removed_file = globals().get("removed_file", "")
 clocks = set(open(clock_nets).read().split())
 
 # -----------------------------------------------------------------------------
@@ -64,13 +66,24 @@ def metal(number):
     return region.merged()
 
 
-def fill(number):
+def fill_shapes(number):
     region = pya.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer == number and info.datatype == 22:
             region += pya.Region(top.begin_shapes_rec(index))
-    return region.merged()
+    return region
+
+
+def net_wires(number, names):
+    region = pya.Region()
+    index = layout.find_layer(number, 0)
+    if index is None:
+        return region
+    for shape in top.shapes(index).each():
+        if shape.property(1) in names:
+            region.insert(shape.polygon)
+    return region
 
 
 def clock_wires(number):
@@ -96,6 +109,8 @@ def clock_wires(number):
 # passes land at the full spacing from earlier shapes.
 numbers = [layer["gds"] for layer in settings["layers"]]
 output = open(fill_file, "w")
+rerouted = set(open(rerouted_nets).read().split()) if rerouted_nets else set()
+removed = open(removed_file, "w") if removed_file else None
 for position, layer in enumerate(settings["layers"]):
     number = layer["gds"]
     space = to_dbu(layer["space"])
@@ -106,16 +121,25 @@ for position, layer in enumerate(settings["layers"]):
     if layer.get("avoid_cells"):
         blocked += outlines.sized(to_dbu(layer["keepout"]) - half)
     blocked += clock_wires(number).sized(to_dbu(settings["clock_keepout"]) - half)
-    # After an ECO the fill that stayed is kept, and new shapes keep the
-    # fill's spacing from it.
+    # After an ECO the fill within the keep-out of a rerouted net goes, the
+    # rest stays, and new shapes keep the fill's spacing from it, in the
+    # cleared areas only.
     if keep_fill == "1":
-        blocked += fill(number).sized(space - half)
+        existing = fill_shapes(number)
+        near = net_wires(number, rerouted).sized(to_dbu(layer["keepout"]))
+        dropped = existing.interacting(near)
+        blocked += existing.not_interacting(near).sized(space - half)
+        area = areas.get(layer["name"], pya.Region()) + dropped.sized(space)
+        for box in dropped.each():
+            box = box.bbox()
+            removed.write("%s %.3f %.3f %.3f %.3f\n" % (layer["name"], box.left * dbu, box.bottom * dbu,
+                                                          box.right * dbu, box.top * dbu))
     for near in (position - 1, position + 1):
         if 0 <= near < len(numbers):
             blocked += clock_wires(numbers[near]).sized(to_dbu(settings["clock_cover"]) - half)
     free = core - blocked
-    if fill_area:
-        free &= areas.get(layer["name"], pya.Region())
+    if keep_fill == "1":
+        free &= area
 
     target = layout.layer(1000 + number, 22)
     for width, height in layer["shapes"]:
@@ -141,3 +165,5 @@ for position, layer in enumerate(settings["layers"]):
         shapes.next()
     print("metal fill: %-10s %8d shapes" % (layer["name"], count))
 output.close()
+if removed:
+    removed.close()

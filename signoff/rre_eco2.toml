@@ -111,7 +111,9 @@ built     = "build/eco2/views/rre_fast.lib"
 # net list holds 22 nets: the 8 new ones, the 10 existing nets that gain or
 # lose a pin (three reliability bits, bit valid, last pass, command bit 5,
 # the STATUS write and read selects, the old read data of bit 5 and the
-# flag's scan output) and the 4 tie nets that lose the used inputs.
+# flag's scan output) and the 4 tie nets that lose the used inputs. The
+# router may move a neighbour to clear a marker, one at most for each of
+# the 8 new nets.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -130,4 +132,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 30
