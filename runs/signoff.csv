@@ -43,6 +43,21 @@ rre_eco1,setup_slack_ns,0.461529
 rre_eco1,synth_cells,26071
 rre_eco1,timed_endpoints,20964
 rre_eco1,wire_length_um,1.49255e+06
+rre_eco2,bench_framing_shifts,0
+rre_eco2,bench_pass_cycles,4128
+rre_eco2,cell_area_um2,446994
+rre_eco2,core_area_um2,2.06931e+06
+rre_eco2,die_area_um2,2.13344e+06
+rre_eco2,excepted_endpoints,6242
+rre_eco2,exceptions,15
+rre_eco2,hold_slack_ns,0.086463
+rre_eco2,max_delays_ns,58.47
+rre_eco2,period_ns,8.47
+rre_eco2,power_mw,18.9095
+rre_eco2,setup_slack_ns,0.962111
+rre_eco2,synth_cells,26335
+rre_eco2,timed_endpoints,17780
+rre_eco2,wire_length_um,1.43079e+06
 rre_lp,bench_framing_shifts,0
 rre_lp,bench_pass_cycles,4128
 rre_lp,cell_area_um2,441661
@@ -58,3 +73,18 @@ rre_lp,setup_slack_ns,1.01367
 rre_lp,synth_cells,26320
 rre_lp,timed_endpoints,17698
 rre_lp,wire_length_um,1.40334e+06
+rre_spare,bench_framing_shifts,0
+rre_spare,bench_pass_cycles,4128
+rre_spare,cell_area_um2,446994
+rre_spare,core_area_um2,2.06931e+06
+rre_spare,die_area_um2,2.13344e+06
+rre_spare,excepted_endpoints,6238
+rre_spare,exceptions,15
+rre_spare,hold_slack_ns,0.086568
+rre_spare,max_delays_ns,58.47
+rre_spare,period_ns,8.47
+rre_spare,power_mw,19.1119
+rre_spare,setup_slack_ns,0.962855
+rre_spare,synth_cells,26320
+rre_spare,timed_endpoints,17778
+rre_spare,wire_length_um,1.42769e+06
