@@ -1354,3 +1354,89 @@ density                            every drawn layer within limits, least window
 clock gates against release 1.2    proved (``make lp-enable-proof``)
 update vectors against release 1.2 proved by k-induction (``make lp-vector-proof``)
 ================================== ===================================================
+
+16. The spare-cell base and the ERASED change
+=============================================
+
+16.1 The base
+-------------
+
+Release 1.5 lays out the low-power build again with 20 clusters of spare
+cells (datasheet section 16), so that a fault found after tape-out can be
+mended in metal. The base keeps the build's function, netlist, outline,
+pins and TopMetal1 straps, so a top places it in release 1.2's hole as it
+would the build. Its views are built by ``make spare-views`` into
+``build/spare/views/`` and its LEF and Liberty files are kept in
+``views/spare/``. A top needs no new setting for the spares: they are
+ordinary cells of the netlist with their inputs tied low and their outputs
+open, and the spare flops sit in the scan chains.
+
+16.2 Spare map
+--------------
+
+The table gives the place of each cluster, the lower left corner of its
+row span, which is 87 um long and one row high. Every cluster holds two
+each of inverter, NAND2, NOR2, AND2 and OR2, one each of AOI21, OAI21,
+XOR2, MUX2, sg13g2_buf_2, sg13g2_dlygate4sd3_1 and sg13g2_sdfrbpq_1, four
+low ties that hold the inputs and one high tie. Cells are named
+``spare_cNN_KIND_K`` and ties ``spare_cNN_tielo_K`` and ``spare_cNN_tiehi_0``.
+
+======== ============== ============== =========================================
+Cluster  x (um)         y (um)         Where
+======== ============== ============== =========================================
+c00-c05  157 to 1,628   344            south row of the band, pitch 294 um
+c06-c11  157 to 1,628   597            middle row of the band
+c12-c16  157 to 1,295   847            north row of the band (c16 at 1,295, left
+                                       of the output record's halo)
+c17      1,628          930            rows above the output record
+c18      893            113            south channel between the records
+c19      893            1,077          north channel between the records
+======== ============== ============== =========================================
+
+``make spare-report`` lists every spare with its place and state on the
+base's database, and measures the reach of each kind (at most 313 um from
+any row point, limit 320 um).
+
+16.3 Making a metal change on the base
+--------------------------------------
+
+A change is made on the base's final database (``build/spare/layout``,
+``6_final.odb``) in a stage of its own, as ``flow/eco_spare.tcl`` does for
+the ERASED flag.
+
+1. Write the change in RTL as patches on the build's sources, synthesize
+   them (as ``make eco2-synth``) and map the new logic by hand onto the
+   kinds of the spare map, keeping each gate within one or two clusters of
+   its loads.
+2. Find the nets by query on the database, take free spares from the
+   nearest cluster (a spare is free while all its inputs hang on its
+   cluster's low ties), lift don't-touch from the used spares and their
+   tie nets, rewire, and set don't-touch again. Tie an input that the
+   change leaves unused to the cluster's high or low tie as its logic
+   needs.
+3. Destroy the wires of every net whose pins changed, route incrementally
+   (``global_route -start_incremental`` and ``-end_incremental``,
+   ``detailed_route``), clear the fill around the new wires and draw it
+   again there, and leave TopMetal1 alone.
+4. Sign the change off with ``[frozen]`` keeping ``base_layers``, pins,
+   pin order, outline and TopMetal1, ``files.synth`` set to the patched
+   RTL synthesized, and goals of no cell added, removed, moved or resized
+   and a bound on the rerouted nets, as ``signoff/rre_eco2.toml`` does.
+   Run the spare report with ``CHECK_SPARE_USED_OK=1`` to list the used
+   spares.
+
+A used spare flop keeps its clock, reset and chain, so scan needs no
+change, but a used flop's Q then also drives logic, and the shift of its
+chain must be simulated again (``scripts/scan_shift``).
+
+16.4 The ERASED change
+----------------------
+
+Release 1.5's change adds STATUS bit 5, ERASED (datasheet section 17), in
+metal on the base, as configuration ``rre_eco2``. Its views are built by
+``make eco2-views`` into ``build/eco2/views/`` and kept in
+``views/eco2/``. The LEF is the base's, and a top that already holds the
+base needs only the new timing models and GDS. The change used 8 gates and
+the flop of cluster c09 and rerouted 22 nets of the patch. Its ports,
+protocols, latencies and pass lengths are the build's, and STATUS reads
+bit 5 as given by the "Unzha-RRE interface definition".

@@ -32,6 +32,9 @@ of a retry starts its timing loop (section 5.7). The RTL, model and
 testbench of release 1.1 are kept unchanged, and ``eco/`` holds the change
 as patches against them. Release 1.3 adds a 133 MHz grade of release 1.2,
 with the same function, outline and pin map at 7.5 ns (section 14).
+Release 1.4 is a low-power build of release 1.2 at 8.47 ns (section 15).
+Release 1.5 lays that build out again with spare cells (section 16) and
+adds the STATUS flag ERASED to it in metal alone (section 17).
 
 2. Units and pipeline
 =====================
@@ -1457,6 +1460,41 @@ and measures the reach of each kind from every register and from points
 2 um apart along every row. It fails on a layout with one cluster taken
 out (``make spare-report-bad``).
 
+16.5 Layout and power
+---------------------
+
+The base is laid out with the low-power build's settings (section 15.4)
+and two more, each with its reason in ``spare/config.mk``. The clusters are
+placed by ``flow/spare_cells.tcl`` after the power grid and before global
+placement, and the root of the ``core_clk`` tree is named, since around the
+clusters the tree builder put an inverter there, behind which the SRAM
+branch would see the inverted clock. The builder made the rest of the
+base's tree mostly of inverters, and the trunk repair of section 15.4
+upsizes them as it does buffers, which took two trunk pins from 176 ps to
+under the limit. The spares add 0.25 points to the build's 52.7%
+utilization at the first placement. The sign-off command lists nothing for
+the spares: its structure check takes their open outputs and tied inputs,
+and its equivalence check their flops, as they are.
+
+The table gives the workload's power of the base by group beside the
+build's, as sign-off measures it at the typical corner (runs r36 and r39).
+The 20 spare flops run on the clock and draw 0.109 mW, the idle spare gates
+and ties 0.05 uW.
+
+============================================ ============ ============
+Group                                        Build        Base
+============================================ ============ ============
+registers of the design                      10.07 mW     10.05 mW
+spare flops                                  -            0.11 mW
+clock tree buffers and inverters             3.86 mW      3.58 mW
+clock gates                                  0.15 mW      0.18 mW
+logic                                        3.50 mW      3.50 mW
+other buffers, inverters and delay cells     1.06 mW      1.04 mW
+SRAMs                                        0.60 mW      0.60 mW
+ties, antenna cells and fill                 0.05 mW      0.05 mW
+total                                        19.29 mW     19.11 mW
+============================================ ============ ============
+
 17. ERASED status flag
 ======================
 
@@ -1577,3 +1615,36 @@ Variant         Flag                                                Check that f
 ``no_clear``    not cleared by a write of 1 to bit 5                write of 0x0020
 ``no_reset``    a flop without reset                                core reset in pass 2
 =============== =================================================== ======================================
+
+17.5 Metal change
+-----------------
+
+The flag is wired from spare cells on the base's routed and filled
+database, with no cell added, removed, moved or resized, filler and decap
+included. ``make eco2-final`` runs ``flow/eco_spare.tcl`` and then the
+flow's report and GDS steps in ``build/eco2``. The script finds the nets of
+the change by query: the flops ``bit_valid``, ``last_pass`` and
+``bit_reliability`` of the detector and control, bit 5 of the ring's
+command register, the STATUS write select (the one net that the next state
+of every sticky flag but the first reads), the STATUS read select (the one
+net that the read of every flag but the second ANDs with it) and the D
+input of ``core_read_data[5]``. It stops if any of them is not unique.
+
+The logic takes the kinds of one cluster, mapped by hand. The set term is
+an OR2 and a NOR2 for code 0 and two AND2s for a bit of the written pass.
+The hold is a NAND2 of the write select and command bit 5, and an AOI21
+and an inverter give the flop's D, so that a set wins over a clearing write
+in the same cycle. A MUX2 in front of ``core_read_data[5]`` selects the
+flag at the STATUS address, where every other register's bit 5 read 0.
+The cluster is the one with the least wire to the nets' drivers. Sign-off's
+equivalence check proves the changed netlist equal to the patched RTL
+synthesized.
+
+Only the nets whose pins changed lose their wires and are routed again
+(22 nets: the 8 new ones, 10 that gain or lose a pin and the 4 tie nets of
+the used inputs). The router may move a neighbour to clear a marker, so
+sign-off bounds the rerouted nets at the patch's 22 and one neighbour for
+each new net, 30 in all. Metal fill on Metal1 to Metal5 is cleared under
+the new nets' guides, widened by 1 um, and within the fill's keep-out of
+their wires, and is drawn again only there, at its spacing from the fill
+that stayed. TopMetal1 is not touched.

@@ -52,6 +52,8 @@ r35  update vectors from the lines  GDS          +1.066    0.000    +0.073 0    
 r36  low-power, recorded sign-off   GDS          +1.014    0.000    +0.076 0        0     441,661      all pass but views
 r37  clean make signoff, all four   GDS          +1.014    0.000    +0.076 0        0     441,661      SIGNOFF PASS, four configs
 r38  release run, low-power build   GDS          +1.014    0.000    +0.076 0        0     441,661      SIGNOFF PASS, release
+r39  spare base, recorded sign-off  GDS          +0.963    0.000    +0.087 0        0     446,990      SIGNOFF PASS, reach 313 um
+r40  ERASED flag, metal-only ECO    GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, no cell edit
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -65,5 +67,7 @@ figures; its release 1.1 and 1.2 figures equal r19's and r23's. The figures of r
 and r29 are the flow's own after its routed repair (area at global
 route), and those of r27 and
 r30 sign-off's. Runs r33 to r38 are those of the low-power build at 8.47 ns,
-with sign-off's figures of the chosen layout, which r37 repeated. Hold, overflow and DRC are not measured before the tree and the
+with sign-off's figures of the chosen layout, which r37 repeated. Runs r39
+to r42 are those of release 1.5, the spare-cell base (r39) and the ECO on
+it (r40), with sign-off's figures. Hold, overflow and DRC are not measured before the tree and the
 router.
