@@ -122,7 +122,7 @@ FILL_TIMING_DIR = $(LAYOUT_ROOT)/build/fill_timing
 FILL_TIMING     = CHECK_DESIGN=$(LAYOUT_DIR)/final.def CHECK_CLOCK_TREE=1 $(ROUTER_EXE) -no_init -exit \
                   $(LAYOUT_ROOT)/scripts/fill_timing.tcl
 
-.PHONY: density density-bad fill-timing fill-timing-bad
+.PHONY: density density-bad fill-timing fill-timing-bad fill-timing-annotation-bad
 
 # The kit's density deck on the final GDS, and every window measured
 density:
@@ -164,6 +164,18 @@ fill-timing-bad:
 	  echo "the fill timing check passed a 7 ns period"; exit 1; fi
 	grep "^slow " $(FILL_TIMING_DIR)/bad.log
 	tail -1 $(FILL_TIMING_DIR)/bad.log | grep -qx FAIL
+
+# A SPEF without the parasitics of one routed net must fail, open outputs
+# of spare cells or not
+fill-timing-annotation-bad:
+	mkdir -p $(FILL_TIMING_DIR)
+	awk '/^\*D_NET/ { count++ } count == 1 && /^\*D_NET/ { skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(VIEWS_DIR)/rre_slow.spef > $(FILL_TIMING_DIR)/one_net_less.spef
+	if CHECK_CORNER=slow SIGNOFF_MODE=func CHECK_SPEF=$(FILL_TIMING_DIR)/one_net_less.spef \
+	  $(FILL_TIMING) > $(FILL_TIMING_DIR)/annotation_bad.log 2>&1; then \
+	  echo "the fill timing check passed a SPEF without one net"; exit 1; fi
+	grep "^error\|^open outputs" $(FILL_TIMING_DIR)/annotation_bad.log
+	grep -q "^error: 1 drivers without parasitics" $(FILL_TIMING_DIR)/annotation_bad.log
 
 # -----------------------------------------------------------------------------
 # Sign-off
