@@ -27,7 +27,14 @@ them, given the requirements, the changed sections of the datasheet and
 the patch, who hunted the faults that gating brings and found none (G1 to
 G5 give what was hunted and what covers it). Its update vectors were
 reviewed the same way by another, who reported P1 to P3. A reading of
-release 1.4 added Q1 and Q2. The table
+release 1.4 added Q1 and Q2. The metal change of release 1.5, which wires
+the ERASED flag from the spare cells of the base, was reviewed by a
+reviewer with no part in it, given the requirements, datasheet sections 16
+and 17, the patches, the ECO script and the change's reports and layouts,
+who hunted the faults that a metal change brings (M1 to M12). The first
+layout of the change failed DRC on kept fill too close to the new wires
+(M6), and both it and the signed-off layout had one neighbouring net moved
+by the router (M7). The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -523,3 +530,174 @@ the test or run that covers it.
      - Sign-off's coverage check of the build and its uncovered list;
        ``scripts/scan_shift`` through the gated flops of the build's final
        netlist (``make lp-own-checks``).
+   * - M1
+     - Hunted: a spare too far for setup. The script takes all eight gates
+       of the flag from ``spare_c09`` at (1040, 597) um, the cluster with
+       the least wire to all the drivers. The three reliability flops
+       stand near (1578, 630) um, within 80 um of ``spare_c11``, so each
+       reliability net grows from 117 to 160 um of wire to 735 to 752 um,
+       ``bit_valid`` from 65 to 303 um and ``last_pass`` from 528 to
+       698 um. This is past the 320 um reach on which datasheet 16.3
+       bounds a spare path at 1.1 ns. Slack still holds at every corner
+       in both modes. The worst path through a new net runs from the ring
+       command register through the new MUX2 into ``core_read_data[5]``,
+       under the 8.47 ns crossing bound, with 1.283 ns at the slow corner
+       (1.905 ns on the base). The flag's D has 4.393 ns. Each reliability
+       flop now drives 0.16 pF, its slew at the slow corner rises from
+       0.3 to 1.0 ns, within the cell's limits, and its existing paths
+       into the output record lose up to 0.66 ns, to 5.95 ns.
+     - low
+     - None needed for this change. In a later change, a decode whose
+       inputs all come from one distant unit should take its gates from
+       the cluster beside that unit (here ``spare_c11``), so that one wire
+       crosses the block instead of three.
+     - Sign-off's slack and electrical checks, func and shift, at the
+       slow, typical and fast corners.
+   * - M2
+     - Hunted: a spare path too short for hold. The shortest paths through
+       the new nets run from the flag through the MUX2 into
+       ``core_read_data[5]`` and from the flag through the AOI21 and the
+       inverter back to its own D. They have 0.268 and 0.300 ns at the
+       fast corner and 0.814 and 0.846 ns at the slow corner, the same in
+       shift. None was found, and no delay cell is needed.
+     - none
+     - None needed.
+     - Sign-off's slack check (hold, func and shift, three corners).
+   * - M3
+     - The stage's own slack table compares the worst setup and hold of
+       the whole design before and after the change (0.962 and 0.961 ns),
+       which the change can't reach. Its path report gives only the worst
+       path of each group in func, from the stage's own extraction, which
+       puts the MUX2 path at 1.640 ns against sign-off's 1.283 ns. The
+       report of the first run came from an earlier script and held no
+       path into the flag's D. Datasheet 16.3 says that the script reports
+       the slack of every path through the new nets.
+     - low
+     - Report setup and hold at each new net and at the 10 nets that gain
+       a pin, in both modes at both corners, or let datasheet 16.3 say
+       that sign-off's timing check gives these figures.
+     - The ECO stage's ``eco_spare.rpt`` and ``eco_spare_paths.rpt``;
+       sign-off's slack check.
+   * - M4
+     - Hunted: a tie left on a used input, a used input left floating,
+       and an unused input of a used gate on the wrong value. Between the
+       base's and the change's final netlists exactly ten cells change
+       their connections: the nine used spares and the D input of
+       ``core_read_data[5]``. Every input of a used spare is on a signal
+       net and none stays on a tie. Each used gate uses all its inputs,
+       so none needs a tie of a chosen value. The flop keeps its clock,
+       reset, scan data and scan enable. The four low ties of
+       ``spare_c09`` still hold 2 to 5 inputs of the spares left unused.
+       None was found.
+     - none
+     - None needed.
+     - Sign-off's structure check (no undriven net or pin, no unread
+       input) and equiv; the spare report on the change
+       (``make eco2-spare-report``).
+   * - M5
+     - Hunted: an open or a short after the reroute and the refill. The
+       change draws new metal in 73, 51, 46 and 24 places on Metal2 to
+       Metal5, and none of them touches a fill shape. None was found.
+     - none
+     - None needed.
+     - Sign-off's lvs (0 opens, 0 shorts, 107,329 instances compared) and
+       routing checks.
+   * - M6
+     - The first layout of the change had 94 markers of the kit's rules
+       M3Fil.c to M5Fil.c (fill at least 0.42 um from metal): 11 on
+       Metal3, 18 on Metal4 and 65 on Metal5, at 0.21 to 0.41 um. Fill was
+       cleared only under the global-route guides of the rerouted nets,
+       widened by 1 um, and the router laid some new wire outside them.
+       One new Metal5 wire ran at y = 630.4 um from x = 1377 to 1452 um,
+       past the end of the Metal5 guides there at x = 1376 um, between
+       kept fill shapes 0.28 and 0.32 um away. The router's own check
+       reported no marker, since it does not check the fill rules.
+     - high
+     - The script now also drops the fill within the fill's keep-out of
+       every rerouted net's wires and draws it again only there
+       (datasheet 17.5). On the signed-off layout no fill stands within
+       0.42 um of the metal around the new wires, and one shape stands
+       inside the flow's own 0.84 um keep-out (0.835 um, Metal4).
+     - Sign-off's drc check (0 markers).
+   * - M7
+     - To clear the one Metal2 marker of its first pass, the router also
+       moved a net that the change doesn't touch, beside ``spare_c09``.
+       This was ``net3512`` (the reset of five ``eq_coef`` flops) in the
+       first run and ``_10919_`` (an inverter output with six loads) in
+       the signed-off run. Sign-off's frozen check counted 24 rerouted
+       nets in both runs, which failed the first run's bound of 22, the
+       patch's net list. In both runs the base's and the change's DEFs
+       differ in the wiring of 23 nets, the patch's 22 and the neighbour,
+       so the 24th net of the count could not be traced.
+     - medium
+     - Datasheet 17.5 and the frozen goal allow one moved neighbour for
+       each new net, 30 in all, with the reason. The run record should
+       name the neighbours that moved and show that their slack held.
+     - Sign-off's frozen check and its goal ``nets_rerouted`` (24, at
+       most 30).
+   * - M8
+     - Hunted: the used flop off its chain or its clock. ``spare_c09_flop_0``
+       keeps scan data from ``u_equalizer.eq_past_end``, the shared scan
+       enable, and its Q still feeds the scan data of
+       ``u_regs.eq_shift[0]``, so it keeps place 291 of the 403 flops of
+       chain 5, as on the base. Its clock comes from the ``core_clk`` port
+       through buffers and inverters of the tree and no clock gate, as the
+       clock of the sticky flags 4:0 does. None was found.
+     - none
+     - None needed.
+     - ``scripts/scan_shift`` through all 8 chains of the change's final
+       netlist (``make eco2-own-checks``); sign-off's clocks check and
+       equiv (2,876 of 2,876 clocks).
+   * - M9
+     - Hunted: the set and clear rules. Proved by an SMT solver on the
+       change's final netlist, the flag's D is
+       ``(ERASED & ~(execute & write & address == 0x01 & command[5])) |
+       (bit_valid & last_pass & reliability == 0)``, where the STATUS
+       write select of the script equals ``execute & write & address ==
+       0x01`` exactly. A set therefore wins over a clearing write in the
+       same cycle, a write of 1 clears, a write of 0 keeps, and only bits
+       released while ``last_pass`` is high set the flag, as
+       ``rre_output`` takes them into the record. None was found.
+     - none
+     - None needed.
+     - Sign-off's equiv (2,876 of 2,876 registers) and rtl checks; the
+       test ``erased`` on the RTL, the synthesized and the final netlist
+       (sign-off's bench and gatesim); ``make eco2-bench-bad``, where
+       each of the six wrong flags fails on ERASED.
+   * - M10
+     - Hunted: the read of the flag through STATUS bit 5. The MUX2's
+       select equals ``address == 0x01`` over all 128 addresses, so no
+       other register's bit 5 changes. At a STATUS read the old read
+       data of bit 5 is 0, so the multiplexer is exact. The old D of
+       ``core_read_data[5]`` also holds its value outside reads, and the
+       multiplexer bypasses that hold at the STATUS address. This is
+       harmless, because the flop's clock gate opens on exactly
+       ``execute & ~write``. None was found in the netlist. Datasheet 17.5
+       says that the MUX2 selects the flag at the STATUS address, "where
+       every other register's bit 5 read 0", which can be read as a claim
+       about the other registers.
+     - low
+     - Datasheet 17.5 should say that bit 5 of the STATUS read was 0
+       before the change.
+     - Sign-off's equiv and rtl checks; the STATUS reads of the test
+       ``erased``.
+   * - M11
+     - Hunted: a reset that misses the flop. The flop's RESET_B runs
+       through buffers to the same multiplexer as the resets of the sticky
+       flags 4:0 and of about 2,800 other flops. This multiplexer takes the
+       released core reset from ``u_core_reset_sync`` and, in scan mode,
+       ``core_rst_n`` from its port. Recovery and removal have 4.13 and
+       1.34 ns or more. None was found.
+     - none
+     - None needed.
+     - Sign-off's equiv (2,876 of 2,876 resets) and slack (recovery and
+       removal) checks; the core reset in pass 2 of ``erased_set`` and
+       the variant ``no_reset`` of ``make eco2-bench-bad``.
+   * - M12
+     - Hunted: a density window emptied by the refill. The change removes
+       1,369 fill shapes on Metal2 to Metal5 and draws 1,018. The least
+       800 um window changes by 0.13 points at most and stays at 27.4% or
+       more on every layer against the 25% minimum. None was found.
+     - none
+     - None needed.
+     - ``make density`` on the change's GDS (``make eco2-own-checks``).

@@ -1431,8 +1431,9 @@ NOR2 and AOI21 0.48, OAI21 0.56 ns), 0.23 ns to a multiplexer and 0.12 ns
 to the buffer. A spare path that goes out to a cluster and back crosses two
 such wires and costs at most 1.1 ns, or 0.6 ns with the buffer on the long
 leg, against a period of 8.47 ns and the base's worst setup slack of about
-1 ns. A change is made where its paths keep that margin, and the ECO
-script reports the slack of every path through the new nets. The long
+1 ns. A change is made where its paths keep that margin. The ECO script
+reports the worst paths into the new flop and through the new nets at the
+slow and fast corners, and sign-off's timing check covers every path. The long
 wires also make hold easy, and the delay cell adds 0.6 ns where a short
 path needs it.
 
@@ -1635,8 +1636,13 @@ an OR2 and a NOR2 for code 0 and two AND2s for a bit of the written pass.
 The hold is a NAND2 of the write select and command bit 5, and an AOI21
 and an inverter give the flop's D, so that a set wins over a clearing write
 in the same cycle. A MUX2 in front of ``core_read_data[5]`` selects the
-flag at the STATUS address, where every other register's bit 5 read 0.
-The cluster is the one with the least wire to the nets' drivers. Sign-off's
+flag at the STATUS address, where bit 5 of the read was 0 before the
+change.
+The cluster is the one with the least wire to the nets' drivers, c09,
+about 700 um from the detector's code register. Its long wires slow that
+register's other paths by up to 0.66 ns (review row M1), and a change
+whose terms come from one distant unit should take those gates from the
+cluster beside that unit. Sign-off's
 equivalence check proves the changed netlist equal to the patched RTL
 synthesized.
 

@@ -44,11 +44,17 @@ Spare               Role                    Farthest pin
 =================== ======================= ==============
 
 The detector's code register lies about 700 um from c09, beyond the reach
-of the plan, because the flag joins terms of four units. The paths keep
-ample slack: into the flag's D +5.698 ns from ``core_clk`` registers and
-+4.573 ns from the ring's command register (its 8.47 ns bound), and through
-the read multiplexer +1.640 ns (ring bound) and +3.400 ns (``core_clk``).
-Hold into the flag is +0.312 ns at the fast corner.
+of the plan, because the flag joins terms of four units. By the stage's
+own timing the paths keep ample slack: into the flag's D +5.698 ns from
+``core_clk`` registers and +4.573 ns from the ring's command register (its
+8.47 ns bound), and through the read multiplexer +1.640 ns (ring bound)
+and +3.400 ns (``core_clk``). Hold into the flag is +0.312 ns at the fast
+corner. Sign-off's timing, read out in the review (row M1), puts the
+multiplexer path at +1.283 ns against +1.905 ns on the base, and the
+reliability flops, which now drive 0.16 pF, at 1.0 ns of slew in place of
+0.3 ns, so that their paths into the output record lose up to 0.66 ns.
+Cluster c11 lies within 80 um of them and would have kept those wires
+short.
 
 22 nets lost their wires and were routed again, 8 of them new. The first
 run cleared the fill under the new guides, widened by 1 um, and the kit's
@@ -77,7 +83,9 @@ cleared areas (Metal2 213, Metal3 215, Metal4 361, Metal5 641).
 
 Sign-off counts 24 rerouted nets, against the patch's 22 and a bound of 30.
 A comparison of the two final DEFs net by net finds the 22 and one
-neighbour, ``net3512``, which the router moved. The frozen check found the
+neighbour, ``_10919_``, which the router moved to clear its one Metal2
+marker (``net3512`` in the first run); the 24th net of sign-off's count
+was not traced. The frozen check found the
 cells, fill cells, pins, outline and TopMetal1 unchanged, and the
 equivalence check proved the ECO's netlist equal to the patched RTL
 synthesized, with the spare flop in place of the synthesized
