@@ -54,6 +54,8 @@ r37  clean make signoff, all four   GDS          +1.014    0.000    +0.076 0    
 r38  release run, low-power build   GDS          +1.014    0.000    +0.076 0        0     441,661      SIGNOFF PASS, release
 r39  spare base, recorded sign-off  GDS          +0.963    0.000    +0.087 0        0     446,990      SIGNOFF PASS, reach 313 um
 r40  ERASED flag, metal-only ECO    GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, no cell edit
+r41  clean make signoff, all six    GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, six configs
+r42  release run, ERASED change     GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -69,5 +71,5 @@ route), and those of r27 and
 r30 sign-off's. Runs r33 to r38 are those of the low-power build at 8.47 ns,
 with sign-off's figures of the chosen layout, which r37 repeated. Runs r39
 to r42 are those of release 1.5, the spare-cell base (r39) and the ECO on
-it (r40), with sign-off's figures. Hold, overflow and DRC are not measured before the tree and the
+it (r40), with sign-off's figures; r41 and r42 give the ECO's. Hold, overflow and DRC are not measured before the tree and the
 router.

@@ -9,12 +9,135 @@ product-code decoder. It is hardened as one flat IHP SG13G2 macro, `rre`,
 with five single-port SRAMs and a 20 MHz register ring, in two speed grades
 of one outline and pin map: 118 MHz (8.47 ns at the slow corner, 1.08 V,
 125 C) and 133 MHz (7.5 ns), and a low-power build of the 118 MHz part in
-the same outline.
+the same outline. Release 1.5 lays that build out again with spare cells
+and adds a STATUS flag to it in metal alone.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the 133 MHz grade's layout without its metal fill (run
 r30, commit f38da2b), drawn by `make g133-layout-image`.
+
+## Release 1.5: spare cells and the ERASED flag in metal
+
+Release 1.5 holds two configurations (datasheet sections 16 and 17,
+integration notes section 16). The base, `signoff/rre_spare.toml`, is the
+low-power build laid out afresh with 20 clusters of spare cells, in
+release 1.2's die, pins and TopMetal1 straps, with the build's netlist,
+sources and settings and two settings of its own (`spare/config.mk`). The
+ECO, `signoff/rre_eco2.toml`, adds STATUS bit 5, ERASED, a sticky flag for
+erased bits of the written pass, on the base's routed and filled database
+with spare cells and new wires alone: its `[frozen]` table keeps the
+base's cells, fill cells, pins, outline and TopMetal1, and its goals allow
+no cell added, removed, moved or resized. The change's RTL, model and
+bench are patches in `eco2/` on top of the build's copy
+(`make eco2-sources`). Releases 1.1 to 1.4 are unchanged.
+
+![Routed layout of the ECO](doc/layout_eco2.png)
+
+The picture shows the ECO's layout without its metal fill, drawn by
+`make eco2-layout-image` from the layout of commit 9b4221d (run r40).
+`doc/layout_spare.png` shows the base, which differs only in 22 nets.
+
+Release 1.5 is commit 9b4221d. One `make signoff` from a fresh clone of
+it, with an empty build folder and home, rebuilt release 1.1, the ECO of
+release 1.2, the 133 MHz grade, the low-power build, the base and the ECO,
+and gave SIGNOFF PASS for `signoff/rre.toml` (31 checks),
+`signoff/rre_eco1.toml`, `signoff/rre_133.toml`, `signoff/rre_lp.toml`,
+`signoff/rre_spare.toml` and `signoff/rre_eco2.toml` (32 each). Every own
+script passed on the six layouts (128 PASS lines, no FAIL), with the clock
+slew of releases 1.1 and 1.2 open at its listed figures (run r41, 184
+minutes). Releases 1.1 to 1.4 came out byte-identical to run r37 in their
+DEFs and netlists, and the base and the ECO to runs r39 and r40. The
+release run `signoff run signoff/rre_eco2.toml --release` gave SIGNOFF PASS
+with nothing open (run r42).
+
+The table gives the targets against the measured figures of the build, the
+base and the ECO. The build's figures come from run r36, the base's from
+run r39 and the ECO's from run r40 (sign-off with `--record` and the own
+scripts on the layouts of commit 9b4221d).
+
+| Target | Specification | Build (r36) | Base (r39) | ECO (r40) |
+|---|---|---|---|---|
+| Power, workload, typical | at most 21.5 mW | 19.29 mW | 19.11 mW, spare flops 0.11 mW | 18.91 mW |
+| Setup, slow corner, extracted | met at 8.47 ns; shift at 50 ns | +1.014 ns; +26.84 ns | +0.963 ns; +26.92 ns | +0.962 ns; +26.92 ns |
+| Hold, fast corner | met in both modes | +0.076 ns, +0.089 ns | +0.087 ns, +0.093 ns | +0.086 ns, +0.093 ns |
+| Clock slew, every tree pin | 150 ps, both corners and modes | 130.4 ps slow, 67.9 ps fast | 138.2 ps slow, 71.0 ps fast | 138.2 ps slow, 71.2 ps fast |
+| Static IR drop, workload | 3% per rail | 0.052% | 0.046% | 0.046% |
+| Scan | 8 chains, `core_clk` chains within one flop, spares counted | 400 or 401 flops | 403 flops each, 20 spare flops among them | the base's chains; the used spare flop keeps its place |
+| Spares | kinds, counts and reach of datasheet 16 | - | 20 clusters, 340 spares, 100 ties, worst reach 313.1 um of 320 | 9 used, in cluster c09 |
+| Metal-only change | no cell added, removed, moved or resized | - | - | 0, 0, 0, 0; 24 nets rerouted of at most 30 |
+| Outline, pins, pin order, TopMetal1 | release 1.2's (ECO: the base's, and its cells) | frozen 4 of 4 | frozen 4 of 4 | frozen 5 of 5, `base_layers` included |
+| Equivalence | final netlist against its synthesis | proved | proved | proved against the patched RTL synthesized |
+| Cells | at most 49,000 | 26,320 synthesized, 30,237 placed | 26,320 synthesized, 30,858 placed | 26,335 synthesized (patched RTL), 30,858 placed |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| Density and filled-layout timing | within limits, met | 27.45%; +0.874, +0.094 ns | 27.46%; +0.877, +0.078 ns | 27.41%; +0.876, +0.078 ns |
+| Bench, mutants, coverage | 85% of 30, 70% of 20; 90% | 30/30, 19/20; 99.1%, 95.1% | as the build | 30/30, 19/20; 99.1%, 95.1% |
+
+The spare plan (datasheet 16.2 and 16.3): each cluster holds two each of
+inverter, NAND2, NOR2, AND2 and OR2 and one each of AOI21, OAI21, XOR2,
+MUX2, buffer, delay cell and scan flop, sized for changes of 5 to 20
+gates and 1 or 2 flops, 1.1% of the cells in all. Six columns by three
+rows cover the band between the SRAM rows, with one cluster in each
+channel between the records, so that every register and row lies within
+320 um of every kind, a wire that costs a size-1 gate 0.24 to 0.56 ns at
+the slow corner. The spare flops sit on the `core_clk` tree, the STATUS
+flags' reset and the scan chains with D tied low, so a used flop needs no
+tree change and is already scanned.
+
+The ECO (datasheet 17.5, run r40) used 8 gates and the flop of cluster
+c09 and rerouted the patch's 22 nets, and the router moved one neighbour.
+Setup slack stayed at +0.962 ns before and +0.961 ns after by the ECO's
+own timing, and fast hold went from +0.103 to +0.097 ns. The paths
+through the new logic keep +1.640 ns or more.
+
+Findings of release 1.4's review:
+
+- Q1: `make spacing-proof` proves by k-induction, on the build's RTL with
+  every port free and the skip and stall requests cut free, that every
+  pass starts at least 12 cycles after the last slot, which the
+  update-vector proof's 7 rest on. It fails on a pass gap of 6
+  (`make spacing-proof-bad`). No case breaks the spacing, so release 1.4
+  has no fault here. A core reset shorter than 3 cycles, below the
+  minimum of datasheet 11.2, can fire the assertion `a_pass_start_quiet`
+  without harm.
+- Q2: datasheet 15.5 gives each of the nine branches that the build's
+  bench misses and why none can be reached: eight hold arms of gated
+  banks, which only `scan_en` opens outside their enable, and a clamp of
+  a sum that can't reach 7. No case was removed.
+
+The run records are in `runs/`: r39 (the spare plan and the base's
+closure), r40 (the ECO), r41 (the clean `make signoff` of all six) and
+r42 (the release run of the ECO).
+
+### Open items of release 1.5
+
+- The ECO takes all nine cells from cluster c09, the one with the least
+  wire to all the drivers, about 700 um from the detector's code register
+  and past the plan's 320 um reach. Sign-off's slack still holds, but the
+  reliability flops now drive 0.16 pF at 1.0 ns of slew and their paths
+  lose up to 0.66 ns, and the read path through the new multiplexer has
+  +1.283 ns against +1.905 ns on the base (review row M1). Cluster c11,
+  within 80 um of those flops, would have kept the wires short.
+- The router moved one neighbouring net (`_10919_`) beside the change, so
+  the bound on rerouted nets allows one neighbour for each new net (30).
+  Sign-off counts 24 rerouted nets where the two DEFs differ in 23, and the
+  24th could not be traced (review row M7).
+- Two of the wanted bench cases can't be made as asked: a STATUS read in
+  the first cycle after a core reset, which the ring refuses, and
+  threshold erasures in pass 1 alone (datasheet 17.4).
+- The base's SRAM clock pins arrive 0.17 ns ahead of the registers' mean,
+  against 0.35 ns in the build, since the trunk repair runs after the SRAM
+  branch is aligned. Setup and hold at the SRAMs pass.
+- The ECO's power (18.91 mW) comes from its own testbench's activity,
+  which differs from the base's.
+- The assertion `a_pass_start_quiet` fires, without harm, on a core reset
+  shorter than 3 cycles, below the minimum of datasheet 11.2.
+- `make fill-timing-annotation-bad` and `make spare-report-bad` show their
+  checks failing, but `make signoff` does not run them.
+- One control mutant survives in `rre_control`, and branch coverage stays
+  at 95.1% (datasheet 15.5).
+- Carried over from release 1.4: 61 inputs without a diode inside, and the
+  open clock slew of releases 1.1 and 1.2.
 
 ## Release 1.4: the low-power build
 
@@ -242,7 +365,12 @@ bench at 7.5 ns, mutants and coverage with `signoff/rre_133.toml`, the
 grade's synthesis and layout through detailed placement with the layout
 checks, the equivalence of its placed netlist and `signoff run --early` on
 its placed DEF. Last it runs the same for the low-power build
-(`make lp-ci`) with `signoff/rre_lp.toml` on the build's patched copy.
+(`make lp-ci`) with `signoff/rre_lp.toml` on the build's patched copy,
+the lock, design, bench, mutant and coverage checks of the ERASED change's
+patched RTL (`make eco2-ci`), and the base's flow through detailed
+placement with its layout checks, the spare report on the placed
+database, the equivalence of its placed netlist and `signoff run --early`
+(`make spare-ci`). It took 14 minutes on a clean clone of commit 0d56034.
 
 `make signoff` rebuilds everything from a clean checkout. For release
 1.1 it runs synthesis, the layout to the filled GDS (`make final`), the
@@ -271,8 +399,18 @@ and modes and the LEF against release 1.2's). Then it runs
 sign-off run with `signoff/rre_lp.toml` and the own scripts on the build's
 layout (`make lp-own-checks`, as the grade's, with the proof of the new
 clock gates against release 1.2's netlist, `make lp-enable-proof`, and the
-k-induction proof of the update vectors, `make lp-vector-proof`). It took
-120 minutes for the four in run r37, most of it in the sign-off command's
+k-induction proof of the update vectors, `make lp-vector-proof`). Then it
+runs `make spare-signoff`: the base's layout and views (`make spare-final`,
+`spare-views`), the whole sign-off run with `signoff/rre_spare.toml` and
+the own scripts on the base's layout (`make spare-own-checks`, as the
+build's, with the spare report, `make spare-report`, and the spacing
+proof, `make spacing-proof`). Last it runs `make eco2-signoff`: the
+change's sources, cases and synthesis (`make eco2-sources`, `eco2-cases`,
+`eco2-synth`), the metal ECO on the base and its views (`make eco2-final`,
+`eco2-views`), the whole sign-off run with `signoff/rre_eco2.toml` and the
+own scripts on the ECO's layout and the patched RTL (`make
+eco2-own-checks`, with the spare report listing the used spares). It took
+184 minutes for the six in run r41, most of it in the sign-off command's
 DRC and the density deck. The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
@@ -285,7 +423,11 @@ and for the grade
 `make g133-lef-check-bad`, and for the low-power build
 `make lp-layout-check-bad`, `make lp-enable-proof-bad`, `make lp-vector-proof-bad`,
 `make lp-pass-quiet-bad`, `make lp-placed-power-bad` and
-`make power-profile-bad`. Every layout and view target of the grade has
+`make power-profile-bad`, and for release 1.5 `make spare-report-bad`,
+`make spacing-proof-bad`, `make eco2-bench-bad` and
+`make fill-timing-annotation-bad`. The base's targets have the prefix
+`spare-` and work in `build/spare`, the change's the prefix `eco2-` and
+work in `build/eco2`. Every layout and view target of the grade has
 the prefix `g133-` and works in `build/g133`, and those of the build have
 the prefix `lp-` and work in `build/lp`. `make power-profile` splits a
 sign-off run's workload power by group, unit, register bank, tree level
