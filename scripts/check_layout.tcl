@@ -117,12 +117,24 @@ set die_width   [expr {double([$die dx]) / $dbu}]
 set die_height  [expr {double([$die dy]) / $dbu}]
 set core_area   [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set aspect      [expr {$die_width / $die_height}]
-result [expr {abs($aspect - 1.5) <= 0.01}] "outline" \
-  [format "die %.2f x %.2f um, %.3f to 1" $die_width $die_height $aspect]
+if {[info exists ::env(CHECK_ASPECT_RANGE)] && $::env(CHECK_ASPECT_RANGE) ne ""} {
+  lassign $::env(CHECK_ASPECT_RANGE) aspect_low aspect_high
+  result [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] "outline" \
+    [format "die %.2f x %.2f um, %.3f to 1, allowed %g to %g" $die_width $die_height $aspect $aspect_low $aspect_high]
+} else {
+  result [expr {abs($aspect - 1.5) <= 0.01}] "outline" \
+    [format "die %.2f x %.2f um, %.3f to 1" $die_width $die_height $aspect]
+}
+if {[info exists ::env(CHECK_DIE_AREA_MAX)] && $::env(CHECK_DIE_AREA_MAX) ne ""} {
+  set die_area [expr {$die_width * $die_height}]
+  result [expr {$die_area <= $::env(CHECK_DIE_AREA_MAX)}] "die area" \
+    [format "%.0f um2, at most %.0f" $die_area $::env(CHECK_DIE_AREA_MAX)]
+}
 
 # Starting utilization counts the cells of the design as it was stitched,
 # after the first global placement and before any repair.
 set start_area 0.0
+set start_macro_area 0.0
 set in_components 0
 set def_file [open $stitched_def]
 while {[gets $def_file line] >= 0} {
@@ -137,6 +149,9 @@ while {[gets $def_file line] >= 0} {
       continue
     }
     set start_area [expr {$start_area + [master_area $master]}]
+    if {[$master getType] eq "BLOCK"} {
+      set start_macro_area [expr {$start_macro_area + [master_area $master]}]
+    }
   }
 }
 close $def_file
@@ -151,10 +166,31 @@ result [expr {abs($start_util - $start_target) <= 0.5}] "start utilization" \
   [format "%.2f %% of %.0f um2 core, target %g +/- 0.5" $start_util $core_area $start_target]
 
 set placed_area 0.0
+set placed_macro_area 0.0
 foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set placed_macro_area [expr {$placed_macro_area + [master_area [$inst getMaster]]}]
+  }
 }
 puts [format "INFO  %-22s %.2f %% after repair" "placed utilization" [expr {100.0 * $placed_area / $core_area}]]
+
+# Row density is the standard-cell area over the rows left outside the
+# macros' halos, where the placer can put cells.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set start_row_density  [expr {100.0 * ($start_area - $start_macro_area) / $row_area}]
+set placed_row_density [expr {100.0 * ($placed_area - $placed_macro_area) / $row_area}]
+if {[info exists ::env(CHECK_ROW_DENSITY)] && $::env(CHECK_ROW_DENSITY) ne ""} {
+  result [expr {abs($start_row_density - $::env(CHECK_ROW_DENSITY)) <= 0.5}] "start row density" \
+    [format "%.2f %% of %.0f um2 of rows, target %g +/- 0.5" $start_row_density $row_area $::env(CHECK_ROW_DENSITY)]
+} else {
+  puts [format "INFO  %-22s %.2f %% of %.0f um2 of rows" "start row density" $start_row_density $row_area]
+}
+puts [format "INFO  %-22s %.2f %% after repair" "placed row density" $placed_row_density]
 
 # -----------------------------------------------------------------------------
 # Macros
