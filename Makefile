@@ -22,6 +22,7 @@ include spare/spare_report.mk
 include spare/spacing_proof.mk
 include eco2/eco2.mk
 include eco2/layout.mk
+include compact/compact.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
 # reruns when their content changes and not when their dates do.

@@ -1654,3 +1654,164 @@ each new net, 30 in all. Metal fill on Metal1 to Metal5 is cleared under
 the new nets' guides, widened by 1 um, and within the fill's keep-out of
 their wires, and is drawn again only there, at its spacing from the fill
 that stayed. TopMetal1 is not touched.
+
+18. Compact derivative
+======================
+
+18.1 Derivative
+---------------
+
+The compact derivative (``rre_compact``) is release 1.5's function, with
+the ERASED flag of section 17 in its RTL, laid out afresh in an outline of
+its own for a chip with less room than release 1.2's hole. It runs the
+netlist that the ERASED change synthesizes (the low-power build's sources
+with the change's patches), with the spare-cell base's settings, clock
+tree, spare kinds and reach rule. Its die is at most 1.60 mm2, 75% of
+release 1.2's 2.133 mm2, with a width to height ratio between 1:1 and 2:1.
+Nothing else of the specification changes.
+
+18.2 Area budget and outline
+----------------------------
+
+The standard cells of the placed netlist, with every flop counted at the
+area of its scan flop, take 411,247 um2, and the five macros 680,130 um2.
+In a die of 1.60 mm2 with the base's margins (21 sites and 3 rows), the
+core holds 1.557 mm2 at most, so the starting utilization is at least
+70.1%. The base starts at 52.9%.
+
+The arrangement of section 18.3 fixes the core width as two records side
+by side (2 x 784.48 um) and the south channel between them. Release 1.2's
+channel of 196.96 um cannot be kept: with it, 231 rows make a die of
+1786.08 x 895.86 um, 78 um2 over the budget, and 230 rows make it 2.002 to
+1, over 2:1. The channel is narrowed to 140.32 um, which leaves 100.32 um
+between the halos for the 57 south pins at a pitch of 1.44 um (82 um), and
+the core height is the largest whole number of rows that keeps the die
+within the budget. The table gives the outline.
+
+========================================== ====================== ======================
+Quantity                                   Base (release 1.2)     Derivative
+========================================== ====================== ======================
+core                                       1765.92 x 1171.80 um   1709.28 x 899.64 um
+die                                        1786.08 x 1194.48 um   1729.44 x 922.32 um
+die area                                   2.133 mm2              1.595 mm2
+width to height                            1.495                  1.875
+band between the record rows               789.12 um              516.96 um
+south channel between the records          196.96 um              140.32 um
+starting utilization, spares left out      52.7%                  71.0%
+rows outside the halos                     1,271,952 um2          743,686 um2
+row density, spares left out               32.3%                  55.3%
+========================================== ====================== ======================
+
+Row density is the standard-cell area over the rows that the floorplan
+leaves outside the macros' halos, and it is what the placer and the router
+see. The derivative's rows are 41% smaller than the base's, so every
+placement and routing figure of the base is only a starting point. The
+spares of section 18.6 add 0.2 points to each figure.
+
+18.3 Macro arrangement
+----------------------
+
+Capture writes the four records from the west pins, every replay cycle
+reads all four into the canceller, the timing loop, equalizer and detector
+follow, and the output record feeds the stream on the east edge. Two
+arrangements were compared.
+
+In the first (A), the records keep release 1.2's corners, with their pins
+facing the band: the north pair in R0 and the south pair in MX. Each
+record's 141 signal pins lie along its 784 um edge, where Metal2 and Metal4
+offer 1,634 tracks each, and its read data enter the band straight below
+or above it, about 250 um from the band's middle. The logic fills one
+band of 1,709 x 473 um of rows, and the capture pins sit at the band's
+west end beside the capture registers.
+
+In the second (B), the records are stacked along the west edge, where
+capture writes them, in two facing pairs, each pair's 282 pins in one
+channel between its records. The pins of a pair must leave their channel
+eastward on Metal3 and Metal5, which offer one track every 0.42 um, so
+each channel must be about 118 um high to carry them at half of its
+tracks. The column of records is then 1,041 um high and 804 um wide with
+its halo, and the logic fills a column of about 670 um east of it. Every
+read bit crosses 400 um of channel on average before it reaches the
+logic, against about 250 um in A. The record column blocks Metal1 to
+Metal4 along the whole west edge, so the capture pins must enter through
+the pin channels, which are already full, or cross 800 um of record on
+Metal5, which costs 0.5 to 0.8 ns of the 2.72 ns that capture keeps after
+its 5.5 ns input delay and the uncertainty.
+
+========================================== ====================== ======================
+Figure                                     A, records in corners  B, records on the west
+========================================== ====================== ======================
+die                                        1729.44 x 922.32 um    about 1503 x 1064 um
+rows for logic                             743,686 um2            about 740,000 um2
+read bus wire to the logic, a bit          about 250 um           400 um and more
+tracks at a record's pin edge              2 x 1,634 upright      2 x 281 level
+capture pins to capture registers          band's west end        through a pin channel
+                                                                  or 800 um on Metal5
+========================================== ====================== ======================
+
+Both leave about the same rows for logic, since the die area is the same,
+but A gives the read buses the shortest wire and the most tracks and keeps
+capture beside its pins, so A is taken. Its cost is the band, which is
+35% lower than the base's.
+
+The output record no longer fits above the middle of the east edge. It
+takes the top of the band against the east edge, one halo pair under
+``u_rec_inner``, in R0 with its pins down, and the stream pins are centred
+under it. Rows stop 22 um above and below every macro and 20 um beside it,
+as in the base.
+
+18.4 Pins
+---------
+
+Every group keeps release 1.2's edge, order and layer. The table gives the
+pin map, positions of the pin centres along the edge.
+
+============== ======= ========== ============ ====================================
+Group          Edge    Layer      Pitch        Span
+============== ======= ========== ============ ====================================
+capture (20)   west    Metal3     2.52 um      y 437.22 to 485.10 um, band middle
+stream (35)    east    Metal3     2.52 um      y 364.98 to 450.66 um, under u_result
+south (57)     south   Metal2     1.44 um      x 824.64 to 905.28 um, south channel
+``core_clk``   south   Metal2     -            channel centre, x 864.48 um
+============== ======= ========== ============ ====================================
+
+The south channel is 100.32 um between the halos, so the pitch of the
+south pins falls from release 1.2's 2.4 um to the largest multiple of the
+0.48 um track that fits both halves beside ``core_clk``, 1.44 um (three
+tracks). A pin then has a track free on each side for its first Metal2
+segment, and the router turns each one up to Metal3 within the channel.
+
+18.5 Power grid
+---------------
+
+The grid is the base's: Metal1 rails, vertical TopMetal1 straps 2.2 um
+wide at a 50.4 um pitch (25.2 um between a VDD and a VSS strap) from an
+offset of 13.6 um, and Metal5 straps 2 um wide every 40 um over each SRAM,
+across its Metal4 supply bars. The straps are the block's supply pins, 34
+of each net across the 1,729 um die, and TopMetal2 stays free for the top.
+At 50.4 um the base's densest rows dropped 1.3% in the placed estimate
+(section 12.4). The derivative's logic is denser on average, but its
+densest rows carry about the same current per row, so the pitch is kept
+and sign-off's static drop on the routed layout gives the figure
+(section 18.8). TopMetal1 crosses the macros, where the Metal5 straps of
+the SRAM grid meet it.
+
+18.6 Spare cells
+----------------
+
+Each cluster holds the kinds and counts of section 16.2, and the reach rule
+of section 16.3 stands: every register and every point of every row lies
+within 320 um, along x plus y, of a spare of each kind. A cluster spans
+87 um of its row, so a point must lie within 277 um of a cluster's centre.
+Six columns by two rows over the band (1,709 by 473 um of rows) give
+pitches of 284.9 and 236.5 um, and a point of the band then lies at most
+142.4 + 118.2 = 260.6 um from a centre. Five columns would leave 289 um.
+
+The north-east site would fall inside the output record, so it is left
+out, and the site beside it moves to x 1,240 um, west of the record's
+halo. The rows below the record are within 259 um of the south-east
+cluster and those beside it within 160 um of the moved one. Each channel
+between the records keeps one cluster, since its far rows lie 460 um from
+the band's clusters. The derivative has 13 clusters: 221 spares with 13
+spare flops, and 65 tie cells. The spare report of section 16.4 checks
+the plan on the derivative's layout.

@@ -35,7 +35,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) \
                 $(filter-out $(LAYOUT_ROOT)/flow/eco_change.tcl $(LAYOUT_ROOT)/flow/eco_spare.tcl,$(wildcard $(LAYOUT_ROOT)/flow/*.tcl)) \
                 $(LAYOUT_ROOT)/flow/metal_fill.json $(LAYOUT_ROOT)/flow/metal_fill.py \
-                $(LAYOUT_ROOT)/flow/config.mk $(filter-out $(LAYOUT_ROOT)/flow/config.mk,$(LAYOUT_CONFIG))
+                $(LAYOUT_ROOT)/flow/config.mk $(filter-out $(LAYOUT_ROOT)/flow/config.mk,$(LAYOUT_CONFIG)) \
+                $(LAYOUT_EXTRA_INPUTS)
 
 layout-inputs:
 	@test -x "$(ROUTER_EXE)" || { echo "the router is not set"; exit 1; }
