@@ -6,6 +6,18 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../spare/config.mk
 
 # -----------------------------------------------------------------------------
+# Spare choice
+# -----------------------------------------------------------------------------
+
+# A used spare must lie within the base's reach of the design pins that it
+# connects, or the stage stops
+export ECO_SPARE_REACH = $(SPARE_REACH)
+
+# Text that lets a run use a spare beyond that reach, and goes into the
+# report. Left empty, so that a far spare stops the stage.
+export ECO_FAR_SPARE_REASON =
+
+# -----------------------------------------------------------------------------
 # Metal fill
 # -----------------------------------------------------------------------------
 

@@ -141,7 +141,7 @@ proc only_net {nets what} {
 }
 
 # -----------------------------------------------------------------------------
-# Nets of the change
+# Touched nets
 # -----------------------------------------------------------------------------
 
 # The flag sets on a bit of the written pass with reliability code 0, the
@@ -195,12 +195,6 @@ set read_data [[$holding findITerm D] getNet]
 puts "ECO nets: write select [$write_select getName], read select [$read_select getName], read data bit 5 [$read_data getName]"
 
 # -----------------------------------------------------------------------------
-# Timing before the change
-# -----------------------------------------------------------------------------
-
-set before [mode_slacks]
-
-# -----------------------------------------------------------------------------
 # Spares
 # -----------------------------------------------------------------------------
 
@@ -213,8 +207,8 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc net_place {net} {
-  return [centre [[driver_of [source_net $net]] getInst]]
+proc microns {value} {
+  return [format %.1f [expr {double($value) / $::dbu}]]
 }
 
 # A spare is free while every signal input but the flop's clock, reset and
@@ -233,11 +227,13 @@ proc is_free {inst} {
 
 # The free spares of each kind in each cluster
 set free {}
+set masters {}
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_c\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind] && $kind ni {tielo tiehi}} {
     if {[is_free $inst]} {
       set spares [expr {[dict exists $free $cluster $kind] ? [dict get $free $cluster $kind] : {}}]
       dict set free $cluster $kind [concat $spares [list $inst]]
+      dict set masters $kind [$inst getMaster]
     }
   }
 }
@@ -245,51 +241,295 @@ if {[dict size $free] == 0} {
   error "the layout holds no free spare"
 }
 
-# The cluster nearest the given places that holds the kinds needed, with a
-# spare of each taken from it
-proc take_spares {kinds places} {
-  set best ""
-  dict for {cluster spares} $::free {
-    set enough 1
-    foreach kind [lsort -unique $kinds] {
-      set needed [llength [lsearch -all $kinds $kind]]
-      if {![dict exists $spares $kind] || [llength [dict get $spares $kind]] < $needed} {
-        set enough 0
-      }
-    }
-    if {!$enough} {
-      continue
-    }
-    set anchor [centre [lindex [dict get $spares [lindex $kinds 0]] 0]]
-    set cost 0
-    foreach place $places {
-      incr cost [distance $anchor $place]
-    }
-    if {$best eq "" || $cost < $best_cost} {
-      set best      $cluster
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    error "no cluster holds the spares $kinds"
-  }
-  set taken {}
-  foreach kind $kinds {
-    set spares [dict get $::free $best $kind]
-    lappend taken [lindex $spares 0]
-    dict set ::free $best $kind [lrange $spares 1 end]
-  }
-  return $taken
+# -----------------------------------------------------------------------------
+# Gates of the change
+# -----------------------------------------------------------------------------
+
+# Role, spare kind and the signal on each pin. A signal is a net found
+# above, the flag's output (erased) or a new net. The set term is code 0 on
+# a bit of the written pass. A clearing STATUS write drops the flag unless
+# it sets in the same cycle, and STATUS reads bit 5 from the flag, where
+# every other register's bit 5 was selected before.
+set change {
+  any_code  or2   {A  reliability_0        B  reliability_1          X  eco2_reliability_any}
+  no_code   nor2  {A  eco2_reliability_any B  reliability_2          Y  eco2_reliability_zero}
+  take      and2  {A  bit_valid            B  last_pass              X  eco2_take_bit}
+  set_term  and2  {A  eco2_take_bit        B  eco2_reliability_zero  X  eco2_erased_set}
+  keep      nand2 {A  write_select         B  clear_bit              Y  eco2_erased_keep}
+  next_low  a21oi {A1 erased A2 eco2_erased_keep B1 eco2_erased_set  Y  eco2_erased_next_low}
+  next      inv   {A  eco2_erased_next_low Y  eco2_erased_next}
+  flag      flop  {D  eco2_erased_next     Q  erased}
+  read      mux2  {A0 read_data            A1 erased S read_select   X  eco2_read_data_5}
 }
 
-set flag_places [list [net_place $bit_valid] [net_place $last_pass] [net_place $clear_bit] \
-                      [net_place $write_select] {*}[lmap net $reliability {net_place $net}] \
-                      [centre [lindex $sticky 0]]]
-lassign [take_spares {flop or2 nor2 and2 and2 nand2 a21oi inv} $flag_places] \
-  flag any_code no_code take erased_bit keep next_low next
-set mux [lindex [take_spares {mux2} [list [centre $holding] [net_place $read_select] \
-                                          [net_place $read_data] [centre $flag]]] 0]
-set used [list $flag $any_code $no_code $take $erased_bit $keep $next_low $next $mux]
+set design_nets [dict create \
+  reliability_0 [lindex $reliability 0] reliability_1 [lindex $reliability 1] \
+  reliability_2 [lindex $reliability 2] bit_valid $bit_valid last_pass $last_pass \
+  clear_bit $clear_bit write_select $write_select read_select $read_select read_data $read_data]
+
+# The new read data goes to the holding register in place of the old
+set design_loads [dict create eco2_read_data_5 [list $holding D]]
+
+proc is_output {kind pin} {
+  set mterm [[dict get $::masters $kind] findMTerm $pin]
+  if {$mterm eq "NULL"} {
+    error "the spare kind $kind has no pin $pin"
+  }
+  return [expr {[$mterm getIoType] eq "OUTPUT"}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# The unit of a net is the instance prefix of its driver, where it has one
+proc net_unit {net} {
+  set name [plain_name [[driver_of $net] getInst]]
+  if {[regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return [plain_name $net]
+}
+
+# The gate that drives each signal within the change
+set kind_of {}
+set drivers {}
+foreach {role kind pins} $change {
+  dict set kind_of $role $kind
+  foreach {pin signal} $pins {
+    if {[is_output $kind $pin]} {
+      dict set drivers $signal $role
+    }
+  }
+}
+
+# Each gate's pins outside the change, with their places: the driver of each
+# design net that it reads and the design loads of each new net that it
+# drives. The gates of the change that drive its inputs are listed apart.
+set outside {}
+set fed_by  {}
+foreach {role kind pins} $change {
+  dict set outside $role {}
+  dict set fed_by  $role {}
+  foreach {pin signal} $pins {
+    if {[dict exists $design_nets $signal]} {
+      set driver [driver_of [dict get $design_nets $signal]]
+      dict lappend outside $role [list "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]" \
+                                       [centre [$driver getInst]]]
+    }
+    if {[dict exists $design_loads $signal]} {
+      lassign [dict get $design_loads $signal] load load_pin
+      dict lappend outside $role [list "[plain_name $load]/$load_pin" [centre $load]]
+    }
+    if {![is_output $kind $pin] && [dict exists $drivers $signal] && [dict get $drivers $signal] ne $role} {
+      dict lappend fed_by $role [dict get $drivers $signal]
+    }
+  }
+}
+
+# A gate whose inputs all come from one unit, directly or through gates
+# already grouped with that unit, joins that unit's group, so that a decode
+# of one unit's outputs sits beside them. Every other gate is a group alone.
+set groups   {}
+set group_of {}
+set unit_of  {}
+foreach {role kind pins} $change {
+  set units {}
+  foreach {pin signal} $pins {
+    if {[is_output $kind $pin]} {
+      continue
+    }
+    if {[dict exists $design_nets $signal]} {
+      lappend units [net_unit [dict get $design_nets $signal]]
+    } elseif {[dict exists $unit_of [dict get $drivers $signal]]} {
+      lappend units [dict get $unit_of [dict get $drivers $signal]]
+    } else {
+      lappend units "gate [dict get $drivers $signal]"
+    }
+  }
+  set units [lsort -unique $units]
+  if {[llength $units] == 1 && [string match u_* [lindex $units 0]]} {
+    dict set unit_of $role [lindex $units 0]
+    dict lappend groups [lindex $units 0] $role
+    dict set group_of $role [lindex $units 0]
+  } else {
+    dict lappend groups $role $role
+    dict set group_of $role $role
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Choice of spares
+# -----------------------------------------------------------------------------
+
+set place {}
+dict for {cluster kinds} $free {
+  dict for {kind spares} $kinds {
+    foreach inst $spares {
+      dict set place $inst [centre $inst]
+    }
+  }
+}
+
+# Wire of the whole change: each gate's distance to its pins outside the
+# change and to the gates that drive its inputs
+proc change_wire {chosen} {
+  set wire 0
+  dict for {role inst} $chosen {
+    set here [dict get $::place $inst]
+    foreach pin [dict get $::outside $role] {
+      incr wire [distance $here [lindex $pin 1]]
+    }
+    foreach other [dict get $::fed_by $role] {
+      incr wire [distance $here [dict get $::place [dict get $chosen $other]]]
+    }
+  }
+  return $wire
+}
+
+# The gates of a group moved onto free spares of one cluster, or nothing
+# where the cluster holds too few
+proc place_in {cluster roles chosen} {
+  foreach role $roles {
+    dict unset chosen $role
+  }
+  set busy [dict values $chosen]
+  foreach role $roles {
+    set kind  [dict get $::kind_of $role]
+    set spare ""
+    if {[dict exists $::free $cluster $kind]} {
+      foreach inst [dict get $::free $cluster $kind] {
+        if {$inst ni $busy} {
+          set spare $inst
+          break
+        }
+      }
+    }
+    if {$spare eq ""} {
+      return ""
+    }
+    dict set chosen $role $spare
+    lappend busy $spare
+  }
+  return $chosen
+}
+
+# Clusters by distance from one of them, measured between their first spares
+proc clusters_from {seed} {
+  set first [lindex [dict values [dict get $::free $seed]] 0 0]
+  set order {}
+  dict for {cluster kinds} $::free {
+    set other [lindex [dict values $kinds] 0 0]
+    lappend order [list $cluster [distance [dict get $::place $first] [dict get $::place $other]]]
+  }
+  return [lmap item [lsort -integer -index 1 [lsort -index 0 $order]] {lindex $item 0}]
+}
+
+# Each pass moves each group in turn to the cluster that gives the change
+# the least wire. A group stays where a move saves nothing, so the wire
+# shrinks with every move and the passes end.
+proc settle {chosen} {
+  for {set pass 1} {$pass <= 50} {incr pass} {
+    set moved 0
+    dict for {group roles} $::groups {
+      set best      $chosen
+      set best_wire [change_wire $chosen]
+      foreach cluster [lsort [dict keys $::free]] {
+        set trial [place_in $cluster $roles $chosen]
+        if {$trial ne "" && [change_wire $trial] < $best_wire} {
+          set best      $trial
+          set best_wire [change_wire $trial]
+        }
+      }
+      if {$best ne $chosen} {
+        set chosen $best
+        set moved  1
+      }
+    }
+    if {!$moved} {
+      return $chosen
+    }
+  }
+  error "the choice of spares still moved after 50 passes"
+}
+
+# A single pass of moves stops where a chain of gates would have to move
+# together, so the search starts from the whole change in each cluster in
+# turn, spilling into the nearest clusters where one holds too few, and
+# keeps the end with the least wire.
+set chosen ""
+foreach seed [lsort [dict keys $free]] {
+  set start {}
+  dict for {group roles} $groups {
+    set placed ""
+    foreach cluster [clusters_from $seed] {
+      set placed [place_in $cluster $roles $start]
+      if {$placed ne ""} {
+        break
+      }
+    }
+    if {$placed eq ""} {
+      error "no cluster holds free spares for [join $roles {, }]"
+    }
+    set start $placed
+  }
+  set end [settle $start]
+  if {$chosen eq "" || [change_wire $end] < [change_wire $chosen]} {
+    set chosen $end
+  }
+}
+set flag [dict get $chosen flag]
+set used [lmap {role kind pins} $change {dict get $chosen $role}]
+puts "ECO: [format %.1f [expr {double([change_wire $chosen]) / $dbu}]] um of wire from the spares, by group"
+dict for {group roles} $groups {
+  set insts [lmap role $roles {[dict get $chosen $role] getName}]
+  puts [format "  %-12s %s" $group [join $insts " "]]
+}
+
+# -----------------------------------------------------------------------------
+# Reach
+# -----------------------------------------------------------------------------
+
+# A used spare must lie within the spare reach of each design pin that it
+# connects, or its wire costs more delay than a spare path is allotted. The
+# wires between gates of the change are not bounded, so that a decode can
+# sit beside a distant unit. ECO_FAR_SPARE_REASON lets a run go on past a
+# far spare, and its text goes into the report.
+set reach     [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
+set far_pins  {}
+set far_lines {}
+foreach {role kind pins} $change {
+  set inst [dict get $chosen $role]
+  foreach pin [dict get $outside $role] {
+    lassign $pin name place
+    set span [distance [centre $inst] $place]
+    if {$span > $reach} {
+      lappend far_pins [list $role $name $span]
+      lappend far_lines "[$inst getName] ($role) lies [microns $span] um from $name"
+    }
+  }
+}
+set far_reason [expr {[info exists ::env(ECO_FAR_SPARE_REASON)] ? [string trim $::env(ECO_FAR_SPARE_REASON)] : ""}]
+if {[llength $far_pins] > 0} {
+  foreach line $far_lines {
+    puts "ECO: $line, beyond the reach of $::env(ECO_SPARE_REACH) um"
+  }
+  if {$far_reason eq ""} {
+    error "[llength $far_pins] pins lie beyond the reach of $::env(ECO_SPARE_REACH) um of their spares and the run names no reason"
+  }
+  puts "ECO: far spares allowed: $far_reason"
+}
+
+# -----------------------------------------------------------------------------
+# Timing before the change
+# -----------------------------------------------------------------------------
+
+# ECO_PLAN_ONLY=1 stops after the netlist edits with the spares and the nets
+# that the change touches, and writes nothing.
+set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY) eq "1"}]
+if {!$plan_only} {
+  set before [mode_slacks]
+}
 
 # -----------------------------------------------------------------------------
 # Netlist edits
@@ -315,7 +555,9 @@ proc net_pins {} {
 }
 
 set pins_before [net_pins]
-global_route -start_incremental
+if {!$plan_only} {
+  global_route -start_incremental
+}
 
 # Don't-touch holds the spares and their tie nets. It is lifted from the
 # cells and nets of the change and set again after it.
@@ -337,6 +579,9 @@ proc wire {inst pin net} {
   if {$iterm eq "NULL"} {
     error "[$inst getName] has no pin $pin"
   }
+  if {[$iterm getNet] eq $net} {
+    return
+  }
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
@@ -350,49 +595,20 @@ proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-set erased [[$flag findITerm Q] getNet]
-
-# Set: a bit of the written pass with reliability code 0
-set any_code_net [new_net eco2_reliability_any]
-wire $any_code A [lindex $reliability 0]
-wire $any_code B [lindex $reliability 1]
-wire $any_code X $any_code_net
-set no_code_net [new_net eco2_reliability_zero]
-wire $no_code A $any_code_net
-wire $no_code B [lindex $reliability 2]
-wire $no_code Y $no_code_net
-set take_net [new_net eco2_take_bit]
-wire $take A $bit_valid
-wire $take B $last_pass
-wire $take X $take_net
-set set_net [new_net eco2_erased_set]
-wire $erased_bit A $take_net
-wire $erased_bit B $no_code_net
-wire $erased_bit X $set_net
-
-# Hold unless a STATUS write clears bit 5, and a set wins over the clear
-set keep_net [new_net eco2_erased_keep]
-wire $keep A $write_select
-wire $keep B $clear_bit
-wire $keep Y $keep_net
-set next_low_net [new_net eco2_erased_next_low]
-wire $next_low A1 $erased
-wire $next_low A2 $keep_net
-wire $next_low B1 $set_net
-wire $next_low Y $next_low_net
-set next_net [new_net eco2_erased_next]
-wire $next A $next_low_net
-wire $next Y $next_net
-wire $flag D $next_net
-
-# STATUS reads bit 5 from the flag, where every other register's bit 5 was
-# selected before
-set read_net [new_net eco2_read_data_5]
-wire $mux A0 $read_data
-wire $mux A1 $erased
-wire $mux S  $read_select
-wire $mux X  $read_net
-wire $holding D $read_net
+set signals $design_nets
+dict set signals erased [[$flag findITerm Q] getNet]
+foreach {role kind pins} $change {
+  foreach {pin signal} $pins {
+    if {![dict exists $signals $signal]} {
+      dict set signals $signal [new_net $signal]
+    }
+    wire [dict get $chosen $role] $pin [dict get $signals $signal]
+  }
+}
+dict for {signal load} $design_loads {
+  wire {*}$load [dict get $signals $signal]
+}
+set erased [dict get $signals erased]
 
 foreach inst $used {
   $inst setDoNotTouch 1
@@ -402,22 +618,74 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # -----------------------------------------------------------------------------
+# Nets of the change
+# -----------------------------------------------------------------------------
+
+set touched {}
+set new_nets {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name]} {
+    lappend new_nets $name
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched [$block findNet $name]
+  }
+}
+puts "ECO: [llength $touched] nets touched, [llength $new_nets] of them new"
+
+# Each used spare with the farthest of its pins outside the change and the
+# farthest gate of the change that it drives or reads, in um
+proc spare_lines {} {
+  set lines [list [format "  %-10s %-10s %-20s %-16s %8s  %-44s %8s" role group spare cell design "farthest design pin" change]]
+  foreach {role kind pins} $::change {
+    set inst [dict get $::chosen $role]
+    set far_design 0
+    set far_name   -
+    foreach pin [dict get $::outside $role] {
+      set span [distance [centre $inst] [lindex $pin 1]]
+      if {$span > $far_design} {
+        set far_design $span
+        set far_name   [lindex $pin 0]
+      }
+    }
+    set far_change 0
+    dict for {other other_inst} $::chosen {
+      if {$other in [dict get $::fed_by $role] || $role in [dict get $::fed_by $other]} {
+        set far_change [expr {max($far_change, [distance [centre $inst] [centre $other_inst]])}]
+      }
+    }
+    lappend lines [format "  %-10s %-10s %-20s %-16s %8s  %-44s %8s" $role [dict get $::group_of $role] [$inst getName] \
+      [[$inst getMaster] getName] [microns $far_design] $far_name [microns $far_change]]
+  }
+  return $lines
+}
+
+# The rerouted nets are bounded before routing by the changed nets and one
+# neighbour that the router may move for each new net
+if {$plan_only} {
+  set report [open $::env(REPORTS_DIR)/eco_plan.rpt w]
+  puts $report "spares used, with the farthest pin of each in um (reach $::env(ECO_SPARE_REACH))"
+  puts $report [join [spare_lines] \n]
+  puts $report "\nnets touched [llength $touched], new [llength $new_nets], bound on rerouted nets [expr {[llength $touched] + [llength $new_nets]}]"
+  foreach name [lsort [lmap net $touched {$net getName}]] {
+    puts $report "  $name"
+  }
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/eco_plan.rpt]
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
 # Routing of the touched nets
 # -----------------------------------------------------------------------------
 
 # Only nets whose pins changed lose their wires. Metal fill on Metal1 to
 # Metal5 is cleared under their new guides and drawn again after routing.
-set touched {}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend touched $net
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $touched] nets touched"
 global_route -end_incremental
 
 # A guide is widened by the fill's keep-out, so that no old fill stands
@@ -575,22 +843,13 @@ foreach {role net} [list "bit valid" $bit_valid "last pass" $last_pass \
                      "read data bit 5" $read_data "ERASED" $erased] {
   puts $report [format "  %-22s %s" $role [$net getName]]
 }
-puts $report "\nspares used, with the farthest pin of their nets in um"
-foreach inst $used {
-  set far 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} ||
-        [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set far [expr {max($far, [distance [centre $inst] [centre [$other getInst]]])}]
-    }
-  }
-  puts $report [format "  %-22s %-22s %8.1f" [$inst getName] [[$inst getMaster] getName] [expr {double($far) / $dbu}]]
+puts $report "\nspares used, with the farthest pin of each in um (reach $::env(ECO_SPARE_REACH))"
+puts $report [join [spare_lines] \n]
+if {[llength $far_pins] > 0} {
+  puts $report "  beyond the reach: [join $far_lines {; }]"
+  puts $report "  reason: $far_reason"
 }
-puts $report "\nnets rerouted"
+puts $report "\nnets rerouted, [llength $new_nets] of them new"
 foreach net [lsort [lmap net $touched {$net getName}]] {
   puts $report "  $net"
 }
