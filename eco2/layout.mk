@@ -57,6 +57,40 @@ eco2-layout-image:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(LAYOUT_ROOT)/scripts/layout_image.tcl
 
 # -----------------------------------------------------------------------------
+# Spare choice alone
+# -----------------------------------------------------------------------------
+
+.PHONY: eco2-plan eco2-reach-bad
+
+# The stage stops after its netlist edits on a link to the base's database,
+# in a folder of its own, and lists the spares and the nets that it touches.
+ECO2_PLAN_DIR := $(LAYOUT_ROOT)/build/eco2/plan
+ECO2_BAD_DIR  := $(LAYOUT_ROOT)/build/eco2/reach_bad
+
+ECO2_PLAN_RUN = rm -rf $(1) && mkdir -p $(1)/results/ihp-sg13g2/rre/base && \
+  ln -s $(SPARE_RESULTS)/6_final.odb $(1)/results/ihp-sg13g2/rre/base/6_0_base.odb && \
+  ln -s $(SPARE_RESULTS)/6_final.sdc $(1)/results/ihp-sg13g2/rre/base/6_0_base.sdc && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ECO2_CONFIG) WORK_HOME=$(1) \
+    LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(LP_SYNTH)/rre.v LAYOUT_SDC=$(LAYOUT_ROOT)/constraints/rre.sdc \
+    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=8 ECO_PLAN_ONLY=1 $(2) \
+    run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_0_plan > $(1).log 2>&1
+
+eco2-plan:
+	@test -f $(SPARE_RESULTS)/6_final.odb || { echo "no base layout: run make spare-final"; exit 1; }
+	$(call ECO2_PLAN_RUN,$(ECO2_PLAN_DIR)) || { tail -20 $(ECO2_PLAN_DIR).log; exit 1; }
+	cat $(ECO2_PLAN_DIR)/reports/ihp-sg13g2/rre/base/eco_plan.rpt
+
+# The same choice with the reach cut to 40 um, under the 50 um from the
+# detector's code register to the nearest spares, must stop on the reach.
+eco2-reach-bad: eco2-plan
+	if $(call ECO2_PLAN_RUN,$(ECO2_BAD_DIR),ECO_SPARE_REACH=40); then \
+	  echo "the spare choice went on past spares beyond a reach of 40 um"; exit 1; \
+	fi
+	grep "beyond the reach" $(ECO2_BAD_DIR).log || { echo "the stage stopped for another reason, see $(ECO2_BAD_DIR).log"; exit 1; }
+	echo "the spare choice stopped on the reach, as it must"
+
+# -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 
