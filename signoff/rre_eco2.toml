@@ -107,13 +107,14 @@ built     = "build/eco2/views/rre_fast.lib"
 # Size of the change
 # =============================================================================
 
-# A metal-only change adds, removes, moves and resizes no cell. The patch's
-# net list holds 22 nets: the 8 new ones, the 10 existing nets that gain or
-# lose a pin (three reliability bits, bit valid, last pass, command bit 5,
-# the STATUS write and read selects, the old read data of bit 5 and the
-# flag's scan output) and the 4 tie nets that lose the used inputs. The
-# router may move a neighbour to clear a marker, one at most for each of
-# the 8 new nets.
+# A metal-only change adds, removes, moves and resizes no cell. The
+# change's net list, listed by make eco2-plan before routing, holds 25
+# nets: the 8 new ones, the 10 existing nets that gain or lose a pin (three
+# reliability bits, bit valid, last pass, command bit 5, the STATUS write
+# and read selects, the old read data of bit 5 and the flag's scan output)
+# and the 7 tie nets that lose the used inputs (four in cluster c09, two in
+# c11 and one in c03). The router may move a neighbour to clear a marker,
+# one at most for each of the 8 new nets.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -132,4 +133,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 33
