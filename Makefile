@@ -25,11 +25,13 @@ include eco2/layout.mk
 include compact/compact.mk
 
 # A stamp is rewritten only when the sha256 of its inputs changes, so a step
-# reruns when their content changes and not when their dates do.
+# reruns when their content changes and not when their dates do. The new
+# sums go to a file named after the shell's process, because the
+# configurations of make signoff check the same stamps side by side.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo "$(1)"; sha256sum $(2); } > $@.$$$$ || { rm -f $@.$$$$; exit 1; }; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
 .PHONY: synth eq early early-synth bench clean FORCE
