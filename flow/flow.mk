@@ -182,25 +182,94 @@ fill-timing-annotation-bad:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Release 1.1 is rebuilt and signed off first, then the ECO of release 1.2
-# is made on its final database and signed off with its own configuration,
-# then the 133 MHz grade, the low-power build and the spare-cell base, whose
-# frozen outline and pins are release 1.2's, and last the metal-only ECO on
-# the base. Every check runs, and any failure fails the target.
+# The syntheses, patched sources, cases and final layouts are built first,
+# one at a time, because the configurations share them and every layout
+# keeps the 8 threads at which it repeats byte for byte. The configurations
+# are then signed off side by side, four at a time on four threads each and
+# in folders of their own. Every one runs to its end, and the target fails
+# if any of them failed.
+SIGNOFF_LOGS    = $(LAYOUT_ROOT)/build/signoff_logs
+SIGNOFF_SLOTS   = 4
+SIGNOFF_THREADS = 4
+
+# The low-power build's own scripts take longest, so it starts first
+SIGNOFF_CONFIGS = lp spare g133 rre eco1 eco2 compact
+
+.PHONY: signoff-layouts $(addprefix signoff-branch-,$(SIGNOFF_CONFIGS))
+
 signoff:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory views
-	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory g133-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-layouts
+	rm -rf $(SIGNOFF_LOGS)
+	@echo "signing off $(SIGNOFF_CONFIGS), $(SIGNOFF_SLOTS) at a time, logs in $(SIGNOFF_LOGS)"
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(addprefix signoff-branch-,$(SIGNOFF_CONFIGS))
+	@failed=; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi; \
+	echo "make signoff passed in: $(SIGNOFF_CONFIGS)"
+
+# Shared inputs and final layouts, in this order
+SIGNOFF_LAYOUTS = synth final eco-synth eco-cases eco g133-synth g133-final lp-synth lp-final spare-final \
+                  eco2-synth eco2-cases eco2-final compact-final
+
+signoff-layouts:
+	for target in $(SIGNOFF_LAYOUTS); do $(MAKE) --no-print-directory $$target || exit 1; done
+
+# -----------------------------------------------------------------------------
+# Sign-off of each configuration
+# -----------------------------------------------------------------------------
+
+# Views target and own scripts target
+signoff_targets_rre     = views         own-checks
+signoff_targets_eco1    = eco-views     eco-own-checks
+signoff_targets_g133    = g133-views    g133-own-checks
+signoff_targets_lp      = lp-views      lp-own-checks
+signoff_targets_spare   = spare-views   spare-own-checks
+signoff_targets_eco2    = eco2-views    eco2-own-checks
+signoff_targets_compact = compact-views compact-own-checks
+
+# Sign-off configuration
+signoff_config_rre      = $(SIGNOFF)
+signoff_config_eco1     = $(ECO_SIGNOFF)
+signoff_config_g133     = $(G133_SIGNOFF)
+signoff_config_lp       = $(LP_SIGNOFF)
+signoff_config_spare    = $(SPARE_SIGNOFF)
+signoff_config_eco2     = $(ECO2_SIGNOFF)
+signoff_config_compact  = $(COMPACT_SIGNOFF) --out $(COMPACT_DIR)/signoff
+
+SIGNOFF_LOG   = $(SIGNOFF_LOGS)/$*.log
+SIGNOFF_STEPS = $(SIGNOFF_LOGS)/$*.steps
+
+# A step's make leaves out the job server of the slots, so that its targets
+# run one at a time on their pinned threads. It is called through this
+# variable rather than as $(MAKE), so that make -n prints the steps and does
+# not run the own scripts, whose recipes mix make calls with the tools.
+SIGNOFF_MAKE = MAKEFLAGS="$(filter-out -j% --jobserver%,$(MAKEFLAGS))" $(MAKE) --no-print-directory
+
+# Views, sign-off run and own scripts, each step's exit status in the steps
+# file. The run and the scripts go on after a failure of the other.
+$(addprefix signoff-branch-,$(SIGNOFF_CONFIGS)): signoff-branch-%:
+	@mkdir -p $(SIGNOFF_LOGS) && echo "start $$(date +%s)" > $(SIGNOFF_STEPS); \
+	$(SIGNOFF_MAKE) $(word 1,$(signoff_targets_$*)) > $(SIGNOFF_LOG) 2>&1; \
+	echo "views $$?" >> $(SIGNOFF_STEPS)
+	@if grep -qx "views 0" $(SIGNOFF_STEPS); then \
+	  signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) >> $(SIGNOFF_LOG) 2>&1; \
+	  echo "sign-off $$?" >> $(SIGNOFF_STEPS); \
+	fi
+	@if grep -qx "views 0" $(SIGNOFF_STEPS); then \
+	  $(SIGNOFF_MAKE) $(word 2,$(signoff_targets_$*)) >> $(SIGNOFF_LOG) 2>&1; \
+	  echo "own-checks $$?" >> $(SIGNOFF_STEPS); \
+	fi
+	@failed=$$(awk '$$1 != "start" && $$2 != 0 { printf " %s", $$1 }' $(SIGNOFF_STEPS)); \
+	steps=$$(grep -c -v "^start " $(SIGNOFF_STEPS)); \
+	if [ -z "$$failed" ] && [ $$steps != 3 ]; then failed=" unfinished"; fi; \
+	if [ -z "$$failed" ]; then result=passed; echo 0; else result=FAILED; echo 1; fi > $(SIGNOFF_LOGS)/$*.status; \
+	started=$$(awk '$$1 == "start" { print $$2 }' $(SIGNOFF_STEPS)); \
+	verdict=$$(grep -h "^SIGNOFF [A-Z]* " $(SIGNOFF_LOG) | tail -1); \
+	printf "%-8s %3d min  %-7s %s\n" $* $$(( ($$(date +%s) - started) / 60 )) $$result \
+	  "$${verdict:-no sign-off verdict}$${failed:+, failed:$$failed}"
 
 clean::
-	rm -rf $(LAYOUT_DIR)
+	rm -rf $(LAYOUT_DIR) $(SIGNOFF_LOGS)
 -include $(LAYOUT_ROOT)/flow/views.mk
