@@ -64,20 +64,31 @@ place_at $layer  [expr {$core_ux - $record_width}] $core_ly                     
 # -----------------------------------------------------------------------------
 
 # The band is too low to hold the output record above the middle of the east
-# edge, so the record takes the top of the band against the east edge, one
-# halo pair under the north-east record, with its pins facing down. The
-# stream pins are then centred under it, 120 um for the 35 pins.
-set stream_span   [expr {round(120.0 * $dbu)}]
+# edge. The north-east record's pins east of the band's rows can only leave
+# westward between the two macros, so the output record stands
+# RESULT_GAP_ROWS of rows under it, against the east edge in R0 with its
+# pins facing down, and the stream pins are centred under it.
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_cut       [expr {round(22.0 * $dbu)}]
+set gap_rows      [expr {round($::env(RESULT_GAP_ROWS) * $dbu)}]
 set result_width  [[$result getMaster] getWidth]
 set result_height [[$result getMaster] getHeight]
-set result_y      [expr {$core_uy - $record_height - 2 * $halo - $result_height}]
+set result_y      [expr {$core_uy - $record_height - 2 * $row_cut - $gap_rows - $result_height}]
 set result_y      [expr {$result_y - ($result_y - $core_ly) % $row_height}]
 place_at $result [expr {$core_ux - $result_width}] $result_y R0
 
+set stream_count  [llength [get_ports out_*]]
+set stream_span   [expr {round(($stream_count - 1) * 2.52 * $dbu)}]
 set stream_middle [expr {$result_y - $halo - $stream_span / 2}]
-if {$stream_middle - $stream_span / 2 < $core_ly + $record_height + 2 * $halo} {
-  error "the band is too low for the output record and the stream pins"
+
+# Both records facing the output record keep at least RESULT_GAP_ROWS of
+# rows between their pin edges and it.
+foreach {low high} [list $result $inner $layer $result] {
+  set rows [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax] - 2 * $row_cut}]
+  if {$rows < $gap_rows} {
+    error [format "%.2f um of rows between [$low getName] and [$high getName], under the %.2f um of RESULT_GAP_ROWS" \
+      [expr {double($rows) / $dbu}] [expr {double($gap_rows) / $dbu}]]
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -281,6 +281,17 @@ proc pin_centre {bterm} {
 
 set middle_low  [expr {[$die yMin] + [$die dy] / 3}]
 set middle_high [expr {[$die yMax] - [$die dy] / 3}]
+set middle_text "middle"
+
+# In a low band the stream pins stand under the output record, outside the
+# middle third, so CHECK_EDGE_BAND holds the edge pins to the band between
+# the records' pin edges instead.
+if {[info exists ::env(CHECK_EDGE_BAND)] && $::env(CHECK_EDGE_BAND) eq "1" &&
+    [info exists macro(u_rec_layer)] && [info exists macro(u_rec_inner)]} {
+  set middle_low  [[$macro(u_rec_layer) getBBox] yMax]
+  set middle_high [[$macro(u_rec_inner) getBBox] yMin]
+  set middle_text "band"
+}
 if {[info exists macro(u_rec_outer)] && [info exists macro(u_rec_layer)]} {
   set channel_low  [expr {[[$macro(u_rec_outer) getBBox] xMax] + $halo}]
   set channel_high [expr {[[$macro(u_rec_layer) getBBox] xMin] - $halo}]
@@ -312,7 +323,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {[llength $pin_misses] == 0}] "pin sides" \
-  "cap_* west middle, out_* east middle, the rest in the south channel [lrange $pin_misses 0 4]"
+  "cap_* west $middle_text, out_* east $middle_text, the rest in the south channel [lrange $pin_misses 0 4]"
 
 set clock_pin [$block findBTerm core_clk]
 if {$clock_pin ne "NULL" && [llength [$clock_pin getBPins]] > 0} {
