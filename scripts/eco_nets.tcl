@@ -68,10 +68,15 @@ set flops [list \
   bit_valid     [only_inst {u_detector.bit_valid$*} Q] \
   last_pass     [only_inst {u_control.last_pass$*} Q]]
 
-# ECO_NETS_MORE names further nets, the neighbours that the router moved
+# The change's own nets follow, and ECO_NETS_MORE names further nets, such
+# as the neighbours that the router moved
 set nets {}
 dict for {role flop} $flops {
   dict set nets $role [[$flop findITerm Q] getNet]
+}
+set names [lmap net [$block getNets] {expr {[string match eco2_* [$net getName]] ? [$net getName] : [continue]}}]
+foreach name [lsort $names] {
+  dict set nets $name [$block findNet $name]
 }
 if {[info exists ::env(ECO_NETS_MORE)]} {
   foreach name $::env(ECO_NETS_MORE) {
@@ -151,8 +156,11 @@ dict for {role flop} $flops {
       set own_end  [get_full_name [$path_end pin]]
     }
   }
-  puts [format "  %-33s %9s  %-48s %s" $role [nanoseconds $own] $own_end \
-    [expr {$spare eq "" ? "-" : [nanoseconds $spare]}]]
+  set spare_text -
+  if {$spare ne ""} {
+    set spare_text [nanoseconds $spare]
+  }
+  puts [format "  %-33s %9s  %-48s %s" $role [nanoseconds $own] $own_end $spare_text]
 }
 
 # The STATUS read path ends at the holding register of read data bit 5
