@@ -94,7 +94,7 @@ compact-eq: compact-place
 compact-early: compact-place
 	signoff run $(COMPACT_SIGNOFF) --early $(COMPACT_LAYOUT)/placed.def --out $(COMPACT_DIR)/signoff_early -j 4
 
-# The spare plan of datasheet 18.5 on the placed or the final layout
+# The spare plan of datasheet 18.6 on the placed or the final layout
 COMPACT_SPARE_DB ?= $(COMPACT_RESULTS)/6_final.odb
 COMPACT_SPARE_ENV ?=
 compact-spare-report:

@@ -34,7 +34,11 @@ and 17, the patches, the ECO script and the change's reports and layouts,
 who hunted the faults that a metal change brings (M1 to M12). The first
 layout of the change failed DRC on kept fill too close to the new wires
 (M6), and both it and the signed-off layout had one neighbouring net moved
-by the router (M7). The table
+by the router (M7). The compact derivative's floorplan was reviewed before
+its first placement by a reviewer with no part in it, given the
+requirements, datasheet section 18 with the sections it builds on, the
+floorplan scripts and settings and the floorplan database, who hunted the
+faults of a denser floorplan (C1 to C8). The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -701,3 +705,71 @@ the test or run that covers it.
      - none
      - None needed.
      - ``make density`` on the change's GDS (``make eco2-own-checks``).
+   * - C1
+     - The output record stood at the top of the band, 40.68 um under
+       ``u_rec_inner`` with no rows between them. 188 pins of
+       ``u_rec_inner`` lie east of x 1,302.72 um, over the output record,
+       and their nets can leave only westward through that slot, which
+       holds 96 Metal3 and 96 Metal5 tracks. With the router's layer
+       adjustments about 129 are usable, 146% of demand. The output
+       record's Metal4 blocks the way south.
+     - high
+     - The output record keeps 80 um of rows under ``u_rec_inner``, as in
+       the base (127.6 um between the macros), and ``compact/floorplan.tcl``
+       stops when either record facing it keeps fewer rows. Datasheet 18.3.
+     - The first placement's global route of the derivative (run r44):
+       3 tracks of overflow on 3 edges, none in the slot, and a clean
+       detailed route.
+   * - C2
+     - Datasheet 18.2 gave the largest core in 1.60 mm2 as 1.557 mm2 and
+       the least starting utilization as 70.1%. Between 1:1 and 2:1 the
+       largest core is 1.546 mm2, at 1:1, so the bound is 70.6%.
+     - low
+     - Datasheet 18.2 corrected.
+     - None needed.
+   * - C3
+     - Datasheet 18.2 said that the spares add 0.2 points to utilization
+       and row density. They add 0.21 to 0.23 points to the first and
+       0.44 to 0.48 points to the second.
+     - low
+     - Datasheet 18.2 and the settings' comment corrected.
+     - ``make compact-layout-check`` measures both at the first placement
+       (71.12% and 55.85%, run r44).
+   * - C4
+     - Datasheet 18.4 put ``core_clk`` at x 864.48 um. The channel centre,
+       864.72 um, rounds to the track at 864.96 um.
+     - low
+     - Datasheet 18.4 corrected.
+     - ``make compact-layout-check`` (``core_clk`` 0.24 um from the centre).
+   * - C5
+     - Datasheet 18.5 cited a drop figure that section 12.4 does not give
+       and claimed the densest rows would carry the base's current, while
+       the placement target rises from 0.60 to 0.68.
+     - low
+     - Datasheet 18.5 gives the base's placed estimate (1.37% on VDD) and
+       the derivative's (1.84% on VDD, 2.13% on VSS).
+     - The placed drop estimate (``flow/placed.tcl``, run r44) and
+       sign-off's static drop.
+   * - C6
+     - Datasheet 18.3 gave each record 141 signal pins. Each has 348
+       connected pins, 207 of them tied, each on a tie cell of its own,
+       so arrangement B's channels would need more than 118 um.
+     - low
+     - Datasheet 18.3 gives 348 pins with 141 functional. Arrangement A
+       stands.
+     - None needed.
+   * - C7
+     - Datasheet 18.6 said the rows below the output record lie within
+       259 um of the south-east cluster. With the cluster where the script
+       placed it, a row point lay 263.8 um away.
+     - low
+     - Datasheet 18.6 gives the figures of the final floorplan.
+     - ``make compact-spare-report`` measures the reach of every kind from
+       every register and row point.
+   * - C8
+     - Two comments were wrong: the spare sites cited datasheet 18.5 for
+       18.6, and the floorplan script gave 120 um for the 35 stream pins,
+       which span 85.68 um.
+     - low
+     - Both comments corrected.
+     - None needed.

@@ -1675,9 +1675,9 @@ Nothing else of the specification changes.
 
 The standard cells of the placed netlist, with every flop counted at the
 area of its scan flop, take 411,247 um2, and the five macros 680,130 um2.
-In a die of 1.60 mm2 with the base's margins (21 sites and 3 rows), the
-core holds 1.557 mm2 at most, so the starting utilization is at least
-70.1%. The base starts at 52.9%.
+In a die of 1.60 mm2 between 1:1 and 2:1, with the base's margins (21
+sites and 3 rows), the core holds 1.546 mm2 at most (at 1:1), so the
+starting utilization is at least 70.6%. The base starts at 52.9%.
 
 The arrangement of section 18.3 fixes the core width as two records side
 by side (2 x 784.48 um) and the south channel between them. Release 1.2's
@@ -1698,15 +1698,16 @@ width to height                            1.495                  1.875
 band between the record rows               789.12 um              516.96 um
 south channel between the records          196.96 um              140.32 um
 starting utilization, spares left out      52.7%                  71.0%
-rows outside the halos                     1,271,952 um2          743,686 um2
-row density, spares left out               32.3%                  55.3%
+rows outside the halos                     1,271,952 um2          740,384 um2
+row density, spares left out               32.3%                  55.5%
 ========================================== ====================== ======================
 
 Row density is the standard-cell area over the rows that the floorplan
 leaves outside the macros' halos, and it is what the placer and the router
-see. The derivative's rows are 41% smaller than the base's, so every
+see. The derivative's rows are 42% smaller than the base's, so every
 placement and routing figure of the base is only a starting point. The
-spares of section 18.6 add 0.2 points to each figure.
+spares of section 18.6 add 0.23 points to the utilization and 0.48 points
+to the row density.
 
 18.3 Macro arrangement
 ----------------------
@@ -1718,19 +1719,21 @@ arrangements were compared.
 
 In the first (A), the records keep release 1.2's corners, with their pins
 facing the band: the north pair in R0 and the south pair in MX. Each
-record's 141 signal pins lie along its 784 um edge, where Metal2 and Metal4
-offer 1,634 tracks each, and its read data enter the band straight below
-or above it, about 250 um from the band's middle. The logic fills one
-band of 1,709 x 473 um of rows, and the capture pins sit at the band's
+record has 348 connected pins, 141 of them functional and 207 tied, each
+on a tie cell of its own. They lie along its 784 um edge, where Metal2 and
+Metal4 offer 1,634 tracks each, and its read data enter the band straight
+below or above it, about 250 um from the band's middle. The logic fills
+one band of 1,709 x 473 um of rows, and the capture pins sit at the band's
 west end beside the capture registers.
 
 In the second (B), the records are stacked along the west edge, where
-capture writes them, in two facing pairs, each pair's 282 pins in one
-channel between its records. The pins of a pair must leave their channel
+capture writes them, in two facing pairs, each pair's 282 functional pins
+in one channel between its records. Those pins must leave their channel
 eastward on Metal3 and Metal5, which offer one track every 0.42 um, so
 each channel must be about 118 um high to carry them at half of its
-tracks. The column of records is then 1,041 um high and 804 um wide with
-its halo, and the logic fills a column of about 670 um east of it. Every
+tracks, and more if the 414 tie cells of a pair are not all placed inside
+it. The column of records is then at least 1,041 um high and 804 um wide
+with its halo, and the logic fills a column of about 670 um east of it. Every
 read bit crosses 400 um of channel on average before it reaches the
 logic, against about 250 um in A. The record column blocks Metal1 to
 Metal4 along the whole west edge, so the capture pins must enter through
@@ -1755,10 +1758,17 @@ capture beside its pins, so A is taken. Its cost is the band, which is
 35% lower than the base's.
 
 The output record no longer fits above the middle of the east edge. It
-takes the top of the band against the east edge, one halo pair under
-``u_rec_inner``, in R0 with its pins down, and the stream pins are centred
-under it. Rows stop 22 um above and below every macro and 20 um beside it,
-as in the base.
+stands against the east edge in R0 with its pins down, and the stream pins
+are centred under it. The 188 pins of ``u_rec_inner`` east of x 1,302 um
+lie over it and can only leave westward between the two macros, on Metal3
+and Metal5. Placed one halo pair under the record (40.68 um between the
+macros, no rows), they would need 146% of the tracks that the router
+leaves there (review row C1). The output record therefore keeps 80 um of
+rows under ``u_rec_inner``, as in the base, which puts it at y 400.68 um
+and leaves 127.6 um between the macros and 158.0 um of rows between it and
+``u_rec_layer``. ``compact/floorplan.tcl`` stops if either gap holds less
+than that. Rows stop 22 um above and below every macro and 20 um beside
+it, as in the base.
 
 18.4 Pins
 ---------
@@ -1770,9 +1780,9 @@ pin map, positions of the pin centres along the edge.
 Group          Edge    Layer      Pitch        Span
 ============== ======= ========== ============ ====================================
 capture (20)   west    Metal3     2.52 um      y 437.22 to 485.10 um, band middle
-stream (35)    east    Metal3     2.52 um      y 364.98 to 450.66 um, under u_result
+stream (35)    east    Metal3     2.52 um      y 294.84 to 380.52 um, under u_result
 south (57)     south   Metal2     1.44 um      x 824.64 to 905.28 um, south channel
-``core_clk``   south   Metal2     -            channel centre, x 864.48 um
+``core_clk``   south   Metal2     -            channel centre, x 864.96 um
 ============== ======= ========== ============ ====================================
 
 The south channel is 100.32 um between the halos, so the pitch of the
@@ -1789,12 +1799,14 @@ wide at a 50.4 um pitch (25.2 um between a VDD and a VSS strap) from an
 offset of 13.6 um, and Metal5 straps 2 um wide every 40 um over each SRAM,
 across its Metal4 supply bars. The straps are the block's supply pins, 34
 of each net across the 1,729 um die, and TopMetal2 stays free for the top.
-At 50.4 um the base's densest rows dropped 1.3% in the placed estimate
-(section 12.4). The derivative's logic is denser on average, but its
-densest rows carry about the same current per row, so the pitch is kept
-and sign-off's static drop on the routed layout gives the figure
-(section 18.8). TopMetal1 crosses the macros, where the Metal5 straps of
-the SRAM grid meet it.
+At 50.4 um the base's placed estimate, in which every strap feeds the
+grid, dropped 1.37% on VDD (run r39). The derivative's placement target
+rises from 0.60 to 0.68 (section 18.7), which packs more current into the
+densest rows. The derivative's own placed estimate drops 1.84% on VDD and
+2.13% on VSS (run r44), within the 3% limit, so the pitch is kept, and
+sign-off's static drop on the routed layout is given in section 18.8.
+TopMetal1 crosses the macros, where the Metal5 straps of the SRAM grid
+meet it.
 
 18.6 Spare cells
 ----------------
@@ -1807,11 +1819,12 @@ Six columns by two rows over the band (1,709 by 473 um of rows) give
 pitches of 284.9 and 236.5 um, and a point of the band then lies at most
 142.4 + 118.2 = 260.6 um from a centre. Five columns would leave 289 um.
 
-The north-east site would fall inside the output record, so it is left
-out, and the site beside it moves to x 1,240 um, west of the record's
-halo. The rows below the record are within 259 um of the south-east
-cluster and those beside it within 160 um of the moved one. Each channel
-between the records keeps one cluster, since its far rows lie 460 um from
-the band's clusters. The derivative has 13 clusters: 221 spares with 13
-spare flops, and 65 tie cells. The spare report of section 16.4 checks
-the plan on the derivative's layout.
+The north-east site of the upper row would fall inside the output record,
+so it moves up into the rows above the record (y 667 um), and the site
+beside it moves to x 1,240 um, west of the record's halo. The rows below
+the record lie within about 170 um of the south-east cluster, those above
+it within 182 um of the moved north-east one and those beside it within
+160 um of the other. Each channel between the records keeps one cluster,
+since its far rows lie 460 um from the band's clusters. The derivative has
+14 clusters: 238 spares with 14 spare flops, and 70 tie cells. The spare
+report of section 16.4 checks the plan on the derivative's layout.
