@@ -114,6 +114,7 @@ ci:
 	$(MAKE) lp-ci
 	$(MAKE) eco2-ci
 	$(MAKE) spare-ci
+	$(MAKE) compact-ci
 
 # =============================================================================
 # Own sign-off scripts
