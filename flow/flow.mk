@@ -185,15 +185,19 @@ fill-timing-annotation-bad:
 # The syntheses, patched sources, cases and final layouts are built first,
 # one at a time, because the configurations share them and every layout
 # keeps the 8 threads at which it repeats byte for byte. The configurations
-# are then signed off side by side, four at a time on four threads each and
-# in folders of their own. Every one runs to its end, and the target fails
-# if any of them failed.
+# are then signed off side by side on four threads each and in folders of
+# their own. Every one runs to its end, and the target fails if any of them
+# failed.
 SIGNOFF_LOGS    = $(LAYOUT_ROOT)/build/signoff_logs
-SIGNOFF_SLOTS   = 4
 SIGNOFF_THREADS = 4
 
-# The low-power build's own scripts take longest, so it starts first
-SIGNOFF_CONFIGS = lp spare g133 rre eco1 eco2 compact
+# A sign-off run of the metal ECO on four threads held 9 to 11 GB and
+# reached 14.5 GB in its DRC, so no more than three run at once in the
+# machine's 48 GB.
+SIGNOFF_SLOTS = 3
+
+# Longest first, the low-power build with its two proofs at the head
+SIGNOFF_CONFIGS = lp spare compact eco2 eco1 g133 rre
 
 .PHONY: signoff-layouts $(addprefix signoff-branch-,$(SIGNOFF_CONFIGS))
 
