@@ -56,6 +56,7 @@ r39  spare base, recorded sign-off  GDS          +0.963    0.000    +0.087 0    
 r40  ERASED flag, metal-only ECO    GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, no cell edit
 r41  clean make signoff, all six    GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, six configs
 r42  release run, ERASED change     GDS          +0.962    0.000    +0.086 0        0     446,990      SIGNOFF PASS, release
+r43  ERASED flag, spares by place   GDS          +0.962    0.000    +0.087 0        0     446,994      SIGNOFF PASS, 3 clusters
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -71,5 +72,6 @@ route), and those of r27 and
 r30 sign-off's. Runs r33 to r38 are those of the low-power build at 8.47 ns,
 with sign-off's figures of the chosen layout, which r37 repeated. Runs r39
 to r42 are those of release 1.5, the spare-cell base (r39) and the ECO on
-it (r40), with sign-off's figures; r41 and r42 give the ECO's. Hold, overflow and DRC are not measured before the tree and the
+it (r40), with sign-off's figures; r41 and r42 give the ECO's. Run r43
+repeats the ECO with its spares chosen by place, with sign-off's figures. Hold, overflow and DRC are not measured before the tree and the
 router.
