@@ -213,7 +213,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff failed in:$$failed"; exit 1; fi; \
 	echo "make signoff passed in: $(SIGNOFF_CONFIGS)"
 
-# Shared inputs and final layouts, in this order
+# Inputs of several configurations and every final layout, in this order
 SIGNOFF_LAYOUTS = synth final eco-synth eco-cases eco g133-synth g133-final lp-synth lp-final spare-final \
                   eco2-synth eco2-cases eco2-final compact-final
 
