@@ -22,12 +22,13 @@ COMPACT_DIE_AREA_MAX      := 1600000
 # view and check target of flow.mk and views.mk runs on it with the
 # derivative's settings and folders.
 COMPACT_LAYOUT_VARS = LAYOUT_DIR=$(COMPACT_LAYOUT) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(ECO2_SYNTH)/rre.v \
-                      LAYOUT_CONFIG=$(COMPACT_CONFIG) LAYOUT_EXTRA_INPUTS="$(wildcard $(LAYOUT_ROOT)/compact/*.tcl)" \
+                      LAYOUT_CONFIG=$(COMPACT_CONFIG) LAYOUT_EXTRA_INPUTS="$(wildcard $(LAYOUT_ROOT)/compact/*.tcl $(LAYOUT_ROOT)/compact/*.json)" \
                       CHECK_START_UTILIZATION=$(COMPACT_START_UTILIZATION) CHECK_ROW_DENSITY=$(COMPACT_ROW_DENSITY) \
                       CHECK_ASPECT_RANGE="$(COMPACT_ASPECT_RANGE)" CHECK_DIE_AREA_MAX=$(COMPACT_DIE_AREA_MAX) \
                       CHECK_EDGE_BAND=1
 COMPACT_CHECK_VARS  = $(COMPACT_LAYOUT_VARS) VIEWS_DIR=$(COMPACT_VIEWS) INTEG_DIR=$(COMPACT_CHECKS)/integration \
-                      DENSITY_DIR=$(COMPACT_CHECKS)/density FILL_TIMING_DIR=$(COMPACT_CHECKS)/fill_timing
+                      DENSITY_DIR=$(COMPACT_CHECKS)/density FILL_TIMING_DIR=$(COMPACT_CHECKS)/fill_timing \
+                      VIEWS_GDS=$(COMPACT_LAYOUT)/final.gds
 
 .PHONY: compact-floorplan compact-global-place compact-place compact-cts compact-global-route compact-final \
         compact-views compact-views-check-bad compact-layout-check compact-layout-check-bad compact-layout-image
@@ -36,8 +37,23 @@ COMPACT_CHECK_VARS  = $(COMPACT_LAYOUT_VARS) VIEWS_DIR=$(COMPACT_VIEWS) INTEG_DI
 # Layout
 # -----------------------------------------------------------------------------
 
-compact-floorplan compact-global-place compact-place compact-cts compact-global-route compact-final: compact-%: eco2-synth
+compact-floorplan compact-global-place compact-place compact-cts compact-global-route: compact-%: eco2-synth
 	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT_VARS)
+
+# The cell rows and the macros leave the die's Activ at 34.4%, under the
+# kit's 35%, so squares of Activ fill go into the halos and margins, 2 um
+# clear of every cell and macro outline (datasheet 18.8). The flow's
+# database holds no Activ layer, so they join the merged GDS.
+ACTIV_FILL_KEEPOUT = 2.0
+ACTIV_FILL_EDGE    = 1.0
+ACTIV_FILL_SPACE   = 1.6
+ACTIV_FILL_SIZES   = 3.4 1.4
+
+compact-final: eco2-synth
+	$(MAKE) --no-print-directory final $(COMPACT_LAYOUT_VARS)
+	klayout -b -r $(LAYOUT_ROOT)/compact/activ_fill.py -rd input=$(COMPACT_RESULTS)/6_final.gds \
+	  -rd output=$(COMPACT_LAYOUT)/final.gds -rd keepout=$(ACTIV_FILL_KEEPOUT) -rd edge=$(ACTIV_FILL_EDGE) \
+	  -rd space=$(ACTIV_FILL_SPACE) -rd "sizes=$(ACTIV_FILL_SIZES)"
 
 compact-layout-check compact-layout-check-bad: compact-%: eco2-synth
 	$(MAKE) --no-print-directory $* $(COMPACT_LAYOUT_VARS)

@@ -47,3 +47,14 @@ export SPARE_SITES = 152.5 342.9  437.4 342.9  722.3 342.9  1007.2 342.9  1292.1
 # room above that in every bin, where the base's 0.60 would pack the logic
 # to within 5 points of its floor.
 export PLACE_DENSITY = 0.68
+
+# -----------------------------------------------------------------------------
+# Metal fill
+# -----------------------------------------------------------------------------
+
+# The macros take 43% of the die, against 32% in the base, and the denser
+# rows leave the fill less room at the base's keep-out of 0.84 um, so the
+# first layout held Metal2 at 30.8% and Metal3 at 34.1% of the die, under
+# the kit's 35% (run r45). Metal2 keeps 0.45 um and Metal3 0.6 um from
+# other shapes and both take shapes down to 0.6 um (datasheet 18.8).
+export METAL_FILL_RULES = $(LAYOUT_ROOT)/compact/metal_fill.json
