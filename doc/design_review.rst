@@ -551,12 +551,19 @@ the test or run that covers it.
        0.3 to 1.0 ns, within the cell's limits, and its existing paths
        into the output record lose up to 0.66 ns, to 5.95 ns.
      - low
-     - None needed for this change. In a later change, a decode whose
-       inputs all come from one distant unit should take its gates from
-       the cluster beside that unit (here ``spare_c11``), so that one wire
-       crosses the block instead of three.
-     - Sign-off's slack and electrical checks, func and shift, at the
-       slow, typical and fast corners.
+     - The ECO script now chooses each spare by place (datasheet 17.5, run
+       r43). The code decode takes its OR2 and NOR2 from ``spare_c11``,
+       within 54 um of the reliability flops, the AND2 of ``bit_valid`` and
+       ``last_pass`` comes from ``spare_c03`` and the other six cells from
+       ``spare_c09``, so one wire crosses the block. The reliability nets
+       are 154 to 212 um long at 0.32 to 0.38 ns of slew, and their flops'
+       own paths lose at most 0.06 ns against the base. The script stops on
+       a used spare beyond 320 um of a design pin that it connects, unless
+       the run names a reason (``make eco2-reach-bad``). The STATUS read
+       path keeps +1.277 ns, since the MUX2's nearest cluster is
+       ``spare_c09``.
+     - Run r43; ``make eco2-reach-bad``; sign-off's slack and electrical
+       checks, func and shift, at the slow, typical and fast corners.
    * - M2
      - Hunted: a spare path too short for hold. The shortest paths through
        the new nets run from the flag through the MUX2 into
@@ -636,9 +643,14 @@ the test or run that covers it.
      - medium
      - Datasheet 17.5 and the frozen goal allow one moved neighbour for
        each new net, 30 in all, with the reason. The run record should
-       name the neighbours that moved and show that their slack held.
-     - Sign-off's frozen check and its goal ``nets_rerouted`` (24, at
-       most 30).
+       name the neighbours that moved and show that their slack held. With
+       the spares chosen by place (run r43) the patch holds 25 nets, the
+       bound is 33, and the router moved two neighbours, ``_10919_`` and
+       ``_19775_``, whose setup slack changed by 0.011 ns at most. The
+       DEFs differ in 27 nets and sign-off counts 28, so one net of the
+       count is still untraced.
+     - Sign-off's frozen check and its goal ``nets_rerouted`` (24 of 30 in
+       run r40, 28 of 33 in run r43).
    * - M8
      - Hunted: the used flop off its chain or its clock. ``spare_c09_flop_0``
        keeps scan data from ``u_equalizer.eq_past_end``, the shared scan

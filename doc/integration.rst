@@ -1408,10 +1408,12 @@ the ERASED flag.
    them (as ``make eco2-synth``) and map the new logic by hand onto the
    kinds of the spare map, keeping each gate within one or two clusters of
    its loads.
-2. Find the nets by query on the database, take free spares from the
-   nearest cluster (a spare is free while all its inputs hang on its
-   cluster's low ties), lift don't-touch from the used spares and their
-   tie nets, rewire, and set don't-touch again. Tie an input that the
+2. Find the nets by query on the database, take each gate's free spare
+   by place, a decode from the cluster beside the unit that feeds it
+   (a spare is free while all its inputs hang on its cluster's low ties),
+   keep every used spare within 320 um of the design pins that it
+   connects, lift don't-touch from the used spares and their tie nets,
+   rewire, and set don't-touch again. Tie an input that the
    change leaves unused to the cluster's high or low tie as its logic
    needs.
 3. Destroy the wires of every net whose pins changed, route incrementally
@@ -1437,6 +1439,87 @@ metal on the base, as configuration ``rre_eco2``. Its views are built by
 ``make eco2-views`` into ``build/eco2/views/`` and kept in
 ``views/eco2/``. The LEF is the base's, and a top that already holds the
 base needs only the new timing models and GDS. The change used 8 gates and
-the flop of cluster c09 and rerouted 22 nets of the patch. Its ports,
+a flop of clusters c11, c03 and c09 and rerouted the patch's 25 nets
+(run r43). Its ports,
 protocols, latencies and pass lengths are the build's, and STATUS reads
 bit 5 as given by the "Unzha-RRE interface definition".
+
+17. The compact derivative
+==========================
+
+17.1 Block
+----------
+
+Release 1.6 adds ``rre_compact``, release 1.5's function with the ERASED
+flag in its RTL, laid out afresh in an outline of its own for a chip with
+less room (datasheet section 18). Its ports, protocols, latencies, pass
+lengths, STATUS bits, clocks, resets, scan chains and port budgets are
+those of the ERASED change, and its views are built by ``make
+compact-views`` into ``build/compact/views/``, with the LEF and Liberty
+files kept in ``views/compact/``. It does not fit release 1.2's hole: the
+top gives it a place of its own.
+
+=================== ====================== =======================
+Outline             Width x height         Area
+=================== ====================== =======================
+die                 1729.44 x 922.32 um    1.595 mm2
+core                1709.28 x 899.64 um    1.538 mm2
+=================== ====================== =======================
+
+17.2 Pin map
+------------
+
+Every group keeps release 1.2's edge, order and layer, so a top's
+floorplan keeps its directions. The table gives the positions of the pin
+centres along each edge, from the block's lower left corner. Each pin is
+0.2 x 0.8 um (south) or 0.8 x 0.2 um (west and east), flush with the edge.
+
+============================== ======= ======= ========= ==============================
+Pins, in order                 Edge    Layer   Pitch     Centres
+============================== ======= ======= ========= ==============================
+``cap_valid``, ``cap_first``,  west    Metal3  2.52 um   y 437.22 to 485.10 um
+``cap_record``, ``cap_data``
+``out_valid``, ``out_ready``,  east    Metal3  2.52 um   y 294.84 to 380.52 um
+``out_last``, ``out_data``
+``seq_start``, ``seq_passes``, south   Metal2  1.44 um   x 824.64 to 863.52 um
+``seq_window_first``,
+``seq_window_len``
+``core_clk``                   south   Metal2  -         x 864.96 um
+``core_rst_n``, ring, ``seq``  south   Metal2  1.44 um   x 866.40 to 905.28 um
+outputs, scan
+============================== ======= ======= ========= ==============================
+
+``make compact-own-checks`` prints every pin with its place and layer
+(``scripts/pin_map.tcl``).
+
+17.3 Supplies
+-------------
+
+VDD and VSS are the block's vertical TopMetal1 straps, 2.2 um wide and the
+full height of the die: 34 of each net, VDD from x 22.58 um and VSS from
+x 47.78 um, each net every 50.4 um. TopMetal2 is left to the top, which
+joins the straps from it with vias only, as for the base. The Metal5
+straps stay inside the SRAM outlines.
+
+17.4 Spare map
+--------------
+
+The derivative has 14 clusters of the kinds and counts of section 16.2,
+named as in the base. The table gives the middle of each cluster's row
+span along x and the bottom of its row. A span is 87.8 um long and one row
+high.
+
+======== ============== ============== =========================================
+Cluster  x (um)         y (um)         Where
+======== ============== ============== =========================================
+c00-c05  152 to 1,577   340            south row of the band, pitch 284.9 um
+c06-c09  152 to 1,007   578            north row of the band
+c10      1,239          578            north row, west of the output record's
+                                       halo
+c11      1,577          665            rows above the output record
+c12      864            113            south channel between the records
+c13      864            813            north channel between the records
+======== ============== ============== =========================================
+
+A metal change on the derivative is made as section 16.3 gives for the
+base, on ``build/compact/layout``.

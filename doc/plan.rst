@@ -1631,26 +1631,50 @@ of every sticky flag but the first reads), the STATUS read select (the one
 net that the read of every flag but the second ANDs with it) and the D
 input of ``core_read_data[5]``. It stops if any of them is not unique.
 
-The logic takes the kinds of one cluster, mapped by hand. The set term is
-an OR2 and a NOR2 for code 0 and two AND2s for a bit of the written pass.
-The hold is a NAND2 of the write select and command bit 5, and an AOI21
-and an inverter give the flop's D, so that a set wins over a clearing write
-in the same cycle. A MUX2 in front of ``core_read_data[5]`` selects the
-flag at the STATUS address, where bit 5 of the read was 0 before the
-change.
-The cluster is the one with the least wire to the nets' drivers, c09,
-about 700 um from the detector's code register. Its long wires slow that
-register's other paths by up to 0.66 ns (review row M1), and a change
-whose terms come from one distant unit should take those gates from the
-cluster beside that unit. Sign-off's
-equivalence check proves the changed netlist equal to the patched RTL
-synthesized.
+The logic is mapped by hand onto the spare kinds. The set term is an OR2
+and a NOR2 for code 0 and two AND2s for a bit of the written pass. The
+hold is a NAND2 of the write select and command bit 5, and an AOI21 and an
+inverter give the flop's D, so that a set wins over a clearing write in the
+same cycle. A MUX2 in front of ``core_read_data[5]`` selects the flag at
+the STATUS address, where bit 5 of the STATUS read was 0 before the change.
+Sign-off's equivalence check proves the changed netlist equal to the
+patched RTL synthesized.
+
+Each gate takes its spare by place. Gates whose inputs all come from one
+unit form a group, which takes its spares from one cluster, and every other
+gate stands alone. The script chooses the clusters that give the change the
+least wire, counted from each gate to the design pins that it connects and
+to the gates that drive its inputs. It starts from the whole change in each
+cluster in turn, moves one group at a time while the wire shrinks, and
+keeps the end with the least wire. The table gives the choice of run r43.
+
+==================================== ======= ==================================== ============
+Gates                                Cluster Inputs from                          Farthest pin
+==================================== ======= ==================================== ============
+OR2, NOR2 (code 0)                   c11     detector's code register             54 um
+AND2 (bit of the written pass)       c03     ``bit_valid``, ``last_pass``         260 um
+AND2, NAND2, AOI21, inverter, flop   c09     STATUS write select, command bit 5   180 um
+MUX2 (STATUS read)                   c09     read select, old read data           176 um
+==================================== ======= ==================================== ============
+
+A used spare must lie within 320 um, the reach of section 16.3, of every
+design pin that it connects. Otherwise the script stops, unless the run
+names its reason in ``ECO_FAR_SPARE_REASON``, and ``make eco2-reach-bad``
+shows the stop with the reach cut to 40 um. Wires between gates of the
+change are not bounded, so the decode's one output crosses the block to the
+set term (622 um at 1.1 ns of slew, on paths into the flag with 5.4 ns of
+slack). The reliability flops' own paths stay within 0.06 ns of the base's.
+The STATUS read path keeps +1.277 ns against +1.905 ns on the base, because
+the MUX2's nearest cluster, c09, lies 165 to 176 um from its pins. Run r40,
+the first run of the change, took all nine cells from c09, the cluster with
+the least summed wire to all the drivers, about 700 um from the code
+register (review row M1).
 
 Only the nets whose pins changed lose their wires and are routed again
-(22 nets: the 8 new ones, 10 that gain or lose a pin and the 4 tie nets of
-the used inputs). The router may move a neighbour to clear a marker, so
-sign-off bounds the rerouted nets at the patch's 22 and one neighbour for
-each new net, 30 in all. Metal fill on Metal1 to Metal5 is cleared under
+(25 nets: the 8 new ones, 10 that gain or lose a pin and the 7 tie nets of
+the used inputs, as ``make eco2-plan`` lists them before routing). The
+router may move a neighbour to clear a marker, so sign-off bounds the
+rerouted nets at those 25 and one neighbour for each new net, 33 in all. Metal fill on Metal1 to Metal5 is cleared under
 the new nets' guides, widened by 1 um, and within the fill's keep-out of
 their wires, and is drawn again only there, at its spacing from the fill
 that stayed. TopMetal1 is not touched.
@@ -1828,3 +1852,58 @@ it within 182 um of the moved north-east one and those beside it within
 since its far rows lie 460 um from the band's clusters. The derivative has
 14 clusters: 238 spares with 14 spare flops, and 70 tie cells. The spare
 report of section 16.4 checks the plan on the derivative's layout.
+
+18.7 Layout settings
+--------------------
+
+The derivative runs the flow's scripts with the base's settings and four
+of its own, each with its reason in ``compact/config.mk``. The table gives
+them beside the base's.
+
+======================= ====================== =====================================================
+Setting                 Base                   Derivative
+======================= ====================== =====================================================
+``FROZEN_CORE_SIZE``    1765.92 x 1171.80 um   1709.28 x 899.64 um (section 18.2)
+``MACRO_PLACEMENT_TCL`` ``flow/floorplan.tcl`` ``compact/floorplan.tcl``, output record in the band
+                                               with the stream pins under it (section 18.3)
+``RESULT_GAP_ROWS``     -                      80 um of rows between ``u_rec_inner`` and the output
+                                               record (review row C1)
+``SPARE_SITES``         20 sites               14 sites (section 18.6)
+``PLACE_DENSITY``       0.60                   0.68
+======================= ====================== =====================================================
+
+The rows start at 55.9% with the spares, against 33% in the base, and the
+tree and repair add about 4 points. A placement target of 0.68 leaves the
+placer room above that in every bin, where the base's 0.60 would pack the
+logic to within 5 points of its floor. Every other setting, the clock tree's
+aim and trunk repair, the scan inputs' buffers, the router's layer
+adjustments, decap, hold margin, the ECO stage and the metal fill, is the
+base's.
+
+18.8 Fill
+---------
+
+The kit asks for 35% of the die on Activ and on each of Metal1 to Metal5.
+The first routed layout of the derivative (run r45) held Activ at 34.4%,
+Metal2 at 30.8% and Metal3 at 34.1%, with the fill of section 12.7. The
+SRAMs hold 35% Activ, 38% Metal2 and 41% Metal3 of their own area and now
+cover 43% of the die, against 32% in the base, so the rest of the die must
+make up the difference with less room: in the band's denser rows the
+0.84 um keep-out left Metal2 fill 10.2% of the die, against about 17% in
+the base.
+
+Metal2 fill therefore keeps 0.45 um from other shapes, just over the kit's
+0.42 um, and Metal3 keeps 0.6 um, and both take shapes of 0.6 um after the
+base's sizes (``compact/metal_fill.json``). The table of section 12.7
+gives the cost: a fill edge at 0.42 um adds up to 0.029 fF/um to a Metal2
+wire alone, a quarter of what a neighbour at minimum spacing couples, and
+under 0.013 fF/um at 0.6 um. Clock wires keep their 2 um and 1 um.
+``make fill-timing`` measures the slack with the fill's parasitics.
+
+The database holds no Activ layer, so the Activ fill joins the merged GDS
+after the flow's last step (``compact/activ_fill.py``). Squares of 3.4 um,
+and of 1.4 um where those do not fit, 1.6 um apart, fill the halos and the
+margin 1 um inside the die edge, 2 um clear of every cell and macro
+outline. That clears the cells' Contact, GatPoly, NWell and transistors by
+more than the kit's 1.1 um (AFil.c), 1.0 um (AFil.d, AFil.e) and 0.42 um
+(AFil.c1). On the first layout it adds 47,219 um2, 3.0% of the die.
