@@ -55,6 +55,9 @@ export PLACE_DENSITY = 0.68
 # The macros take 43% of the die, against 32% in the base, and the denser
 # rows leave the fill less room at the base's keep-out of 0.84 um, so the
 # first layout held Metal2 at 30.8% and Metal3 at 34.1% of the die, under
-# the kit's 35% (run r45). Metal2 keeps 0.45 um and Metal3 0.6 um from
-# other shapes and both take shapes down to 0.6 um (datasheet 18.8).
+# the kit's 35% (run r45). The fill also takes the margin between core and
+# die up to 1 um from the edge, and Metal2 fill keeps 0.45 um from other
+# shapes (datasheet 18.8). Shapes narrower than 1 um break the kit's
+# MxFil.a1.
 export METAL_FILL_RULES = $(LAYOUT_ROOT)/compact/metal_fill.json
+export METAL_FILL_EDGE  = 1.0

@@ -31,6 +31,16 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
   expr {double($value) / $dbu}
 }]
 
+# With METAL_FILL_EDGE the fill also takes the margin between core and die,
+# up to that distance from the die edge.
+if {[info exists ::env(METAL_FILL_EDGE)] && $::env(METAL_FILL_EDGE) ne ""} {
+  set die  [$block getDieArea]
+  set edge $::env(METAL_FILL_EDGE)
+  set core_box [list \
+    [expr {double([$die xMin]) / $dbu + $edge}] [expr {double([$die yMin]) / $dbu + $edge}] \
+    [expr {double([$die xMax]) / $dbu - $edge}] [expr {double([$die yMax]) / $dbu - $edge}]]
+}
+
 # -----------------------------------------------------------------------------
 # Fill
 # -----------------------------------------------------------------------------
