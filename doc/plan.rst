@@ -1892,13 +1892,15 @@ make up the difference with less room: in the band's denser rows the
 0.84 um keep-out left Metal2 fill 10.2% of the die, against about 17% in
 the base.
 
-Metal2 fill therefore keeps 0.45 um from other shapes, just over the kit's
-0.42 um, and Metal3 keeps 0.6 um, and both take shapes of 0.6 um after the
-base's sizes (``compact/metal_fill.json``). The table of section 12.7
+The fill therefore also takes the margin between the core and the die
+edge, up to 1 um from the edge (``METAL_FILL_EDGE``), on every layer, and
+Metal2 fill keeps 0.45 um from other shapes, just over the kit's 0.42 um
+(``compact/metal_fill.json``). Shapes stay at the base's sizes, since the
+kit's MxFil.a1 wants fill at least 1 um wide. The table of section 12.7
 gives the cost: a fill edge at 0.42 um adds up to 0.029 fF/um to a Metal2
-wire alone, a quarter of what a neighbour at minimum spacing couples, and
-under 0.013 fF/um at 0.6 um. Clock wires keep their 2 um and 1 um.
-``make fill-timing`` measures the slack with the fill's parasitics.
+wire alone, a quarter of what a neighbour at minimum spacing couples.
+Metal3 and the clock wires keep their keep-outs. ``make fill-timing``
+measures the slack with the fill's parasitics.
 
 The database holds no Activ layer, so the Activ fill joins the merged GDS
 after the flow's last step (``compact/activ_fill.py``). Squares of 3.4 um,
@@ -1907,3 +1909,33 @@ margin 1 um inside the die edge, 2 um clear of every cell and macro
 outline. That clears the cells' Contact, GatPoly, NWell and transistors by
 more than the kit's 1.1 um (AFil.c), 1.0 um (AFil.d, AFil.e) and 0.42 um
 (AFil.c1). On the first layout it adds 47,219 um2, 3.0% of the die.
+
+18.9 Results
+------------
+
+The table compares the derivative with the base, from sign-off and the own
+scripts on each layout (runs r39 and r45).
+
+============================================ ===================== =====================
+Figure                                       Base (r39)            Derivative (r45)
+============================================ ===================== =====================
+die, core                                    2.133 / 2.069 mm2     1.595 / 1.538 mm2
+starting utilization, row density            52.9%, 32.6%          71.1%, 55.9%
+placed cells, cell area                      30,858, 446,994 um2   31,210, 449,714 um2
+wire                                         1,427,690 um          1,444,597 um
+setup, slow, ``func`` / ``shift``            +0.963 / +26.92 ns    +0.559 / +26.69 ns
+hold, fast, ``func`` / ``shift``             +0.087 / +0.093 ns    +0.092 / +0.098 ns
+power, workload, typical                     19.11 mW              19.35 mW
+static drop                                  0.046%                0.055%
+``core_clk`` insertion, slow, mean           1.34 ns               1.46 ns
+register skew, slow                          0.160 ns              0.425 ns
+tree pins, worst slew, slow / fast           138.2 / 71.0 ps       144.4 / 81.3 ps
+spares, worst reach                          313.1 um              297.0 um
+============================================ ===================== =====================
+
+The wire hardly changes, since the band's rows hold the same logic in less
+height and the read buses still enter it straight from the records. The
+worst setup path, +0.559 ns, runs from ``u_regs.cancel_shift[1]`` into the
+canceller's coefficients, a fanout net that the denser band stretches.
+The register skew is 2.7 times the base's, between leaves of the
+equalizer, and every path still meets its bound.
