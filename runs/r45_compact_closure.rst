@@ -9,7 +9,7 @@ r45 Compact derivative, closure and sign-off
 Trial 2 of run r44 was routed, filled and signed off with ``signoff run
 signoff/rre_compact.toml --record``, and the derivative's own scripts ran
 on it (``make compact-own-checks``). Three attempts came before the
-signed-off layout.
+signed-off layout, that of commit 9b88a19.
 
 ============ ============================================== ===============================================
 Attempt      What was seen                                  Change
@@ -87,12 +87,13 @@ puts Activ fill squares into the halos and margins of the merged GDS.
    figures: power_mw=19.355 setup_slack_ns=0.559 hold_slack_ns=0.092 synth_cells=26335
             die_area_um2=1595097 placed_cells=31210 wire_length_um=1444597 ir_drop_pct=0.055
             clock_skew_ns=0.423 port_skew_ns=0.204
-   SIGNOFF PASS rre_compact: 31 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS rre_compact: 30 passed; not applicable: frozen, levels, faults, record
 
    layer        density    least  largest
    Activ         37.40%   35.00%   55.00%
-   Metal2        35.48%   35.00%   60.00%
-   Metal3        36.21%   35.00%   60.00%
+   Metal2        36.31%   35.00%   60.00%
+   Metal3        36.20%   35.00%   60.00%
+   Metal3            8     30.18%     37.15%  (400, 0)   least 800 um window
 
 The own scripts all passed: the layout check on the placed design (die
 1.595 mm2 at 1.875 to 1, 71.12% starting utilization, 55.85% row density,
@@ -104,8 +105,8 @@ at both corners, tree-pin slew at both corners and modes (144.4 ps slow,
 81.3 ps fast, limit 150 ps), pin map, TopMetal2, decap, the spare report on
 the final layout (worst reach 297.0 um of 320), the view check (largest
 difference 17.0 ps at ``cap_valid``, tolerance 30 ps) and its integration
-trial (112 of 112 nets), timing of the filled layout (setup +0.393 ns, hold
-+0.293 / +0.099 ns) and the density deck.
+trial (112 of 112 nets), timing of the filled layout (setup +0.428 ns, hold
++0.291 / +0.098 ns) and the density deck.
 
 The table compares the derivative with the base of run r39.
 
@@ -126,7 +127,8 @@ tree pins, worst slew, slow / fast           138.2 / 71.0 ps       144.4 / 81.3 
 SRAM clock ahead of the registers, slow      0.17 ns               0.08 ns
 spares, worst reach                          313.1 um              297.0 um
 decap                                        2,203 pF              722 pF
-filled layout, setup / hold fast             +0.877 / +0.078 ns    +0.393 / +0.099 ns
+filled layout, setup / hold fast             +0.877 / +0.078 ns    +0.428 / +0.098 ns
+least density window                         27.46% (Metal2)       30.18% (Metal3)
 ============================================ ===================== =====================
 
 The worst setup path, +0.559 ns, runs from ``u_regs.cancel_shift[1]`` into

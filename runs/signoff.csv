@@ -28,6 +28,21 @@ rre_133,setup_slack_ns,0.416065
 rre_133,synth_cells,26394
 rre_133,timed_endpoints,20964
 rre_133,wire_length_um,1.47672e+06
+rre_compact,bench_framing_shifts,0
+rre_compact,bench_pass_cycles,4128
+rre_compact,cell_area_um2,449714
+rre_compact,core_area_um2,1.53774e+06
+rre_compact,die_area_um2,1.5951e+06
+rre_compact,excepted_endpoints,6232
+rre_compact,exceptions,15
+rre_compact,hold_slack_ns,0.092363
+rre_compact,max_delays_ns,58.47
+rre_compact,period_ns,8.47
+rre_compact,power_mw,19.3548
+rre_compact,setup_slack_ns,0.559325
+rre_compact,synth_cells,26335
+rre_compact,timed_endpoints,17760
+rre_compact,wire_length_um,1.4446e+06
 rre_eco1,bench_framing_shifts,0
 rre_eco1,bench_pass_cycles,4128
 rre_eco1,cell_area_um2,480772
