@@ -1523,3 +1523,26 @@ c13      864            813            north channel between the records
 
 A metal change on the derivative is made as section 16.3 gives for the
 base, on ``build/compact/layout``.
+
+17.5 Clocks, power and drop
+---------------------------
+
+The table gives the derivative's figures that a top plans with, from
+sign-off and the own scripts on its layout (run r45). Its port budgets are
+the base's and count, as there, from the mean register clock arrival.
+
+============================================ ==========================
+Figure                                       Derivative
+============================================ ==========================
+``core_clk`` insertion, slow / fast, mean    1.46 / 0.67 ns
+``core_clk`` register skew, slow / fast      0.425 / 0.211 ns
+``ring_clk`` insertion, slow / fast, mean    0.49 / 0.23 ns
+SRAM clock pins against the registers, slow  0.08 ns ahead
+power, workload, typical                     19.35 mW
+static drop, straps as ideal sources         0.055%
+decap                                        722 pF
+============================================ ==========================
+
+The drop leaves the top 2.9% a rail. The decap is a third of the base's,
+because the denser rows leave fewer gaps, so a top that counted on the
+base's 2.2 nF near the block must add the difference.

@@ -10,12 +10,118 @@ with five single-port SRAMs and a 20 MHz register ring, in two speed grades
 of one outline and pin map: 118 MHz (8.47 ns at the slow corner, 1.08 V,
 125 C) and 133 MHz (7.5 ns), and a low-power build of the 118 MHz part in
 the same outline. Release 1.5 lays that build out again with spare cells
-and adds a STATUS flag to it in metal alone.
+and adds a STATUS flag to it in metal alone, and release 1.6 lays out the
+same function in a smaller outline of its own, 1.595 mm2.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the 133 MHz grade's layout without its metal fill (run
 r30, commit f38da2b), drawn by `make g133-layout-image`.
+
+## Release 1.6: the compact derivative, and the ECO's spares by place
+
+Release 1.6 adds the compact derivative, `signoff/rre_compact.toml`
+(datasheet section 18, integration notes section 17): release 1.5's
+function with the ERASED flag in its RTL, laid out afresh in an outline of
+its own for a chip with less room. It runs the netlist that the ERASED
+change synthesizes, with the spare-cell base's settings and four of its
+own (`compact/config.mk`), its own floorplan script
+(`compact/floorplan.tcl`), fill rules and Activ fill, and has no
+`[frozen]` table. The metal ECO of release 1.5 now takes each spare by
+place (datasheet 17.5, run r43). Releases 1.1 to 1.5 are otherwise
+unchanged.
+
+![Routed layout of the compact derivative](doc/layout_compact.png)
+
+The picture shows the derivative's layout without its fill, drawn by
+`make compact-layout-image` from the layout of commit 9b88a19 (run r45).
+
+The chosen floorplan keeps release 1.2's arrangement, the four records in
+the corners with their pins facing the band, against the records stacked
+on the west edge (datasheet 18.3), in a die of 1729.44 x 922.32 um
+(1.595 mm2, 1.875 to 1). The south channel narrows to 140.32 um, and the
+output record stands against the east edge with 80 um of rows under the
+north-east record and the stream pins under it (review row C1). The
+starting utilization is 71.1% with the macros and scan flops counted, and
+the cells fill 55.9% of the rows outside the halos, against 52.9% and
+32.6% in the base.
+
+The table gives the targets against the measured figures of the base, the
+ECO with spares by place and the derivative. The base's figures come from
+run r39 (commit 9b4221d), the ECO's from run r43 (commit c3b8ece) and the
+derivative's from run r45 (sign-off with `--record` and
+`make compact-own-checks` on the layout of commit 9b88a19).
+
+| Target | Specification | Base (r39) | ECO (r43) | Derivative (r45) |
+|---|---|---|---|---|
+| Die | base and ECO: release 1.2's; derivative: at most 1.60 mm2, 1:1 to 2:1 | 2.133 mm2, 1.495 to 1 | the base's | 1.595 mm2, 1.875 to 1 |
+| Starting utilization, row density | measured by `make *-layout-check` | 52.9%, 32.6% | the base's | 71.1%, 55.9% |
+| Power, workload, typical | at most 21.5 mW | 19.11 mW | 18.90 mW | 19.35 mW |
+| Setup, slow corner, extracted | met at 8.47 ns; shift at 50 ns | +0.963 ns; +26.92 ns | +0.962 ns; +26.92 ns | +0.559 ns; +26.69 ns |
+| Hold, fast corner | met in both modes | +0.087 ns, +0.093 ns | +0.087 ns, +0.093 ns | +0.092 ns, +0.098 ns |
+| Clock slew, every tree pin | 150 ps, both corners and modes | 138.2 ps slow, 71.0 ps fast | 138.2 ps slow, 71.1 ps fast | 144.4 ps slow, 81.3 ps fast |
+| Clock insertion and register skew, slow | reported | 1.34 ns, 0.160 ns | the base's | 1.46 ns, 0.425 ns |
+| Static IR drop, workload | 3% per rail | 0.046% | 0.046% | 0.055% |
+| Wire | reported | 1,427,690 um | the base's and 25 nets | 1,444,597 um |
+| Scan | 8 chains, `core_clk` chains within one flop, spares counted | 403 flops each | the base's | 402 or 403 flops, 14 spare flops among them |
+| Spares | kinds and counts of datasheet 16.2, reach 320 um | 20 clusters, 340 spares, 100 ties, reach 313.1 um | 9 used: 2 in c11, 1 in c03, 6 in c09 | 14 clusters, 238 spares, 70 ties, reach 297.0 um |
+| Metal-only change | no cell added, removed, moved or resized; rerouted nets bounded | - | 0, 0, 0, 0; 28 nets rerouted of at most 33 | - |
+| Latency, RTL and final netlist | at most 10 cycles | 9 and 10 | 9 and 10 | 9 and 10 |
+| Loop accumulate, one cycle | phase loop and every coefficient accumulate | phase loop +1.266 ns, canceller +1.041, equalizer +1.252, t0 +1.533 | phase loop +1.264 ns, canceller +1.041, equalizer +1.251, t0 +1.533 | phase loop +0.852 ns, canceller +0.599, equalizer +0.801, t0 +0.990 |
+| Cells | at most 49,000 | 26,320 synthesized, 30,858 placed | 26,335 synthesized, 30,858 placed | 26,335 synthesized, 31,210 placed |
+| DRC, LVS, antennas | clean | clean | clean | clean |
+| Density and filled-layout timing | kit's rules; met | least window 27.46%; +0.877, +0.078 ns | least window 27.41%; +0.876, +0.078 ns | Activ 37.4%, Metal2 36.3%, least window 30.2% (Metal3); +0.428, +0.098 ns |
+| Bench, mutants, coverage | 85% of 30, 70% of 20; 90% | 30/30, 19/20; 99.1%, 95.1% | 30/30, 19/20; 99.1%, 95.1% | 30/30, 19/20; 99.1%, 95.1% |
+
+The ECO (datasheet 17.5, run r43) takes the OR2 and NOR2 of the code
+decode from cluster c11 beside the detector's code register, the AND2 of
+bit valid and last pass from c03 and the other six cells from c09, so one
+wire crosses the block. It reroutes the change's 25 nets, and the router
+moved two neighbours. The reliability flops' own paths lose at most
+0.06 ns against the base, against 0.66 ns in run r40, and the STATUS read
+path through the new multiplexer keeps +1.277 ns (+1.905 ns on the base),
+since c09 is the MUX2's nearest cluster. The script stops on a used spare
+beyond 320 um of a design pin that it connects unless the run names a
+reason, which `make eco2-reach-bad` shows.
+
+The run records are in `runs/`: r43 (the ECO with spares by place), r44
+(the derivative's floorplan trials), r45 (its closure and sign-off), r46
+(the release run of the ECO), r47 (the clean `make signoff` of all seven)
+and r48 (the release run of the derivative).
+
+### Open items of release 1.6
+
+- The derivative's register skew at the slow corner is 0.425 ns, 2.7
+  times the base's, between leaves of the equalizer, and its cause was not
+  traced. Its worst setup path, +0.559 ns against the base's +0.963 ns,
+  runs from `u_regs.cancel_shift[1]` into the canceller's coefficients.
+- The derivative's Metal2 and Metal3 hold 36.3% and 36.2% of the die,
+  about one point over the kit's 35%, with the fill in the margin between
+  core and die and a Metal2 keep-out of 0.45 um, which adds coupling that
+  the filled layout's timing counts (+0.428 ns setup, against +0.559 ns by
+  sign-off without the fill). Its decap is 722 pF, a third of the base's,
+  since the denser rows leave fewer gaps.
+- The guide map of the derivative's global route (run r44) shows Metal2 over
+  its adjusted tracks in the east margin beside the output record and at
+  the mouth of the south channel. The router cleared both.
+- The ECO's STATUS read path keeps +1.277 ns, not the base's +1.905 ns,
+  since the MUX2's nearest cluster lies 165 to 176 um from its pins, and
+  the decode's one output crosses the block (622 um, 1.1 ns of slew). The
+  reach is bounded from each used spare to the design pins that it
+  connects, not between gates of the change. Sign-off counts 28 rerouted
+  nets where the DEFs differ in 27 (review row M7).
+- A make that finds a changed file under `scripts/` or `tests/` copies the
+  patched sources again and writes their cases anew, so a sign-off run or
+  own script reading them from the same build folder at that moment fails
+  (run r45, attempt 1). `make signoff` builds all sources before its
+  configurations run.
+- `make compact-floorplan-bad`, `make eco2-reach-bad` and the other -bad
+  targets show their checks failing, but `make signoff` does not run them.
+- Carried over from release 1.5: the two bench cases that can't be made as
+  asked, the SRAM clock ahead of the registers, `a_pass_start_quiet` on
+  resets shorter than 3 cycles, one control mutant, branch coverage of
+  95.1%, 61 inputs without a diode inside, and the open clock slew of
+  releases 1.1 and 1.2.
 
 ## Release 1.5: spare cells and the ERASED flag in metal
 
@@ -370,48 +476,61 @@ the lock, design, bench, mutant and coverage checks of the ERASED change's
 patched RTL (`make eco2-ci`), and the base's flow through detailed
 placement with its layout checks, the spare report on the placed
 database, the equivalence of its placed netlist and `signoff run --early`
-(`make spare-ci`). It took 14 minutes on a clean clone of commit 0d56034.
+(`make spare-ci`), and last the compact derivative's flow through
+detailed placement with its layout check, which holds the die, width to
+height, starting utilization, row density, pins, macros and chains, the
+check's bad inputs and the floorplan bounds' (`make
+compact-floorplan-bad`), the spare report on the placed database, the
+equivalence of its placed netlist and `signoff run --early`
+(`make compact-ci`). It took 15 minutes on a clean clone of commit
+5de4981.
 
-`make signoff` rebuilds everything from a clean checkout. For release
-1.1 it runs synthesis, the layout to the filled GDS (`make final`), the
-views (`make views`), the whole sign-off run with `signoff/rre.toml` and
-the project's own scripts (`make own-checks`: scan shift through every
-chain, four-state on the RTL and the netlist, latency on the RTL and the
-final netlist, loop slack, clock report at both corners, clock slew at
-every tree pin at both corners and modes against its list of open pins, pin map,
+`make signoff` rebuilds everything from a clean checkout and signs off the
+seven configurations: release 1.1 (`signoff/rre.toml`), the ECO of
+release 1.2 (`signoff/rre_eco1.toml`), the 133 MHz grade
+(`signoff/rre_133.toml`), the low-power build (`signoff/rre_lp.toml`), the
+spare-cell base (`signoff/rre_spare.toml`), the metal ECO on the base
+(`signoff/rre_eco2.toml`) and the compact derivative
+(`signoff/rre_compact.toml`).
+
+It runs in two parts. The first, `make signoff-layouts`, builds one step
+at a time what several configurations read and every final layout: the
+syntheses, the patched sources and cases of each change, release 1.1's
+layout (`make final`), the ECO of release 1.2 (`make eco`), whose final
+DEF the `[frozen]` tables of the grade, the low-power build and the base
+read, and the layouts of the other five (`make g133-final`, `lp-final`,
+`spare-final`, `eco2-final`, `compact-final`). Every layout runs on its
+pinned 8 threads, at which it repeats byte for byte.
+
+The second part signs off the configurations side by side, three at a time
+and longest first. Each builds its views, runs the whole sign-off run on 4
+threads and then its own scripts (`make own-checks`, `eco-own-checks`,
+`g133-own-checks`, `lp-own-checks`, `spare-own-checks`, `eco2-own-checks`,
+`compact-own-checks`), in folders of its own. The own scripts are scan
+shift through every chain, four-state on the RTL and the netlist, latency
+on the RTL and the final netlist, loop slack, clock report at both
+corners, clock slew at every tree pin at both corners and modes, pin map,
 TopMetal2, decap capacitance, the view check with its integration trial,
-timing of the filled layout and the kit's density deck). It then runs
-`make eco-signoff`: the patched sources and cases (`make eco-sources`,
-`make eco-cases`), the release run's synthesis choices and the patched
-netlist (`make eco-choices`, `make eco-synth`), the ECO (`make eco`), its
-views (`make eco-views`), the whole sign-off run with
-`signoff/rre_eco1.toml` and the same own scripts on the ECO's layout and
-the patched RTL (`make eco-own-checks`, with `make eco-eq`, the proof of
-the patched netlist against the patched RTL). Last it runs
-`make g133-signoff`: the grade's synthesis (`make g133-synth`), layout
-(`make g133-final`), views (`make g133-views`), the whole sign-off run
-with `signoff/rre_133.toml`, whose `[frozen]` table reads release 1.2's
-final DEF, and the own scripts on the grade's layout (`make
-g133-own-checks`, with the clock slew at every tree pin at both corners
-and modes and the LEF against release 1.2's). Then it runs
-`make lp-signoff`: the build's sources, synthesis, layout and views
-(`make lp-sources`, `lp-synth`, `lp-final`, `lp-views`), the whole
-sign-off run with `signoff/rre_lp.toml` and the own scripts on the build's
-layout (`make lp-own-checks`, as the grade's, with the proof of the new
-clock gates against release 1.2's netlist, `make lp-enable-proof`, and the
-k-induction proof of the update vectors, `make lp-vector-proof`). Then it
-runs `make spare-signoff`: the base's layout and views (`make spare-final`,
-`spare-views`), the whole sign-off run with `signoff/rre_spare.toml` and
-the own scripts on the base's layout (`make spare-own-checks`, as the
-build's, with the spare report, `make spare-report`, and the spacing
-proof, `make spacing-proof`). Last it runs `make eco2-signoff`: the
-change's sources, cases and synthesis (`make eco2-sources`, `eco2-cases`,
-`eco2-synth`), the metal ECO on the base and its views (`make eco2-final`,
-`eco2-views`), the whole sign-off run with `signoff/rre_eco2.toml` and the
-own scripts on the ECO's layout and the patched RTL (`make
-eco2-own-checks`, with the spare report listing the used spares). It took
-184 minutes for the six in run r41, most of it in the sign-off command's
-DRC and the density deck. The build folder `build/` should be a link to a folder outside the
+timing of the filled layout and the kit's density deck, and for each
+configuration its own: the proof of the patched netlist (release 1.2), the
+LEF against release 1.2's (grade, build, base, ECO), the clock gate and
+update vector proofs (build), the spare report and spacing proof (base),
+the spare report of the used spares (ECO), and the layout check and spare
+report (derivative). A failed sign-off run does not stop the own scripts,
+and no configuration stops another. No more than three run at once,
+because a sign-off run on 4 threads holds 9 to 11 GB and up to 14.5 GB in
+its DRC.
+
+Each configuration writes its log to `build/signoff_logs/NAME.log`, the
+exit status of each step to `NAME.steps` and its result to `NAME.status`,
+where NAME is one of `rre`, `eco1`, `g133`, `lp`, `spare`, `eco2` and
+`compact`. A line with its time, its sign-off verdict and any failed step
+is printed as it ends. The target then fails with the names of the
+configurations that failed. `make signoff-branch-NAME` repeats one
+configuration's second part after `make signoff-layouts`. The clean run of
+release 1.6 is run r47.
+
+The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
 `make place`, `make final`, `make views`, `make eq`, `make early`,
 `make bench`, `make own-checks`, `make density`, `make fill-timing` and
@@ -425,7 +544,12 @@ and for the grade
 `make lp-pass-quiet-bad`, `make lp-placed-power-bad` and
 `make power-profile-bad`, and for release 1.5 `make spare-report-bad`,
 `make spacing-proof-bad`, `make eco2-bench-bad` and
-`make fill-timing-annotation-bad`. The base's targets have the prefix
+`make fill-timing-annotation-bad`, and for release 1.6
+`make compact-layout-check-bad`, `make compact-floorplan-bad`,
+`make compact-views-check-bad` and `make eco2-reach-bad`. The
+derivative's targets have the prefix `compact-` and work in
+`build/compact`. `scripts/congestion_map.py GUIDE DEF --lef LEF ...` maps
+a global route's guide demand over the track supply. The base's targets have the prefix
 `spare-` and work in `build/spare`, the change's the prefix `eco2-` and
 work in `build/eco2`. Every layout and view target of the grade has
 the prefix `g133-` and works in `build/g133`, and those of the build have
@@ -457,7 +581,11 @@ own with each new build. The LEF is the same in both releases.
 `make g133-views` writes the 133 MHz grade's views into
 `build/g133/views/`, kept in `views/g133/`. Its LEF equals release 1.2's
 but for the pins' antenna figures, and its Liberty files time the block at
-7.5 ns.
+7.5 ns. The low-power build, the base and the ECO keep theirs in
+`views/lp/`, `views/spare/` and `views/eco2/`. `make compact-views` writes
+the compact derivative's views into `build/compact/views/`, kept in
+`views/compact/`, with its own outline, pin map and straps (integration
+notes section 17), and its GDS holds the Activ fill.
 
 | File | View |
 |---|---|
@@ -474,9 +602,8 @@ resets, test, antennas and power for chip integration.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges the
-design against the limits in `signoff/rre.limits.toml` and, for the 133 MHz
-grade, `signoff/rre_133.limits.toml`; only its SIGNOFF PASS
-counts as signed off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`,
+design against the specification's limits in `signoff/*.limits.toml`, one
+file for each configuration; only its SIGNOFF PASS counts as signed off. It also needs the IHP SG13G2 kit under `$PDK_ROOT`,
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys, KLayout,
 ngspice, Verilator, Python 3 and GNU patch. Synthesis, place and route, simulation and
 equivalence use the team's tools, which are named, with their versions and
@@ -490,6 +617,8 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `rtl/` | SystemVerilog RTL of release 1.1, one module per file, held by the lock |
 | `eco/` | release 1.2's change as patches to the RTL, model and testbench, its make rules, design file and rebuilt registers |
 | `g133/` | the 133 MHz grade's make rules, layout settings and design file |
+| `lp/`, `spare/`, `eco2/` | the low-power build's, the spare-cell base's and the ERASED change's make rules, settings and patches |
+| `compact/` | the compact derivative's make rules, settings, floorplan script, fill rules and Activ fill |
 | `model/` | bit-exact reference model, channel generator, case generator, lock range |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | generated cases, latency bench, integration trial top, bad inputs of the own checks |
@@ -497,6 +626,6 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `flow/` | floorplan, power grid, scan, placement, decap, ECO, metal fill and view settings and scripts |
 | `scripts/` | own checks, view scripts, path classes, layout picture |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `views/` | committed LEF and Liberty views, release 1.2's in `views/eco1/`, the grade's in `views/g133/` |
+| `views/` | committed LEF and Liberty views, release 1.2's in `views/eco1/`, the grade's in `views/g133/`, and those of the build, the base, the ECO and the derivative in `views/lp/`, `views/spare/`, `views/eco2/` and `views/compact/` |
 | `runs/` | run table and run records |
 | `tools/` | synthesis script, tool layer of the Makefile, tool notes |
