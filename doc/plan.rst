@@ -1789,7 +1789,7 @@ and Metal5. Placed one halo pair under the record (40.68 um between the
 macros, no rows), they would need 146% of the tracks that the router
 leaves there (review row C1). The output record therefore keeps 80 um of
 rows under ``u_rec_inner``, as in the base, which puts it at y 400.68 um
-and leaves 127.6 um between the macros and 158.0 um of rows between it and
+and leaves 127.6 um between the macros and 154.0 um of rows between it and
 ``u_rec_layer``. ``compact/floorplan.tcl`` stops if either gap holds less
 than that. Rows stop 22 um above and below every macro and 20 um beside
 it, as in the base.

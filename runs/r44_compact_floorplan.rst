@@ -19,7 +19,7 @@ without rows, which the router's layer adjustments leave about 129 tracks
 of Metal3 and Metal5 for. It was not placed.
 
 Trial 2 keeps 80 um of rows between ``u_rec_inner`` and the output record
-(``RESULT_GAP_ROWS``), with the record at y 400.68 um and 158.0 um of rows
+(``RESULT_GAP_ROWS``), with the record at y 400.68 um and 154.0 um of rows
 under it, and the stream pins from y 294.84 to 380.52 um. The placement
 target is 0.68 (section 18.7). ``make compact-global-route`` took 44
 seconds on 8 threads.
