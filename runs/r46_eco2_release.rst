@@ -9,7 +9,9 @@ r46 Release run, ERASED change with spares by place
 ``signoff run signoff/rre_eco2.toml --release`` ran on the layout of run
 r43 (commit 6de2b46) on 4 threads, in 19 minutes. Every check passed with
 nothing open, and the goals held: no cell added, removed, moved or resized,
-and 28 nets rerouted against the bound of 33.
+and 28 nets rerouted against the bound of 33. The release bars leave out
+the kit's extra DRC rules for a block of over 10,000 cells, which passed in
+run r43.
 
 ::
 
