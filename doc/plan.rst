@@ -1856,21 +1856,24 @@ report of section 16.4 checks the plan on the derivative's layout.
 18.7 Layout settings
 --------------------
 
-The derivative runs the flow's scripts with the base's settings and four
+The derivative runs the flow's scripts with the base's settings and seven
 of its own, each with its reason in ``compact/config.mk``. The table gives
 them beside the base's.
 
-======================= ====================== =====================================================
-Setting                 Base                   Derivative
-======================= ====================== =====================================================
-``FROZEN_CORE_SIZE``    1765.92 x 1171.80 um   1709.28 x 899.64 um (section 18.2)
-``MACRO_PLACEMENT_TCL`` ``flow/floorplan.tcl`` ``compact/floorplan.tcl``, output record in the band
-                                               with the stream pins under it (section 18.3)
-``RESULT_GAP_ROWS``     -                      80 um of rows between ``u_rec_inner`` and the output
-                                               record (review row C1)
-``SPARE_SITES``         20 sites               14 sites (section 18.6)
-``PLACE_DENSITY``       0.60                   0.68
-======================= ====================== =====================================================
+======================= ======================== =====================================================
+Setting                 Base                     Derivative
+======================= ======================== =====================================================
+``FROZEN_CORE_SIZE``    1765.92 x 1171.80 um     1709.28 x 899.64 um (section 18.2)
+``MACRO_PLACEMENT_TCL`` ``flow/floorplan.tcl``   ``compact/floorplan.tcl``, output record in the band
+                                                 with the stream pins under it (section 18.3)
+``RESULT_GAP_ROWS``     -                        80 um of rows between ``u_rec_inner`` and the output
+                                                 record (review row C1)
+``SPARE_SITES``         20 sites                 14 sites (section 18.6)
+``PLACE_DENSITY``       0.60                     0.68
+``METAL_FILL_RULES``    ``flow/metal_fill.json`` ``compact/metal_fill.json``, Metal2 keep-out 0.45 um
+                                                 (section 18.8)
+``METAL_FILL_EDGE``     -                        1.0 um, fill in the margin between core and die
+======================= ======================== =====================================================
 
 The rows start at 55.9% with the spares, against 33% in the base, and the
 tree and repair add about 4 points. A placement target of 0.68 leaves the

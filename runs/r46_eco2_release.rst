@@ -2,9 +2,9 @@
 .. r46_eco2_release.rst : release run of the ECO with spares by place
 .. ===========================================================================
 
-==================================================
+===================================================
 r46 Release run, ERASED change with spares by place
-==================================================
+===================================================
 
 ``signoff run signoff/rre_eco2.toml --release`` ran on the layout of run
 r43 (commit 6de2b46) on 4 threads, in 19 minutes. Every check passed with

@@ -60,7 +60,7 @@ r43  ERASED flag, spares by place   GDS          +0.962    0.000    +0.087 0    
 r44  compact floorplan, trial 2     global route +0.736    0.000    +0.101 3        n/a   449,245      routes clean, trial 1 not run
 r45  compact, recorded sign-off     GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, 1.595 mm2
 r46  release run, ERASED change     GDS          +0.962    0.000    +0.087 0        0     446,994      SIGNOFF PASS, release
-r48  release run, compact          GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, release
+r48  release run, compact           GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops

@@ -24,7 +24,7 @@ Release 1.6 adds the compact derivative, `signoff/rre_compact.toml`
 (datasheet section 18, integration notes section 17): release 1.5's
 function with the ERASED flag in its RTL, laid out afresh in an outline of
 its own for a chip with less room. It runs the netlist that the ERASED
-change synthesizes, with the spare-cell base's settings and four of its
+change synthesizes, with the spare-cell base's settings and seven of its
 own (`compact/config.mk`), its own floorplan script
 (`compact/floorplan.tcl`), fill rules and Activ fill, and has no
 `[frozen]` table. The metal ECO of release 1.5 now takes each spare by
