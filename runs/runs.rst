@@ -60,6 +60,7 @@ r43  ERASED flag, spares by place   GDS          +0.962    0.000    +0.087 0    
 r44  compact floorplan, trial 2     global route +0.736    0.000    +0.101 3        n/a   449,245      routes clean, trial 1 not run
 r45  compact, recorded sign-off     GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, 1.595 mm2
 r46  release run, ERASED change     GDS          +0.962    0.000    +0.087 0        0     446,994      SIGNOFF PASS, release
+r47  clean make signoff, all seven  GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, seven configs
 r48  release run, compact           GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, release
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
@@ -79,6 +80,7 @@ to r42 are those of release 1.5, the spare-cell base (r39) and the ECO on
 it (r40), with sign-off's figures; r41 and r42 give the ECO's. Run r43
 repeats the ECO with its spares chosen by place, with sign-off's figures.
 Runs r44 and r45 are those of the compact derivative, r44 with the flow's
-own figures at global route and r45 and r48 with sign-off's, and r46 is
-the release run of the ECO of r43. Hold, overflow and DRC are not measured
+own figures at global route and r45, r47 and r48 with sign-off's, and
+r46 is the release run of the ECO of r43. Run r47 signed off all seven
+configurations and gives the derivative's figures. Hold, overflow and DRC are not measured
 before the tree and the router.

@@ -46,6 +46,22 @@ starting utilization is 71.1% with the macros and scan flops counted, and
 the cells fill 55.9% of the rows outside the halos, against 52.9% and
 32.6% in the base.
 
+Release 1.6 is commit fbeca03. One `make signoff` from a fresh clone of
+it, with an empty build folder and home, rebuilt all seven configurations
+and gave SIGNOFF PASS for `signoff/rre.toml`, `signoff/rre_eco1.toml`,
+`signoff/rre_133.toml`, `signoff/rre_lp.toml`, `signoff/rre_spare.toml`,
+`signoff/rre_eco2.toml` and `signoff/rre_compact.toml`. Every own script
+passed on the seven layouts (150 PASS lines, no FAIL), with the clock slew
+of releases 1.1 and 1.2 open at its listed figures (run r47, 113 minutes,
+three configurations at a time). The clone lay outside the folder that
+holds the lock, so that run gave the lock check as not applicable, and
+`signoff lock` passed in the working checkout. Releases 1.1 to 1.4 and
+the base came out byte-identical to run r41 in their DEFs and netlists,
+and the ECO and the derivative to runs r43 and r45. The release runs
+`signoff run signoff/rre_compact.toml --release` and `signoff run
+signoff/rre_eco2.toml --release` gave SIGNOFF PASS with nothing open (runs
+r48 and r46).
+
 The table gives the targets against the measured figures of the base, the
 ECO with spares by place and the derivative. The base's figures come from
 run r39 (commit 9b4221d), the ECO's from run r43 (commit c3b8ece) and the
@@ -528,7 +544,8 @@ where NAME is one of `rre`, `eco1`, `g133`, `lp`, `spare`, `eco2` and
 is printed as it ends. The target then fails with the names of the
 configurations that failed. `make signoff-branch-NAME` repeats one
 configuration's second part after `make signoff-layouts`. The clean run of
-release 1.6 is run r47.
+release 1.6 (run r47) took 113 minutes: 17 for the first part and 96 for
+the second.
 
 The build folder `build/` should be a link to a folder outside the
 checkout, such as one under `/var/cache`. Single steps are `make synth`,
