@@ -233,11 +233,11 @@ r42 (the release run of the ECO).
 
 ### Open items of release 1.5
 
-- The ECO takes all nine cells from cluster c09, the one with the least
-  wire to all the drivers, about 700 um from the detector's code register
-  and past the plan's 320 um reach. Sign-off's slack still holds, but the
-  reliability flops now drive 0.16 pF at 1.0 ns of slew and their paths
-  lose up to 0.66 ns, and the read path through the new multiplexer has
+- The ECO took all nine cells from cluster c09 (fixed in release 1.6,
+  run r43), the one with the least wire to all the drivers, about 700 um
+  from the detector's code register and past the plan's 320 um reach.
+  Sign-off's slack still held, but the reliability flops drove 0.16 pF at
+  1.0 ns of slew and their paths lost up to 0.66 ns, and the read path through the new multiplexer has
   +1.283 ns against +1.905 ns on the base (review row M1). Cluster c11,
   within 80 um of those flops, would have kept the wires short.
 - The router moved one neighbouring net (`_10919_`) beside the change, so
