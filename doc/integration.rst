@@ -573,12 +573,15 @@ functional clocks. ``ring_rst_n`` must stay low for at least 3 ``ring_clk``
 periods (150 ns).
 
 A core reset alone returns the core domain to idle. ``seq_busy`` is high
-until the reset has been released inside the block, capture writes again only
-from a pair with ``cap_first``, and the ring refuses updates with
-REFUSED_RESET while it sees the core in reset. A ring reset alone returns the
-ring segment to idle and ignores updates for two ``ring_clk`` edges after
-``ring_rst_n`` rises. After either reset alone the first ring update is
-refused until the ring sees the core out of reset with no acknowledge left.
+while ``core_rst_n`` is low and falls at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises, and a ``seq_start`` in the cycle
+between the second and the third edge is refused with START_REFUSED.
+Capture writes again only from a pair with ``cap_first``, and the ring
+refuses updates with REFUSED_RESET while it sees the core in reset. A ring
+reset alone returns the ring segment to idle and ignores updates for two
+``ring_clk`` edges after ``ring_rst_n`` rises. After either reset alone the
+first ring update is refused until the ring sees the core out of reset with
+no acknowledge left.
 A register transfer that a reset cuts either completes with its own command
 and data or has no effect. The SRAM contents survive every reset, and a core
 reset clears the records' complete flags.

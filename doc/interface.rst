@@ -85,9 +85,9 @@ complete.
 is taken when ``seq_busy`` is low and the window is valid: ``seq_window_len`` is 1 to 4,096 and ``seq_window_first``
 plus ``seq_window_len`` is at most 4,096. The window inputs and
 ``seq_passes`` are sampled in that cycle. A ``seq_start`` while ``seq_busy``
-is high is refused and sets START_REFUSED (not while the core is in reset). A
-``seq_start`` with an invalid window is refused and sets WINDOW_REFUSED. A
-refused ``seq_start`` has no other effect.
+is high is refused and sets START_REFUSED alone, whatever its window (not
+while the core is in reset). A ``seq_start`` with an invalid window is
+refused and sets WINDOW_REFUSED. A refused ``seq_start`` has no other effect.
 
 3.2 Passes, done and busy
 -------------------------
@@ -95,13 +95,17 @@ refused ``seq_start`` has no other effect.
 The retry runs seq_passes + 1 passes over the window (plan, section 9). The
 last pass writes ceil(seq_window_len / 8) words to the output record, and
 ``seq_done`` pulses for one cycle after the last word is written.
-``seq_busy`` is high while the core is in reset and until its reset has been
-released, and from the cycle after ``seq_start`` is taken until the cycle
-after the last word has been accepted on the stream. The first slot of a
+``seq_busy`` is high from the cycle after ``seq_start`` is taken through the
+cycle in which the last word is accepted on the stream, and low from the
+next cycle. It is also high while ``core_rst_n`` is low, and it falls at the
+third rising edge of ``core_clk`` after ``core_rst_n`` rises. A
+``seq_start`` in the cycle between the second and the third edge is refused
+with START_REFUSED, and an earlier one has no effect. The first slot of a
 retry comes four cycles after the cycle in which ``seq_start`` is taken, and
-each later pass starts 15 cycles after the previous pass's last slot. When
-``seq_window_first`` modulo 8 is 7, the neighbor reads start in the
-window's second word and each pass starts one cycle later. The throughput figure is the
+the first slot of each later pass comes 16 cycles after the last slot of the
+pass before. When ``seq_window_first`` modulo 8 is 7, the neighbor reads
+start in the window's second word and the first slot of every pass comes
+one cycle later. The throughput figure is the
 number of cycles from the cycle in which ``seq_start`` is taken to the cycle
 of ``seq_done``, divided by the number of passes. It is at most 4,200.
 
@@ -170,8 +174,20 @@ register and raises the acknowledge. The ring synchronizes the acknowledge,
 takes the read data, drops the request, and is idle once the acknowledge has
 fallen. An update is refused and flagged while a transfer is in progress or
 while the ring sees the core in reset. If the ring sees the core go into
-reset during a transfer, it drops the request and sets REFUSED_RESET. A
-transfer takes about 3 ring periods plus 3 core cycles.
+reset during a transfer, it drops the request and sets REFUSED_RESET.
+
+The request rises at the ``ring_clk`` edge that takes the update, edge 0.
+The core's two-flop synchronizer and the acknowledge flop take three
+``core_clk`` edges, so the acknowledge rises before edge 1 whenever a
+``ring_clk`` period is longer than three ``core_clk`` periods, as at the
+functional clocks (50 ns against 8.47 ns, or 7.5 ns in the 133 MHz grade).
+The ring's two-flop synchronizer shows the acknowledge from edge 2, and the
+request falls at edge 3. The fall takes the same path, so the acknowledge
+falls before edge 4 and the ring sees it low from edge 5. A ``ring_capture``
+at edges 1 to 5 therefore reports the transfer in progress, and an update at
+edges 1 to 5 is refused with REFUSED_BUSY. An update at edge 6 or later is
+taken. The data of a read and READ_VALID are in a frame captured at edge 4
+or later.
 
 The holding registers have no reset and change only when a new transfer
 starts, so a reset of either domain in any cycle of a transfer leaves the
@@ -189,8 +205,8 @@ edge of a ``ring_capture`` is kept for the next frame.
 Registers are 16 bits wide at 7-bit addresses. A write to a configuration
 register while ``seq_busy`` is high is refused and sets CFG_REFUSED, so the
 configuration is fixed for a whole retry. STATUS can be written at any time.
-Unlisted addresses read 0 and ignore writes. Reset values are those of the
-table.
+Unlisted addresses read 0 and ignore writes. Bits outside the listed fields
+read 0 and ignore writes. Reset values are those of the table.
 
 ========= =========== ======= ======= ====================================================
 Address   Name        Access  Reset   Fields
@@ -227,18 +243,23 @@ rounds to no step while -2 still steps, so t0 would drift down).
 6.1 STATUS
 ----------
 
-============ =============== =================================================
-Bit          Name            Set by
-============ =============== =================================================
-0            CFG_REFUSED     a configuration write while busy
-1            START_REFUSED   ``seq_start`` while busy
-2            WINDOW_REFUSED  ``seq_start`` with an invalid window
-3            CAP_REFUSED     a capture pair while capture is closed
-4            CAP_LOST_FIRST  a pair without ``cap_first`` outside a read
-5            ERASED          a bit of the written pass with code 0 (plan, section 17)
-11:8         COMPLETE        record complete, bit 8 + record number
-12           RUNNING         a retry is running
-============ =============== =================================================
+The table gives each STATUS bit, what sets it and when. A bit that sets in a
+cycle reads 1 from the next cycle.
+
+====== =============== ============================================ ===============================================
+Bit    Name            Set by                                       Cycle
+====== =============== ============================================ ===============================================
+0      CFG_REFUSED     a configuration write while busy             sets in the cycle in which the write executes
+1      START_REFUSED   ``seq_start`` while busy                     sets in the cycle after the ``seq_start``
+2      WINDOW_REFUSED  ``seq_start`` with an invalid window         sets in the cycle after the ``seq_start``
+3      CAP_REFUSED     a capture pair while capture is closed       sets in the cycle after the pair
+4      CAP_LOST_FIRST  a pair without ``cap_first`` outside a read  sets in the cycle after the pair
+5      ERASED          a bit of the written pass with code 0        sets in the cycle in which the bit is released
+                                                                    (plan, section 17.2)
+11:8   COMPLETE        record complete, bit 8 + record number       sets in the cycle after the read's last pair
+12     RUNNING         a retry is running                           1 from the cycle after ``seq_start`` is taken
+                                                                    through the cycle after ``seq_done``
+====== =============== ============================================ ===============================================
 
 Writing 1 to a sticky bit clears it. A flag that sets in the cycle of its
 clearing write stays set.
@@ -256,7 +277,11 @@ capture pair in the cycle of a taken   refused, CAP_REFUSED; pairs of earlier cy
 capture of any record during a retry   refused, CAP_REFUSED, the read in progress ends
 first pair after capture reopens       written only with ``cap_first``, else CAP_LOST_FIRST
 output write against a drain read      the write wins, the read waits one cycle
-ring write during a retry              refused, CFG_REFUSED (STATUS writes are taken)
+configuration write while busy         refused, CFG_REFUSED (addresses 0x02 to 0x0A). STATUS
+                                       writes are taken, and writes to other addresses are
+                                       ignored without a flag.
+configuration write and ``seq_start``  a write executed in the cycle of a taken ``seq_start``
+                                       is taken, and the retry uses the new value
 ring update while the core is in reset refused, REFUSED_RESET in the status frame
 ring update during a transfer          refused, REFUSED_BUSY
 ``seq_start`` while busy               refused, START_REFUSED

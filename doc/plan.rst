@@ -329,9 +329,9 @@ every 33 updates, which gives at most 63 skips and 62 stalls in a pass
 (section 9.2).
 
 At the start of pass 1 PH takes PHASE_INIT and the pending flags clear. A
-later pass starts from the timing that pass 1 kept (section 5.7). The
-integral I is set to 0 when a retry starts and carries from pass to pass
-unless timing was kept.
+later pass starts from the timing that pass 1 kept (section 5.7). I is 0 at
+the start of every pass, except a later pass that starts on a kept line
+(section 5.7), which starts it at KS.
 
 5.6 Lock range
 --------------
@@ -577,7 +577,8 @@ to 0 at the start of every pass.
 Survivors are 16 bits deep. Step k is the k-th valid y of a pass (from 0).
 After step k's ACS, the best state of the updated metrics (same rule) gives
 the bit of step k - 15 from bit 15 of its survivor. Bit n of the pass is
-released after step n + 15, so a pass needs window length + 15 steps.
+released in cycle 11 of the slot of step n + 15, so a pass needs window
+length + 15 steps.
 
 The reliability of bit n uses its own step's metrics. With M1 and M0 the
 lowest PM' after step n among states whose newest bit is 1 and 0,
@@ -616,8 +617,8 @@ detected bits, in seq_passes + 1 passes. Every pass starts with the window's
 first sample, sets the canceller delay lines, the
 interpolator window (with its past-end flags and update vectors) and the
 equalizer window to 0, clears the path metrics and survivors, and loads PH
-and the slip flags as section 5.7 gives. Coefficients carry over, and so
-does the integral unless pass 1 kept its timing. Because the delay lines start at
+and the slip flags as section 5.7 gives, and I as section 5.5 gives.
+Coefficients carry over. Because the delay lines start at
 0 and the neighbor reads run one sample ahead, the neighbor sample at the
 window's first index is never read. Every canceller tap and update-vector
 entry whose neighbor index is at or below seq_window_first is 0, in every
@@ -654,8 +655,9 @@ bit take samples past the window. A window that ends within 15 samples of
 the record's end (seq_window_first + seq_window_len above 4,081) therefore
 reads past the record unless its pass stalls more often than it skips by
 at least the difference. A slot for a sample index above
-4,095 carries 0 in all four records and sets its past-end flag, and so does
-the neighbor sample that the slot of target sample 4,095 brings. Every bit
+4,095 carries 0 in all four records and sets its past-end flag. The
+neighbor samples that the slot of target sample 4,095 brings are 0 too, and
+that slot's past-end flag stays clear. Every bit
 whose step's y has that flag on its newest sample is an erasure. Record
 reads stop after word 511, so no address wraps to word 0.
 
