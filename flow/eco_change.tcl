@@ -73,11 +73,100 @@ proc tree_nets {root} {
   return $nets
 }
 
+# Clock leaves of the registers that an input port reaches through buffers
+# alone. Their hold from the port has no logic to spare, so the ECO adds no
+# load to these leaves or to the nets that drive them.
+proc port_leaves {} {
+  set leaves {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [loads_of [lindex $nets $index]] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+          set clock [[$inst findITerm CLK] getNet]
+          if {$clock ne "NULL"} {
+            dict set leaves $clock 1
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc drives_port_leaf {net} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [dict exists $::port_leaves [[$inst findITerm X] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A new leaf where every leaf is full: a copy of the nearest full leaf's
+# buffer on the same parent net, set at the new cell, so that its flops see
+# about the arrival of that leaf's flops. The parent must have room under
+# the fanout limit.
+proc grow_leaf {nets_name pin inst} {
+  upvar $nets_name nets
+  set best ""
+  foreach net $nets {
+    set loads [loads_of $net]
+    if {[llength $loads] < 8} {
+      continue
+    }
+    set sinks 0
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] eq $pin && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        incr sinks
+      }
+    }
+    set driver [driver_of $net]
+    if {$sinks == 0 || $driver eq "" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [loads_of $parent]] >= 8 || [drives_port_leaf $parent]} {
+      continue
+    }
+    set score [distance [centre [$driver getInst]] [centre $inst]]
+    if {$best eq "" || $score < $best_score} {
+      set best       [$driver getInst]
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf with room for [$inst getName]/$pin, and no full leaf whose parent has room"
+  }
+  set name eco1_leaf_[llength $::grown_leaves]
+  set buffer [odb::dbInst_create $::block [$best getMaster] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType [[[$best findITerm X] getNet] getSigType]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setOrient R0
+  $buffer setPlacementStatus PLACED
+  lappend ::grown_leaves $buffer
+  dict set ::grown_nets $net 1
+  lappend nets $net
+  return $net
+}
+
 # The leaf of a tree nearest a cell that still has room under the fanout
-# limit. A leaf must drive flops, since clock gates have a CLK pin too and
-# hang on the trunk. Every new flop is counted on its leaf at once. Given
-# the leaves' clock arrivals, the latest leaf within 100 um is taken.
-proc nearest_leaf {nets pin inst {arrivals {}}} {
+# limit, or a new one. A leaf must drive flops, since clock gates have a
+# CLK pin too and hang on the trunk. Every new flop is counted on its leaf
+# at once. Given the leaves' clock arrivals, the latest leaf within 100 um
+# is taken.
+proc nearest_leaf {nets_name pin inst {arrivals {}}} {
+  upvar $nets_name nets
   set best ""
   set candidates {}
   foreach net $nets {
@@ -88,7 +177,8 @@ proc nearest_leaf {nets pin inst {arrivals {}}} {
         incr sinks
       }
     }
-    if {$sinks == 0 || [llength $loads] >= 8} {
+    if {($sinks == 0 && ![dict exists $::grown_nets $net]) || [llength $loads] >= 8 ||
+        [dict exists $::port_leaves $net]} {
       continue
     }
     set score [distance [centre [[driver_of $net] getInst]] [centre $inst]]
@@ -101,7 +191,7 @@ proc nearest_leaf {nets pin inst {arrivals {}}} {
     }
   }
   if {$best eq ""} {
-    error "no leaf with room for [$inst getName]/$pin"
+    return [grow_leaf nets $pin $inst]
   }
   if {[llength $candidates] > 0} {
     return [lindex [lsort -real -decreasing -index 0 $candidates] 0 1]
@@ -595,6 +685,9 @@ if {$step eq "place"} {
   # Clock from the nearest leaf of the core_clk tree ahead of the gates, and
   # reset and scan enable from the nearest leaves of their buffer trees.
   source $::env(ECO_CONES)
+  set ::grown_leaves {}
+  set ::grown_nets   {}
+  set ::port_leaves  [port_leaves]
   set clock_leaves  [tree_nets [[$block findBTerm core_clk] getNet]]
 
   # The ungated leaves come early, about 0.18 ns before the gated registers
@@ -625,10 +718,20 @@ if {$step eq "place"} {
       dict set reset_leaves $reset [tree_nets $net]
     }
     set inst [$block findInst $name]
-    [$inst findITerm CLK]     connect [nearest_leaf $clock_leaves CLK $inst $clock_arrivals]
-    [$inst findITerm SCE]     connect [nearest_leaf $enable_leaves SCE $inst]
-    [$inst findITerm RESET_B] connect [nearest_leaf [dict get $reset_leaves $reset] RESET_B $inst]
+    set leaves [dict get $reset_leaves $reset]
+    [$inst findITerm CLK]     connect [nearest_leaf clock_leaves CLK $inst $clock_arrivals]
+    [$inst findITerm SCE]     connect [nearest_leaf enable_leaves SCE $inst]
+    [$inst findITerm RESET_B] connect [nearest_leaf leaves RESET_B $inst]
+    dict set reset_leaves $reset $leaves
   }
+
+  # New leaves are placed with the new cells
+  set new_cells [concat $new_cells $::grown_leaves]
+  set out [open $::env(REPORTS_DIR)/eco_leaves.rpt w]
+  foreach buffer $::grown_leaves {
+    puts $out "[$buffer getName] [[$buffer getMaster] getName] [[[$buffer findITerm X] getNet] getSigType]"
+  }
+  close $out
 
   # The new flops form one stretch, nearest first, spliced into the core_clk
   # chain at the flop nearest to them. Chain 0 is the ring_clk chain.
@@ -742,6 +845,7 @@ if {$step eq "place"} {
     [format "%-30s %8.3f ns" "shift hold WNS fast" $shift_hold] \
     [format "%-30s %8d" "cells placed" [llength $new_cells]] \
     [format "%-30s %8d" "cells added by repair" [llength $repair_cells]] \
+    [format "%-30s %8d" "leaf buffers added" [llength $::grown_leaves]] \
     [format "%-30s %8d" "decap and fill removed" $removed] \
     [format "%-30s %8.0f um" "radius of the room" [expr {$radius / $dbu}]] \
     [format "%-30s %8d" "placed outside it" $outside] \

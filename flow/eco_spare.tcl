@@ -168,7 +168,19 @@ proc output_net {inst} {
   return "NULL"
 }
 
+# Synthesis may drive the select of some bits from a copy of its inverter,
+# so each read input is keyed by what drives it, an inverter by its input,
+# and the copy with the fewest loads is taken.
+proc read_key {net} {
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match {sg13g2_inv_*} [[[$driver getInst] getMaster] getName]]} {
+    return "inverse of [[source_net [[[$driver getInst] findITerm A] getNet]] getName]"
+  }
+  return [$net getName]
+}
+
 set read_cones {}
+set read_copies {}
 foreach k {0 2 3 4} {
   set flop       [lindex $sticky $k]
   set next_state [[$flop findITerm D] getNet]
@@ -181,13 +193,29 @@ foreach k {0 2 3 4} {
     }
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL" && $input ne $iterm} {
-        lappend others [source_net [$input getNet]]
+        set net [source_net [$input getNet]]
+        set key [read_key $net]
+        lappend others $key
+        if {![dict exists $read_copies $key] || $net ni [dict get $read_copies $key]} {
+          dict lappend read_copies $key $net
+        }
       }
     }
   }
   lappend read_cones [lsort -unique $others]
 }
-set read_select [only_net [intersect $read_cones] "STATUS read select"]
+set read_keys [intersect $read_cones]
+if {[llength $read_keys] != 1} {
+  error "expected one STATUS read select, found [llength $read_keys]: $read_keys"
+}
+set read_select ""
+foreach net [dict get $read_copies [lindex $read_keys 0]] {
+  set loads [llength [all_loads $net]]
+  if {$read_select eq "" || $loads < $fewest} {
+    set read_select $net
+    set fewest      $loads
+  }
+}
 
 set holding   [only_inst {u_ring.core_read_data\[5\]$*} D]
 set read_data [[$holding findITerm D] getNet]
@@ -387,6 +415,23 @@ proc change_wire {chosen} {
   return $wire
 }
 
+# Wire of the change, with 10 mm more for each pin outside the change that
+# lies beyond the spare reach of its gate, so that the search keeps every
+# pin within reach wherever some choice can
+proc change_cost {chosen} {
+  set cost  [change_wire $chosen]
+  set reach [expr {round($::env(ECO_SPARE_REACH) * $::dbu)}]
+  dict for {role inst} $chosen {
+    set here [dict get $::place $inst]
+    foreach pin [dict get $::outside $role] {
+      if {[distance $here [lindex $pin 1]] > $reach} {
+        incr cost [expr {10000 * $::dbu}]
+      }
+    }
+  }
+  return $cost
+}
+
 # The gates of a group moved onto free spares of one cluster, or nothing
 # where the cluster holds too few
 proc place_in {cluster roles chosen} {
@@ -426,19 +471,19 @@ proc clusters_from {seed} {
 }
 
 # Each pass moves each group in turn to the cluster that gives the change
-# the least wire. A group stays where a move saves nothing, so the wire
+# the least cost. A group stays where a move saves nothing, so the cost
 # shrinks with every move and the passes end.
 proc settle {chosen} {
   for {set pass 1} {$pass <= 50} {incr pass} {
     set moved 0
     dict for {group roles} $::groups {
       set best      $chosen
-      set best_wire [change_wire $chosen]
+      set best_cost [change_cost $chosen]
       foreach cluster [lsort [dict keys $::free]] {
         set trial [place_in $cluster $roles $chosen]
-        if {$trial ne "" && [change_wire $trial] < $best_wire} {
+        if {$trial ne "" && [change_cost $trial] < $best_cost} {
           set best      $trial
-          set best_wire [change_wire $trial]
+          set best_cost [change_cost $trial]
         }
       }
       if {$best ne $chosen} {
@@ -456,7 +501,7 @@ proc settle {chosen} {
 # A single pass of moves stops where a chain of gates would have to move
 # together, so the search starts from the whole change in each cluster in
 # turn, spilling into the nearest clusters where one holds too few, and
-# keeps the end with the least wire.
+# keeps the end with the least cost.
 set chosen ""
 foreach seed [lsort [dict keys $free]] {
   set start {}
@@ -474,7 +519,7 @@ foreach seed [lsort [dict keys $free]] {
     set start $placed
   }
   set end [settle $start]
-  if {$chosen eq "" || [change_wire $end] < [change_wire $chosen]} {
+  if {$chosen eq "" || [change_cost $end] < [change_cost $chosen]} {
     set chosen $end
   }
 }

@@ -8,7 +8,9 @@
 
 The ECO adds registers and replaces the release cells that fed only the
 changed registers' inputs. Both are listed under except: the new registers
-by their names without bit and cell suffix, the replaced cells by name,
+by their names without bit and cell suffix, the leaf buffers that the ECO
+adds to the clock, reset and scan enable trees where every leaf is full by
+their common prefix, the replaced cells by name,
 since their names are generic and a pattern would also cover logic that the
 ECO left alone. The file is committed with the layout that it describes.
 --check fails (exit 1) if the committed file differs from what the reports
@@ -29,7 +31,7 @@ HEADER = """\
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds {registers} registers ({names}) as new core_clk sinks, and replaces the {swept} release cells that fed only the changed registers' inputs by the new cones"
+reason = "the ECO adds {registers} registers ({names}) as new core_clk sinks, {leaves} leaf buffers (eco1_leaf_*) beside full leaves of the clock, reset and scan enable trees to drive them, and replaces the {swept} release cells that fed only the changed registers' inputs by the new cones"
 """
 
 
@@ -56,12 +58,17 @@ def main():
     swept_file = os.path.join(arguments.reports, "eco_swept.rpt")
     registers, count = new_registers(points)
     swept = [line.strip() for line in open(swept_file) if line.strip()]
+    leaves_file = os.path.join(arguments.reports, "eco_leaves.rpt")
+    if not os.path.exists(leaves_file):
+        print("error: no %s" % leaves_file)
+        return 1
+    leaves = [line.split()[0] for line in open(leaves_file) if line.strip()]
     if not registers or not swept:
         print("error: no new registers or no replaced cells in %s" % arguments.reports)
         return 1
 
-    entries = ["%s*" % name for name in registers] + swept
-    lines = [HEADER.format(registers=count, swept=len(swept),
+    entries = ["%s*" % name for name in registers] + (["eco1_leaf_*"] if leaves else []) + swept
+    lines = [HEADER.format(registers=count, swept=len(swept), leaves=len(leaves),
                            names=", ".join(name.split(".")[-1] for name in registers))]
     lines.append("except = [\n")
     for first in range(0, len(entries), 6):

@@ -102,17 +102,19 @@ built     = "build/eco/views/rre_fast.lib"
 figure = "bench_max_framing_shifts"
 max    = 0
 
-# The patch's cones hold 2,780 cells and 91 registers, the equalizer row
-# that is rebuilt included, and repair may add about 15% to them. 1,029
-# release cells fed only the changed inputs. No release cell moves or
-# changes size. Rerouted are the nets of the added cells (3,300 at most)
-# and of the removed ones (1,029), about 300 nets that gain or lose pins
-# (the cones' 128 input nets, 72 rewired inputs, the clock, reset and scan
-# enable leaves of the new flops and the scan splice), and about 500
-# neighbours that the router moves on the way.
+# The patch's cones hold 4,028 cells and 217 registers, the equalizer row
+# that is rebuilt included, and 15 leaf buffers drive the new registers
+# where every leaf of the clock, reset and scan enable trees is full.
+# Repair may add about 20% to them, which gives 5,100. 1,029 release cells
+# fed only the changed inputs. No release cell moves or changes size.
+# Rerouted are the nets of the added cells (5,100 at most) and of the
+# removed ones (1,029), about 300 nets that gain or lose pins (the cones'
+# input nets, 72 rewired inputs, the clock, reset and scan enable leaves of
+# the new flops and the scan splice), and about 500 neighbours that the
+# router moves on the way.
 [[goal]]
 figure = "cells_added"
-max    = 3300
+max    = 5100
 
 [[goal]]
 figure = "cells_removed"
@@ -128,4 +130,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5200
+max    = 7000
