@@ -18,11 +18,23 @@ was not, at sixteen phases and five offsets. The sweep 'short' runs
 windows of 300, 500, 700 and 1,000 bits, aligned over the second half of
 the window. --expect N fails (exit 1) unless exactly N retries change their
 framing.
+
+The sweep 'random' runs seeds 8000 to 10919, each with an offset drawn
+uniformly within -1/286 to +1/286, one of sixteen phases and a window of
+753 to 4,096 bits at a random place, and frames each pass block by block:
+every block of 128 outputs (the last one of 32 or more) takes the offset
+from output to channel bit index with the fewest errors. A pass that holds
+its framing keeps one offset, since its slips give one output for each
+channel bit. A retry counts as changed when a later pass takes another
+offset than pass 1 in a block where pass 1 is at the offset of its last
+block, and by kind: pass 1 holds one offset over the window, or slips
+itself. --expect then counts the retries changed where pass 1 holds.
 """
 
 import argparse
 import importlib
 import os
+import random
 import sys
 from multiprocessing import Pool
 
@@ -30,6 +42,14 @@ LOCK_FROM  = 1024
 END_MARGIN = 64
 ALIGN_SPAN = 64
 PASSES     = 4
+
+# Block framing of the random sweep
+BLOCK          = 128
+BLOCK_SHORTEST = 32
+BLOCK_SEARCH   = 16
+RANDOM_SEEDS   = range(8000, 10920)
+RANDOM_WINDOWS = (753, 4096)
+RANDOM_PHASES  = 16
 
 SWEEPS = {
     "design": ((4096,), (-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)), (101, 102, 103)),
@@ -86,15 +106,101 @@ def run_one(job):
     return length, offset, phase, seed, passes
 
 
+def random_job(seed):
+    draw = random.Random(seed)
+    offset = draw.uniform(-1 / 286, 1 / 286)
+    phase = draw.randrange(RANDOM_PHASES) / RANDOM_PHASES
+    length = draw.randint(*RANDOM_WINDOWS)
+    first = draw.randint(0, 4096 - length)
+    return seed, offset, phase, first, length
+
+
+def block_offsets(bits, reads, first, usable):
+    """Offset, errors and size of each block, the offset nearest the block
+    before on a tie."""
+    truth = reads["bits"]
+    estimate = int(reads["times"][first]) - 5
+    frames = []
+    previous = estimate
+    for start in range(0, usable, BLOCK):
+        part = bits[start:min(start + BLOCK, usable)]
+        if len(part) < BLOCK_SHORTEST:
+            break
+        best = None
+        for lag in range(estimate - BLOCK_SEARCH, estimate + BLOCK_SEARCH + 1):
+            if start + lag < 0 or start + lag + len(part) > len(truth):
+                continue
+            errors = sum(1 for index, bit in enumerate(part) if bit != truth[start + lag + index])
+            key = (errors, abs(lag - previous))
+            if best is None or key < best[0]:
+                best = (key, lag)
+        frames.append((best[1], best[0][0], len(part)))
+        previous = best[1]
+    return frames
+
+
+def run_random(job):
+    seed, offset, phase, first, length = job
+    reads = make_reads(gen_cases.nominal(offset=offset, phase=phase), seed)
+    result = model.run_retry(reads["records"], {}, first, length, PASSES - 1, 4)
+    usable = length - END_MARGIN if first + length > 4096 - END_MARGIN else length
+    return job, [(block_offsets(record["bits"], reads, first, usable), record["skips"], record["stalls"])
+                 for record in result["passes"]]
+
+
+def random_sweep(arguments):
+    jobs = [random_job(seed) for seed in RANDOM_SEEDS]
+    with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir,)) as pool:
+        rows = pool.map(run_random, jobs, chunksize=4)
+
+    counts = {"holds": 0, "holds changed": 0, "holds written changed": 0, "slips": 0, "slips changed": 0}
+    errors = [0, 0]
+    print("%-5s %-9s %-6s %-11s %-8s %-24s %s" % ("seed", "offset", "phase", "window", "pass 1",
+                                                 "later offsets", "skips/stalls"))
+    for (seed, offset, phase, first, length), passes in rows:
+        pass_one = [frame[0] for frame in passes[0][0]]
+        held = pass_one[-1]
+        holds = all(lag == held for lag in pass_one)
+        changed = [any(frames[block][0] != held for block in range(len(frames)) if pass_one[block] == held)
+                   for frames, _, _ in passes[1:]]
+        kind = "holds" if holds else "slips"
+        counts[kind] += 1
+        counts[kind + " changed"] += any(changed)
+        if holds:
+            counts["holds written changed"] += changed[-1]
+        errors[0] += sum(frame[1] for frame in passes[-1][0])
+        errors[1] += sum(frame[2] for frame in passes[-1][0])
+        if any(changed):
+            print("%-5d %+.6f %.4f %4d+%-6d %-8s %-24s %s" % (
+                seed, offset, phase, first, length, kind,
+                " ".join("%d-%d" % (min(frame[0] for frame in frames), max(frame[0] for frame in frames))
+                         for frames, _, _ in passes[1:]),
+                " ".join("%d/%d" % (skips, stalls) for _, skips, stalls in passes)))
+
+    print("retries %d: pass 1 holds its offset in %d, changed %d (written pass %d); pass 1 slips in %d, "
+          "changed %d" % (len(rows), counts["holds"], counts["holds changed"], counts["holds written changed"],
+                          counts["slips"], counts["slips changed"]))
+    print("written pass: %d errors at its block offsets in %d bits" % tuple(errors))
+    if arguments.expect is not None:
+        if counts["holds changed"] != arguments.expect:
+            print("FAIL: %d retries changed framing where pass 1 holds, %d expected"
+                  % (counts["holds changed"], arguments.expect))
+            return 1
+        print("PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="framing of later passes")
     parser.add_argument("model_dir")
-    parser.add_argument("--sweep", choices=sorted(SWEEPS), default="design")
+    parser.add_argument("--sweep", choices=sorted(SWEEPS) + ["random"], default="design")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--expect", type=int, help="fail unless exactly N retries change framing")
     arguments = parser.parse_args()
 
     load(arguments.model_dir)
+    if arguments.sweep == "random":
+        return random_sweep(arguments)
     lengths, offsets, phases, seeds = SWEEPS[arguments.sweep]
     jobs = [(length, offset, phase, seed) for length in lengths for offset in offsets
             for phase in phases for seed in seeds]
