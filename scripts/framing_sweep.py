@@ -28,7 +28,9 @@ its framing keeps one offset, since its slips give one output for each
 channel bit. A retry counts as changed when a later pass takes another
 offset than pass 1 in a block where pass 1 is at the offset of its last
 block, and by kind: pass 1 holds one offset over the window, or slips
-itself. --expect then counts the retries changed where pass 1 holds.
+itself. --expect then counts the retries changed where pass 1 holds. The
+sweep 'random_short' does the same with seeds 20000 to 21499 and windows
+of 497 to 1,100 bits, where pass 1's acquisition takes much of the pass.
 """
 
 import argparse
@@ -47,9 +49,11 @@ PASSES     = 4
 BLOCK          = 128
 BLOCK_SHORTEST = 32
 BLOCK_SEARCH   = 16
-RANDOM_SEEDS   = range(8000, 10920)
-RANDOM_WINDOWS = (753, 4096)
 RANDOM_PHASES  = 16
+RANDOM_SWEEPS  = {
+    "random":       (range(8000, 10920), (753, 4096)),
+    "random_short": (range(20000, 21500), (497, 1100)),
+}
 
 SWEEPS = {
     "design": ((4096,), (-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)), (101, 102, 103)),
@@ -106,11 +110,11 @@ def run_one(job):
     return length, offset, phase, seed, passes
 
 
-def random_job(seed):
+def random_job(seed, windows):
     draw = random.Random(seed)
     offset = draw.uniform(-1 / 286, 1 / 286)
     phase = draw.randrange(RANDOM_PHASES) / RANDOM_PHASES
-    length = draw.randint(*RANDOM_WINDOWS)
+    length = draw.randint(*windows)
     first = draw.randint(0, 4096 - length)
     return seed, offset, phase, first, length
 
@@ -149,7 +153,8 @@ def run_random(job):
 
 
 def random_sweep(arguments):
-    jobs = [random_job(seed) for seed in RANDOM_SEEDS]
+    seeds, windows = RANDOM_SWEEPS[arguments.sweep]
+    jobs = [random_job(seed, windows) for seed in seeds]
     with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir,)) as pool:
         rows = pool.map(run_random, jobs, chunksize=4)
 
@@ -193,13 +198,13 @@ def random_sweep(arguments):
 def main():
     parser = argparse.ArgumentParser(description="framing of later passes")
     parser.add_argument("model_dir")
-    parser.add_argument("--sweep", choices=sorted(SWEEPS) + ["random"], default="design")
+    parser.add_argument("--sweep", choices=sorted(SWEEPS) + sorted(RANDOM_SWEEPS), default="design")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--expect", type=int, help="fail unless exactly N retries change framing")
     arguments = parser.parse_args()
 
     load(arguments.model_dir)
-    if arguments.sweep == "random":
+    if arguments.sweep in RANDOM_SWEEPS:
         return random_sweep(arguments)
     lengths, offsets, phases, seeds = SWEEPS[arguments.sweep]
     jobs = [(length, offset, phase, seed) for length in lengths for offset in offsets
