@@ -191,6 +191,9 @@ fill-timing-annotation-bad:
 SIGNOFF_LOGS    = $(LAYOUT_ROOT)/build/signoff_logs
 SIGNOFF_THREADS = 4
 
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_FLAGS   =
+
 # A sign-off run of the metal ECO on four threads held 9 to 11 GB and
 # reached 14.5 GB in its DRC, so no more than three run at once in the
 # machine's 48 GB.
@@ -258,7 +261,7 @@ $(addprefix signoff-branch-,$(SIGNOFF_CONFIGS)): signoff-branch-%:
 	$(SIGNOFF_MAKE) $(word 1,$(signoff_targets_$*)) > $(SIGNOFF_LOG) 2>&1; \
 	echo "views $$?" >> $(SIGNOFF_STEPS)
 	@if grep -qx "views 0" $(SIGNOFF_STEPS); then \
-	  signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) >> $(SIGNOFF_LOG) 2>&1; \
+	  signoff run $(signoff_config_$*) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) >> $(SIGNOFF_LOG) 2>&1; \
 	  echo "sign-off $$?" >> $(SIGNOFF_STEPS); \
 	fi
 	@if grep -qx "views 0" $(SIGNOFF_STEPS); then \
