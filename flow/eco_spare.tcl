@@ -217,6 +217,62 @@ foreach net [dict get $read_copies [lindex $read_keys 0]] {
   }
 }
 
+# Synthesis may build either select active low. Each is evaluated from the
+# cells' Liberty functions on a STATUS access and on one to address 0x02,
+# and an active-low select is replaced by the input of the inverter that
+# drives it.
+proc net_value {net values} {
+  set name [$net getName]
+  if {[dict exists $values $name]} {
+    return [dict get $values $name]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getInst] findITerm CLK] ne "NULL"} {
+    error "no value given for $name, which a select reads"
+  }
+  set inst [$driver getInst]
+  set lib_pin  [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$driver getMTerm] getName]] 0]
+  set function [get_property $lib_pin function]
+  set expression [string map {* && + ||} $function]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set value [net_value [$iterm getNet] $values]
+      regsub -all "\\m[[$iterm getMTerm] getName]\\M" $expression $value expression
+    }
+  }
+  return [expr "($expression) ? 1 : 0"]
+}
+
+proc access_values {address write} {
+  set values {}
+  for {set bit 0} {$bit < 7} {incr bit} {
+    dict set values [[pin_net [format {u_ring.command\[%d\]$*} [expr {16 + $bit}]] Q] getName] \
+      [expr {($address >> $bit) & 1}]
+  }
+  dict set values [[pin_net {u_ring.command\[23\]$*} Q] getName] $write
+  dict set values [[pin_net {u_ring.acknowledge$*} Q] getName] 0
+  dict set values [[pin_net {u_ring.u_sync_request.data_out$*} Q] getName] 1
+  return $values
+}
+
+proc active_high {net write what} {
+  set on  [net_value $net [access_values 0x01 $write]]
+  set off [net_value $net [access_values 0x02 $write]]
+  if {$on == 1 && $off == 0} {
+    return $net
+  }
+  set driver [driver_of $net]
+  if {$on == 0 && $off == 1 && $driver ne "" &&
+      [string match {sg13g2_inv_*} [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO: $what [$net getName] is active low, its inverter's input is taken"
+    return [[[$driver getInst] findITerm A] getNet]
+  }
+  error "$what [$net getName] reads $on on a STATUS access and $off on another"
+}
+
+set write_select [active_high $write_select 1 "STATUS write select"]
+set read_select  [active_high $read_select 0 "STATUS read select"]
+
 set holding   [only_inst {u_ring.core_read_data\[5\]$*} D]
 set read_data [[$holding findITerm D] getNet]
 
