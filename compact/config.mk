@@ -61,3 +61,7 @@ export PLACE_DENSITY = 0.68
 # MxFil.a1.
 export METAL_FILL_RULES = $(LAYOUT_ROOT)/compact/metal_fill.json
 export METAL_FILL_EDGE  = 1.0
+
+# Clock gate outputs buffered where over the repair's slew, then the tree
+# script (compact/clock_tree.tcl)
+export POST_CTS_TCL = $(LAYOUT_ROOT)/compact/clock_tree.tcl

@@ -15,7 +15,7 @@ G133_CHECKS  := $(LAYOUT_ROOT)/$(G133_DIR)/checks
 
 # The grade's netlist fills release 1.2's outline to 54.2% at the first
 # placement, against the 53% that sized it.
-G133_START_UTILIZATION := 54.2
+G133_START_UTILIZATION := 55.1
 
 # Every layout, view and check target of flow.mk and views.mk runs on the
 # grade's netlist, settings, period and folders.
