@@ -110,8 +110,9 @@ max    = 0
 # Rerouted are the nets of the added cells (5,100 at most) and of the
 # removed ones (1,029), about 300 nets that gain or lose pins (the cones'
 # input nets, 72 rewired inputs, the clock, reset and scan enable leaves of
-# the new flops and the scan splice), and about 500 neighbours that the
-# router moves on the way.
+# the new flops and the scan splice), and the neighbours that the router
+# moves on the way: about 500 for release 1.2's 2,780 cells, so about
+# 1,200 for these, 7,600 in all.
 [[goal]]
 figure = "cells_added"
 max    = 5100
@@ -130,4 +131,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 7000
+max    = 7600
