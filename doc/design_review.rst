@@ -38,7 +38,10 @@ by the router (M7). The compact derivative's floorplan was reviewed before
 its first placement by a reviewer with no part in it, given the
 requirements, datasheet section 18 with the sections it builds on, the
 floorplan scripts and settings and the floorplan database, who hunted the
-faults of a denser floorplan (C1 to C8). The table
+faults of a denser floorplan (C1 to C8). The framing repair, which fits
+pass 1's line over blocks that grow with the pass and keeps the later of
+two straight lines, was reviewed by a reviewer with no part in it, given
+only the requirements and the datasheet, who reported K1 to K8. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -320,9 +323,10 @@ the test or run that covers it.
        line one to two samples off any framing of pass 1 and a held step
        of 5 where 57 is needed.
      - high
-     - Three blocks of 128 updates, and the line through the outer means
-       is kept only where the middle mean lies within a quarter sample of
-       it. Otherwise every later pass restarts as pass 1 (plan 5.7).
+     - Three blocks, and the line through the outer means is kept only
+       where the middle mean lies within an eighth of a sample of it (K2).
+       Otherwise every later pass restarts as pass 1 (plan 5.7). The
+       blocks now grow with the pass (K1).
      - Cases ``keep_bent`` (bend 557,353, nothing kept) and ``keep_high``
        (bend 519,338, kept) in run ``full_m128``.
    * - T2
@@ -785,3 +789,67 @@ the test or run that covers it.
      - low
      - Both comments corrected.
      - None needed.
+   * - K1
+     - The rest of the datasheet still gave the fit of release 1.2: widths
+       of 5, 19, 25, 26 and 28 bits in 3.2, one sums gate that closes at
+       update 511 in 15.2. With those widths a full window locked at
+       -1/286 (L 1,024) keeps a step of -9 and a line of 26,604 where
+       -57 and 2,028 are right.
+     - high
+     - Datasheet 3.2 gives 7, 21, 31, 32, 33 and 37 bits, and 15.2 the
+       three gates of the repair's low-power form. The RTL has those
+       widths.
+     - Runs ``workload`` and the framing runs at L 1,024 and 512 match the
+       model word for word (run r50).
+   * - K2
+     - A bend of 4096 L puts the middle mean an eighth of a sample off the
+       line through the outer two, not a quarter: a middle block 2,048
+       off at L 128 gives a bend of 524,288.
+     - medium
+     - Datasheet 5.7 says an eighth. The limit itself is release 1.2's.
+     - Cases ``keep_high`` and ``keep_bent``, bends just inside and just
+       outside the limit.
+   * - K3
+     - Datasheet 5.7 promised exceptions that its sweeps count but gave no
+       figures, and 5.6 said that 5.7 removes the framing changes.
+     - medium
+     - Datasheet 5.7 gives the sweep table, and 5.6 says that 5.7 reduces
+       them to the retries counted there.
+     - Run record r49.
+   * - K4
+     - KL is the line at u = -1/2, half an update before the phase that
+       starts the pass, so a later pass starts up to 64 units (1/256 of a
+       sample) off the line.
+     - low
+     - None. Datasheet 5.7 names the point, and the offset is far below
+       the framing margin of half a sample.
+     - The framing sweeps of run r49.
+   * - K5
+     - KS saturates at 8,191, so a slope of 127.5 or more a step keeps a
+       step of 127, not the slope rounded half up.
+     - low
+     - Datasheet 5.7 states the exception.
+     - Open: no case reaches the saturation of KS.
+   * - K6
+     - Datasheet 5.7 forms the sums in the cycle after an update, while
+       12.6 and 14.4 gave a path from the integral into the sums, which
+       needs the sum in the loop cycle.
+     - low
+     - The repair registers the excess phase before it is summed. The
+       paths of 12.6 and 14.4 are those of runs r23 and r30, before it.
+     - Timing of the repaired layouts (run r50).
+   * - K7
+     - Three wordings: the lines were said to be fitted as late as the
+       blocks allow, 5.5 said a later pass starts I at KS where 5.7 holds
+       it, and 5.5 gave 33 slips a pass where a start slip adds one.
+     - low
+     - All three reworded.
+     - Text only.
+   * - K8
+     - No bench run has a window of 625 to 1,008, 1,265 to 2,032 or
+       2,545 to 4,080 bits with two lines at L 128 or 256.
+     - low
+     - None in this release. Three framing runs take two lines at L 512
+       (``frame_settle``, ``frame_slip`` and ``frame_slope``), and the
+       sweeps of run r49 cover every window length.
+     - Open for L 128 and 256 in the bench.

@@ -939,16 +939,15 @@ slack at the fast corner (run r19).
 The RTL of release 1.2 changes the timing unit alone. In release 1.1 every
 pass of a retry restarted the phase at PHASE_INIT, so a later pass could lock
 one sample away from pass 1 and its outputs could be framed one bit earlier
-or later. In release 1.2 pass 1 keeps the straight line that its phase
-follows over updates 128 to 511, and every later pass starts on that line.
-Where pass 1 kept its line (a window of at least 497 bits whose pass 1 runs
-straight over the keep span), output k of every pass comes from the same
-channel bit as output k of pass 1 over that span and as long as pass 1 holds
-its framing. Where nothing is kept, a later pass starts exactly as pass 1
-did. The rule is specified in the "Unzha-RRE read retry engine datasheet",
-section 5.7. The ports, the registers and the protocols of the "Unzha-RRE
-interface definition" are unchanged, and no bench run of r23 framed a later
-pass otherwise than the first.
+or later. From release 1.2 on, pass 1 keeps a straight line that its phase
+follows over blocks late in the pass, and every later pass starts on that
+line, so the written pass is framed as pass 1 was there. Where nothing is
+kept, a later pass starts exactly as pass 1 did. The rule is specified in
+the "Unzha-RRE read retry engine datasheet", section 5.7, and the output
+stream's section of the "Unzha-RRE interface definition" gives what holds.
+The ports, the registers and the protocols of the interface definition are
+unchanged, and no bench run frames a later pass otherwise than the first
+(run r50).
 
 The change was made on the routed and filled layout of release 1.1. The
 table gives what it changed for a top.

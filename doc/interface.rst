@@ -112,10 +112,17 @@ of ``seq_done``, divided by the number of passes. It is at most 4,200.
 4. Output stream
 ================
 
-Word w of the output record holds bits 8w to 8w+7 of the pass. Bit k of
-the written pass comes from the same channel bit as bit k of pass 1 when the
-window is at least 753 bits long (plan, section 5.7). Bit k of the
-word is in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]``
+Word w of the output record holds bits 8w to 8w+7 of the pass. Where pass
+1 keeps its timing (a window of at least 497 bits whose pass 1 follows a
+straight line over the blocks of plan section 5.7), the written pass starts
+on that line, and bit k of the written pass comes from the same channel bit
+as bit k of pass 1 over the line's blocks and wherever pass 1 holds the
+framing that it had there, unless noise makes a pass slip a cycle (plan
+section 5.7 counts how often). A pass 1 that slips a cycle after the line's
+blocks is framed otherwise after that point, and the written pass keeps the
+framing of the line. Where nothing is kept, the written pass acquires as
+pass 1 did, and its framing can differ from pass 1's. Bit k of the word is
+in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]``
 its reliability code, where 0 marks an erasure. Nibbles past the window's
 last bit are 0. Words are streamed in order, from the first word written,
 while the last pass runs. A word is transferred in a cycle in which

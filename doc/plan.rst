@@ -188,12 +188,12 @@ phase register PH                16      1/16384 sample, holds -2048 to 18432
 integral I                       14      saturating at -8192 and 8191
 timing error e_t                 12
 integral sum before saturation   19      I + ((e_t <<< 6) >>> ki), exact at ki 0
-net wraps NW                     5       -4 to 4 by update 511 (section 5.7)
-excess phase XP                  19      16384 NW + PH
-kept sums S1, S2, S3             25      128 values of XP each
-bend S1 - 2 S2 + S3              27
-line 7 S1 - 3 S3                 28      before the shift and saturation
-slope S3 - S1                    26      before the shift and saturation
+net wraps NW                     7       -32 to 32 by update 4,095 (section 5.7)
+excess phase XP                  21      16384 NW + PH
+kept sums S1, S2, S3             31      up to 1,024 values of XP each
+bend S1 - 2 S2 + S3              33
+line 4 S1 - (2j + 1)(S3 - S1)    37      before the shift and saturation
+slope S3 - S1                    32      before the shift and saturation
 kept line KL                     17      -18432 to 34816
 kept integral KS                 14      as I
 ================================ ======= ===========================================
@@ -324,14 +324,16 @@ window one sample later. Because PH and the pending flags load at the end of
 cycle 6, slot s's loop update first affects slot s+7. The step limit of
 1/128 and the 1/4 of hysteresis leave at least 33 loop updates between two
 slips, and at least 128 between two slips the same way. A phase that
-drifts one way therefore slips at most 33 times in a pass of 4,096 outputs. A phase that swings across both thresholds can slip
+drifts one way therefore slips at most 33 times in a pass of 4,096 outputs,
+and a later pass once more at its start (section 5.7). A phase that swings
+across both thresholds can slip
 every 33 updates, which gives at most 63 skips and 62 stalls in a pass
 (section 9.2).
 
 At the start of pass 1 PH takes PHASE_INIT and the pending flags clear. A
 later pass starts from the timing that pass 1 kept (section 5.7). I is 0 at
 the start of every pass, except a later pass that starts on a kept line
-(section 5.7), which starts it at KS.
+(section 5.7), which takes KS and holds it.
 
 5.6 Lock range
 --------------
@@ -391,45 +393,65 @@ PHASE_INIT, a later pass could lock one sample away from the first one, and
 the written pass could be framed one bit earlier or later than pass 1. In
 the reference model of release 1.1, 13 of 72 four-pass retries at -1/286, 0
 and +1/286 (eight starting phases, seeds 101 to 103) changed their framing
-between passes. Section 5.7 removes this.
+between passes. Section 5.7 reduces this to the few retries that its sweeps
+count.
 
 5.7 Timing kept from pass 1
 ---------------------------
 
-Pass 1 of a retry keeps the straight line that its phase follows once it
-has locked, and every later pass starts on that line. A later pass
-therefore needs no acquisition. Where pass 1 has kept its line (a window of
-at least 497 bits whose pass 1 runs straight over the keep span), output k
-of every pass comes from the same channel bit as output k of pass 1 over
-that span and as long as pass 1 holds its framing.
+Pass 1 of a retry keeps a straight line that its phase follows once it has
+locked, and every later pass starts on that line. A later pass therefore
+needs no acquisition, and it is framed as pass 1 was over the blocks that
+gave the line.
 
 Loop updates are counted from 1 in each pass, so update u is the one made
-by valid z number u (from 0). The net wraps NW(u) count the wraps up to and
-including update u, +1 for each wrap that makes a skip pending and -1 for
-each that makes a stall pending, whether or not the slip is later applied.
-The excess phase after update u is
+by valid z number u (from 0). A pass makes seq_window_len + 15 valid z and
+so seq_window_len + 14 updates. The net wraps NW(u) count the wraps up to
+and including update u, +1 for each wrap that makes a skip pending and -1
+for each that makes a stall pending, whether or not the slip is later
+applied. The excess phase after update u is
 
    XP(u) = 16384 * NW(u) + PH(u)
 
 where PH(u) is the phase register after update u. XP does not change at a
-wrap, so a slip pending or applied near the keep span does not disturb it.
-Pass 1 sums XP over three blocks of 128 updates:
+wrap, so a slip pending or applied near the blocks does not disturb it.
 
-   S1 = sum of XP(u) for u = 128 to 255
-   S2 = sum of XP(u) for u = 256 to 383
-   S3 = sum of XP(u) for u = 384 to 511
+Pass 1 sums XP over blocks of L = 2^m updates, block k holding updates
+k * L to (k + 1) * L - 1. L is 128, doubled while eight blocks fit in the
+pass, up to 1,024, so that the lines end at update 4L - 1 or 5L - 1, in
+the later part of pass 1. At the end of block k, for k of 3 and 4, blocks k - 2
+to k give a line, with their sums S1, S2 and S3 and j = k - 2:
 
-After update 511 of pass 1 the line through the first and last block means
-is kept if the middle mean lies within a quarter of a sample of it, that is
-if |S1 - 2 * S2 + S3| is at most 4096 * 128:
+   bend = S1 - 2 * S2 + S3
+   KL   = sat((4 * S1 - (2j + 1) * (S3 - S1)) >>> (m + 2), -18432, 34816)
+   KS   = sat(((S3 - S1) >>> (2m - 5)) + 32, -8192, 8191), or 0 when ki is 15
 
-   KL = sat((7 * S1 - 3 * S3) >>> 9, -18432, 34816)
-   KS = sat(((S3 - S1) >>> 9) + 32, -8192, 8191), or 0 when ki is 15
+The line lies straight when the absolute bend is at most 4096 * L, that is
+when the middle block mean lies within an eighth of a sample of the line
+through the outer two. KL is the line extended back to the start of the
+pass (at u = -1/2), and KS is its slope in integral units, rounded so that
+the step KS >>> 6 is the slope per update rounded half up below the
+saturation of KS (a slope of 127.5 or more steps 127). A straight line
+replaces the one kept before, so pass 1 keeps the later straight line of
+the two. Both values stay kept until the next retry starts. The following
+table gives L and the updates at which pass 1 fits a line.
 
-KL is the line extended back to the start of the pass (at u = -1/2). KS is
-its slope in integral units, rounded so that the step KS >>> 6 is the
-slope per update rounded half up. Both stay kept until the next retry
-starts. Every later pass of the retry then starts as follows:
+=============== ====== =======================
+seq_window_len  L      Lines at updates
+=============== ====== =======================
+1 to 496        none   none
+497 to 624      128    511
+625 to 1,008    128    511 and 639
+1,009 to 1,264  256    1,023
+1,265 to 2,032  256    1,023 and 1,279
+2,033 to 2,544  512    2,047
+2,545 to 4,080  512    2,047 and 2,559
+4,081 to 4,096  1,024  4,095
+=============== ====== =======================
+
+The sums of an update are formed in the cycle after it, and a line two
+cycles after the last update of its block, well before the next pass
+starts. Every later pass of the retry starts as follows:
 
 * PH takes KL - 16384 with a skip pending if KL > 18432, KL + 16384 with a
   stall pending if KL < -2048, and KL otherwise. The pending slip is
@@ -442,55 +464,55 @@ skip there takes the window's first sample without an output, so the pass
 starts on the line in either case. The start slip may come within 33
 updates of the pass's first wrap, and it is the only exception to the
 spacing of section 5.5. A phase that keeps drifting one way wraps at most
-once every 128 updates (section 5.5), so |NW| is at most 4 by update 511
-and XP fits in 19 bits.
+once every 128 updates (section 5.5), so NW lies within -32 to 32 by update
+4,095, XP fits in 21 bits and a sum of 1,024 of them in 31.
 
-Nothing is kept when pass 1 ends before update 511 (seq_window_len below
-497, since a pass makes seq_window_len + 15 valid z) or when its block
-means bend by more than a quarter sample, as they do when pass 1 is still
-acquiring or slips a cycle within the span. Every later pass of such a
+Nothing is kept when pass 1 makes fewer than 511 updates (seq_window_len
+below 497) or when neither line lies straight. Every later pass of such a
 retry starts exactly as pass 1 did, with PH from PHASE_INIT, no slip
-pending and the integral at 0, and the integral adapts. Its framing can
-still differ from pass 1's, but much less often than in release 1.1 (run
-record r22).
+pending and the integral at 0, and the integral adapts.
 
-A pass 1 whose phase slips a whole cycle after update 511 (seen only at
-the edges of the lock range) is framed otherwise after that point. The
-later passes follow the kept line and are framed as pass 1 was over the
-keep span.
+A later pass follows the line that pass 1 followed over the line's blocks,
+so it keeps pass 1's framing there unless noise makes it slip a cycle.
+Where pass 1 holds one framing over the whole window, the later passes
+keep it over the whole window, with the exceptions that the sweeps below
+count. A pass 1 that slips a cycle after the blocks of its line (seen only
+near the edges of the lock range) is framed otherwise after that point, and
+the later passes keep the framing of the line.
 
-The table compares both releases in the reference model on four-pass
-retries at the reset settings (``scripts/framing_sweep.py``, run record
-r22). A full window's pass is framed by its alignment to the channel's bits
-over outputs 1,024 to 4,031, as in section 5.6, a short window's over its
-second half, and a retry counts as changed when a later pass is framed
-otherwise than pass 1. The error figures are those of the written pass.
-The design sweep is the one of section 5.6, on which the change was
-designed. The held-out sweep uses seeds 201 and 202, which were not used
-before the change was fixed, at 16 starting phases 1/16 of a sample apart
-and the offsets -1/286, -1/500, 0, +1/500 and +1/286. The short sweep runs
-windows of 300, 500, 700 and 1,000 bits at the design sweep's offsets and
-phases on seeds 301 and 302.
+The table compares release 1.2's rule with this one in the reference
+model on four-pass retries at the reset settings (``scripts/framing_sweep.py``,
+run records r22 and r49). The sweeps design, held-out and short are those
+of run record r22, which frame a full window's pass over outputs 1,024 to
+4,031 and a short window's over its second half, and count a retry as
+changed when a later pass is framed otherwise than pass 1. The two random
+sweeps draw an offset within the lock range, one of sixteen phases and a
+window at a random place for each seed, of 753 to 4,096 bits (seeds 8000 to
+10919) or 497 to 1,100 bits (seeds 20000 to 21499). They frame every block
+of 128 outputs and count a retry as changed when a later pass takes another
+offset than pass 1 in a block where pass 1 is at the offset of its last
+block, a slip inside a pass included, split by whether pass 1 holds one
+offset over the window.
 
-========= ======= ======= ======= ============================ ===========================
-Sweep     Release Retries Changed Errors in the aligned span   Errors over the pass
-========= ======= ======= ======= ============================ ===========================
-design    1.1     72      13      0 of 216,576                 177 of 290,304 (0.061%)
-design    1.2     72      0       0 of 216,576                 112 of 290,304 (0.039%)
-held-out  1.1     160     22      215 of 481,280 (0.045%)      820 of 645,120 (0.127%)
-held-out  1.2     160     1       0 of 481,280                 321 of 645,120 (0.050%)
-short     1.1     192     32      0 of 60,000                  550 of 120,000 (0.458%)
-short     1.2     192     2       0 of 60,000                  393 of 120,000 (0.328%)
-========= ======= ======= ======= ============================ ===========================
+================================= ======= ============= ============
+Sweep                             Retries Release 1.2   This rule
+================================= ======= ============= ============
+design                            72      0             0
+held-out                          160     1             1
+short (300 to 1,000 bits)         192     2             2
+random, pass 1 holds              2,885   7             0
+random, pass 1 slips              35      10            2
+random short, pass 1 holds        1,483   5             2
+random short, pass 1 slips        17      6             2
+================================= ======= ============= ============
 
-The one retry of the held-out sweep that still changes is at +1/286, phase
-1/2 and seed 202, where pass 1 itself slips a cycle after the keep span and
-makes 190 errors after output 1,024, in both releases. Its three later
-passes are framed as pass 1 was over the keep span and make no error after
-output 1,024, while release 1.1's last pass made 213. The two changed
-retries of the short sweep are 300-bit windows, which keep nothing. Pass 1
-is unchanged, so the lock range stays -1/286 to +1/286
-(``model/lock_range.py --expect 286`` on the patched model).
+The changed retry of the held-out sweep is one whose pass 1 slips a cycle
+after its line's blocks, at +1/286, and the two of the short sweep are
+300-bit windows, which keep nothing. The two of the random short sweep
+whose pass 1 holds have windows of 755 and 774 bits near the edge of the
+lock range (+0.0027 and +0.0018 a sample per output), where pass 1 still
+acquires over most of the pass. In the random sweeps the written pass was
+framed as pass 1 in every retry whose pass 1 holds, but those two.
 
 6. Equalizer
 ============
@@ -910,10 +932,14 @@ pass 1.
 Run            Covers
 ============== ================================================================
 workload       four passes of a full window, throughput and power activity
-offset_p64     offset of +1/64, beyond the loop's range (R3)
+offset_p64     offset of +1/64, beyond the loop's range (R3), ``lock_p286``,
+               then three retries framed block by block as below, in which
+               pass 1 slips a cycle early, follows twice the channel's slope
+               early, or bends too far early (seeds 10571, 10862 and 9764)
 offset_m64     offset of -1/64 (R3), then four retries at -1/286 that end
-               on passes 1 to 4, each framed against pass 1 and the
-               channel's bits (V5), and ``lock_m286``
+               on passes 1 to 4, each framed block by block against pass 1
+               and the channel's bits (V5), the same for a retry in which
+               pass 1 still settles early (seed 8995), and ``lock_m286``
 wrap           phase held at the wrap point (R3), and second passes that
                start with a skip pending (kept line 18,433) and a stall
                pending (-2,049)
@@ -942,6 +968,19 @@ refusals       refused requests and their flags, capture during a retry (S2),
                random back-pressure
 norm           four noisy passes, coefficient norm held (S1)
 ============== ================================================================
+
+A framing check runs the same retry once for each seq_passes, so that pass
+p is the written pass of the retry that ends on it. A pass that holds its
+framing keeps one offset from output index to channel bit index, since its
+slips give one output for each channel bit. Pass 1's offset is the one with
+the fewest errors over the outputs of its kept line's blocks (output u - 15
+for update u), or over the second half of the window where nothing is
+kept. Each block of 128 outputs, the last one of 32 or more, takes the
+offset with the fewest errors within 8 of pass 1's, leaving out the last 64
+outputs where the window ends within 64 samples of the record's end. Every
+later pass must hold pass 1's offset in every block and make at most 1%
+errors at it, and the figure framing_shifts counts the later passes that
+do not.
 
 The adaptation latency is measured by ``scripts/measure_latency``. Two copies
 of the design differ in one target sample, and the script times the sample's
@@ -1136,8 +1175,11 @@ Gate                             Bank                                    Enable 
 ================================ ======================================= ============================================================ =====
 ``u_regs.u_config_gate``         configuration registers                 ``execute & write & ~busy``                                  87
 ``u_control.u_window_gate``      ``window_first``, ``window_len``        ``load`` (``seq_start & ~seq_busy``)                         25
-``u_timing.u_sums_gate``         ``first_pass``, ``updates``, ``wraps``, ``retry_start | pass_start |``                               90
-                                 ``sums``                                ``(first_pass & loop_valid & updates != 511)``
+``u_timing.u_sums_gate``         ``updates``, ``fit_block``, ``sums``,   ``retry_start | excess_valid``                               140
+                                 ``sum_first``
+``u_timing.u_fit_gate``          ``fit_straight``, ``fit_rise``          ``retry_start | fit_start``                                  33
+``u_timing.u_kept_gate``         ``kept_valid``, ``kept_line``,          ``retry_start | (fit_ready & fit_straight)``                 32
+                                 ``kept_slope``
 ``u_ring.u_read_gate``           ``core_read_data``                      ``execute & ~command[23]``                                   16
 ``u_replay.u_gate_pass``         ``state``, ``sample_index``,            ``pass_start | (state != IDLE)``                             39
                                  ``read_word``, ``remaining``
@@ -1149,8 +1191,9 @@ Gate                             Bank                                    Enable 
 ================================ ======================================= ============================================================ =====
 
 The configuration holds between accepted writes, the window snapshot
-between idle starts, and the timing unit's sums fill only during the 511
-loop updates of pass 1 and then hold for the rest of the retry. The ring's
+between idle starts, and the timing unit's sums, line fit and kept line
+load only in the cycles after the loop updates of pass 1 and then hold for
+the rest of the retry. The ring's
 read data loads only on a read command. The replay's pass state changes
 only from ``pass_start`` to the end of the pass, since in ``IDLE`` no slot
 issues, takes or reads. A closed capture only clears ``armed``, so its read
