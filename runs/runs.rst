@@ -62,6 +62,8 @@ r45  compact, recorded sign-off     GDS          +0.559    0.000    +0.092 0    
 r46  release run, ERASED change     GDS          +0.962    0.000    +0.087 0        0     446,994      SIGNOFF PASS, release
 r47  clean make signoff, all seven  GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, seven configs
 r48  release run, compact           GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, release
+r49  framing repair, model sweeps   model        -         -        -      -        -     -            0 of 2,885 changed, 7 before
+r50  framing repair, six layouts    GDS          +0.151    0.000    +0.043 0        0     501,076      five PASS, release 1.2 open
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -82,5 +84,8 @@ repeats the ECO with its spares chosen by place, with sign-off's figures.
 Runs r44 and r45 are those of the compact derivative, r44 with the flow's
 own figures at global route and r45, r47 and r48 with sign-off's, and
 r46 is the release run of the ECO of r43. Run r47 signed off all seven
-configurations and gives the derivative's figures. Hold, overflow and DRC are not measured
+configurations and gives the derivative's figures. Run r49 is the framing
+repair in the reference model, and r50 its six layouts with sign-off's
+figures, the least slack and the largest area over them. Hold, overflow
+and DRC are not measured
 before the tree and the router.
