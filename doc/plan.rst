@@ -1340,24 +1340,28 @@ total                                        25.26 mW     19.29 mW
 15.5 Branch coverage
 --------------------
 
-The locked runs reach 862 of the build's 870 lines (99.1%) and 391 of its
-411 branches (95.1%), against 388 of 399 branches (97.2%) in release 1.2.
-Eleven of the 20 missed branches are release 1.2's and are not changed by
-the build. The other nine are the hold arms of eight gated register blocks
-and the clamp of the take count K of section 15.3. None of the nine can be
-reached in the ``func`` mode, so no case is added for them. No case is
-removed and no branch is excluded, so the figure stands as measured.
+The locked runs reach 925 of the build's 934 lines (99.0%) and 415 of its
+438 branches (94.7%), against 414 of 426 branches (97.2%) in release 1.2
+with the framing repair (run r50). Twelve of the 23 missed branches are
+those of release 1.2 with the repair and are not changed by the build:
+nine of release 1.2, and three of the repair, the arm for a line whose
+first block is 3, which the rule never fits (section 5.7), and the two
+saturation arms of KS, which no case reaches. The other eleven are the
+hold arms of ten gated register blocks and the clamp of the take count K
+of section 15.3. None of the eleven can be reached in the ``func`` mode,
+so no case is added for them. No case is removed and no branch is
+excluded, so the figure stands as measured.
 
-Each gated block keeps release 1.2's if chain, whose last arm holds the
-registers when none of the load conditions is true. The gate's enable is
-the OR of those conditions, so the gate is closed in every cycle in which
-the hold arm would be taken and the block gets no clock edge there. In
-``rre_capture`` the enable also leaves out ``closed`` with ``armed`` low,
+Each gated block keeps release 1.2's if chain, or the repair's, whose last
+arm holds the registers when none of the load conditions is true. The gate's
+enable is the OR of those conditions, so the gate is closed in every cycle
+in which the hold arm would be taken and the block gets no clock edge there.
+In ``rre_capture`` the enable also leaves out ``closed`` with ``armed`` low,
 where the first arm would only clear an ``armed`` that is already low, and
 it still never overlaps the hold arm's condition.
 
 Only ``scan_en`` opens a gate outside its enable, and in an RTL
-simulation ``scan_en`` high reaches each of the eight hold arms in every
+simulation ``scan_en`` high reaches each of the ten hold arms in every
 cycle in which the block's enable is low. This is not a functional case,
 because ``scan_en`` is 0 in ``func`` (section 11.1). In the netlist every register
 of these blocks is a scan flop whose scan enable comes from the
@@ -1395,9 +1399,13 @@ rre_output.sv 179    hold arm of ``read_count`` and   ``u_gate_read`` opens on `
 rre_regs.sv 117      hold arm of the configuration    ``u_config_gate`` opens on ``execute & write & ~busy``
                      registers
 rre_ring.sv 171      hold arm of ``core_read_data``   ``u_read_gate`` opens on ``execute & ~command[23]``
-rre_timing.sv 457    hold arm of ``first_pass``,      ``u_sums_gate`` opens on ``retry_start | pass_start |
-                     ``updates``, ``wraps`` and       (first_pass & loop_valid & updates != 511)``
-                     ``sums``
+rre_timing.sv 497    hold arm of ``updates``,         ``u_sums_gate`` opens on ``retry_start | excess_valid``
+                     ``fit_block``, ``sums`` and
+                     ``sum_first``
+rre_timing.sv 582    hold arm of ``fit_straight``     ``u_fit_gate`` opens on ``retry_start | fit_start``
+                     and ``fit_rise``
+rre_timing.sv 604    hold arm of ``kept_valid``,      ``u_kept_gate`` opens on ``retry_start | (fit_ready &
+                     ``kept_line`` and ``kept_slope`` fit_straight)``
 rre_canceller.sv 311 ``count == 3'd7`` arm of         K is the sum of six one-bit flags and is at most 6
                      ``takes``
 ==================== ================================ ========================================================
@@ -1918,9 +1926,12 @@ Setting                 Base                     Derivative
 ``METAL_FILL_RULES``    ``flow/metal_fill.json`` ``compact/metal_fill.json``, Metal2 keep-out 0.45 um
                                                  (section 18.8)
 ``METAL_FILL_EDGE``     -                        1.0 um, fill in the margin between core and die
+``POST_CTS_TCL``        ``flow/clock_tree.tcl``  ``compact/clock_tree.tcl``: a buf_8 beside each clock
+                                                 gate with several loads over 115 ps at the placement
+                                                 estimate, then ``flow/clock_tree.tcl``
 ======================= ======================== =====================================================
 
-The rows start at 55.9% with the spares, against 33% in the base, and the
+The rows start at 58.9% with the spares, against 33% in the base, and the
 tree and repair add about 4 points. A placement target of 0.68 leaves the
 placer room above that in every bin, where the base's 0.60 would pack the
 logic to within 5 points of its floor. Every other setting, the clock tree's
@@ -1987,3 +1998,64 @@ worst setup path, +0.559 ns, runs from ``u_regs.cancel_shift[1]`` into the
 canceller's coefficients, a fanout net that the denser band stretches.
 The register skew is 2.7 times the base's, between leaves of the
 equalizer, and every path still meets its bound.
+
+19. Framing repair
+==================
+
+19.1 Change
+-----------
+
+The keep rule of section 5.7 replaces release 1.2's in every configuration
+that keeps pass 1's timing: release 1.2's change on release 1.1's layout,
+the 133 MHz grade, the low-power build, the spare-cell base, the ERASED
+change and the compact derivative. It changes the timing unit alone, which
+takes ``seq_window_len`` for the block length, and is a patch set of its
+own applied after release 1.2's patches, in the low-power build's form
+where the build's patches precede it. The unit holds 217 registers for
+the rule, against release 1.2's 91, and synthesis gives about 1,500 more
+cells (27,794 against 26,320 in the low-power build). The ports, registers
+and protocols are unchanged.
+
+Each configuration was laid out again from the repaired netlist with its
+own scripts and settings, or changed again on its start in the case of
+the two metal changes (run r50). The figures of sections 14 to 18 are
+those of their runs before the repair.
+
+19.2 Results
+------------
+
+The table gives sign-off's figures and those of the own scripts on each
+repaired layout (run r50). Setup is at the slow corner in ``func`` at the
+configuration's period, hold sign-off's recorded figure, and power the
+workload's at the typical corner.
+
+====================================== ============ ============ ============ ============ ============ ============
+Figure                                 Release 1.2  Grade        Build        Base         ERASED       Derivative
+====================================== ============ ============ ============ ============ ============ ============
+sign-off                               clocks open  pass         pass         pass         pass         pass
+cells synthesized                      27,379       27,719       27,794       27,794       27,869       27,869
+setup, slow, ``func``                  +0.151 ns    +0.327 ns    +0.936 ns    +0.801 ns    +0.801 ns    +0.779 ns
+hold                                   +0.064 ns    +0.062 ns    +0.059 ns    +0.061 ns    +0.061 ns    +0.043 ns
+power, workload                        26.31 mW     30.34 mW     19.65 mW     19.47 mW     19.26 mW     18.96 mW
+static drop                            0.064%       0.065%       0.040%       0.043%       0.043%       0.063%
+wire                                   1,622,367 um 1,484,484 um 1,486,099 um 1,560,307 um 1,562,443 um 1,425,429 um
+tree pins, worst slew, slow / fast     253.8 / 101  134.8 / 65.0 137.1 / 63.5 143.3 / 69.6 143.3 / 69.6 135.7 / 71.9
+                                       ps, listed   ps           ps           ps           ps           ps
+register skew, slow                    0.237 ns     0.109 ns     0.183 ns     0.284 ns     0.285 ns     0.258 ns
+loop accumulates, least slack          +0.602 ns    +0.403 ns    +0.931 ns    +0.812 ns    +0.812 ns    +0.793 ns
+latency, RTL and netlist               9 and 10     9 and 10     9 and 10     9 and 10     9 and 10     9 and 10
+bench framing shifts                   0            0            0            0            0            0
+====================================== ============ ============ ============ ============ ============ ============
+
+Release 1.2's change adds its 217 registers to release 1.1's frozen tree,
+whose leaves had room for fewer. It grows 15 leaf buffers where every leaf
+is full and keeps the new registers off the leaves of registers that an
+input port reaches through buffers alone. It adds 4,844 cells, removes
+1,029, moves and resizes none, and reroutes 7,237 nets. The ERASED change
+reroutes 26 nets, of at most 33, and adds, removes, moves and resizes no
+cell. Its register clock pins on the
+leaves that took new registers reach 152.64 ps at the typical corner,
+over sign-off's 150 ps, so it is not signed off. Keeping the new
+registers within 100 um of their leaves, or at most 6 loads on a leaf of
+size 4 or less, needed more room on the tree's parent nets than they
+have.

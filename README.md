@@ -11,12 +11,94 @@ of one outline and pin map: 118 MHz (8.47 ns at the slow corner, 1.08 V,
 125 C) and 133 MHz (7.5 ns), and a low-power build of the 118 MHz part in
 the same outline. Release 1.5 lays that build out again with spare cells
 and adds a STATUS flag to it in metal alone, and release 1.6 lays out the
-same function in a smaller outline of its own, 1.595 mm2.
+same function in a smaller outline of its own, 1.595 mm2. Release 1.7
+repairs the framing of the passes after pass 1 in every configuration
+from release 1.2 on and lays them out again.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the 133 MHz grade's layout without its metal fill (run
-r30, commit f38da2b), drawn by `make g133-layout-image`.
+The picture shows the 133 MHz grade's layout with the framing repair,
+without its metal fill (run r50, sources of commit bbf44dd), drawn by
+`make g133-layout-image`.
+
+## Release 1.7: later passes framed as pass 1
+
+Release 1.7 repairs the timing that pass 1 keeps for the later passes, in
+every configuration that keeps it: release 1.2's change, the 133 MHz
+grade, the low-power build, the spare-cell base and its ERASED change,
+and the compact derivative. Release 1.2 fitted pass 1's line over updates
+128 to 511, where pass 1 is often still acquiring, and a wrong slope held
+by every later pass made them slip where pass 1 held one framing. Pass 1
+now fits its line over blocks that double with the pass, up to 1,024
+updates, at the ends of blocks 3 and 4, and keeps the later straight line
+(datasheet section 5.7, run r49). The repair is a patch set of its own,
+`framing/`, applied after release 1.2's patches (`rtl_lp.patch` is its
+form for the low-power build's RTL), so the locked sources stay as they
+are. Release 1.1 keeps no timing and is unchanged.
+
+In the reference model's block-framed sweep of 2,920 four-pass retries
+with windows of 753 to 4,096 bits at random places, later passes were
+framed otherwise where pass 1 holds one framing in 7 retries of release
+1.2 and in none with the repair. The bench frames every pass block by
+block against pass 1 and the channel's bits, and its four new retries
+(seeds 8995, 10571, 10862 and 9764) give framing_shifts 12 on release
+1.2's RTL and 0 on the repaired RTL in every configuration.
+
+The table gives the targets against the figures of the repaired layouts,
+from sign-off and the own scripts (run r50). Every layout rebuilds from the
+sources of commit bbf44dd; later commits change documents, records and
+the pending list only.
+
+| Target | Specification | 1.2 change | 1.3 grade | 1.4 build | 1.5 base | 1.5 ERASED | 1.6 derivative |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `clocks` fails, listed as open | PASS | PASS | PASS | PASS | PASS |
+| Framing, bench | 0 shifts | 0 | 0 | 0 | 0 | 0 | 0 |
+| Setup, slow, extracted | met (8.47 ns; grade 7.5 ns) | +0.151 ns | +0.327 ns | +0.936 ns | +0.801 ns | +0.801 ns | +0.779 ns |
+| Hold | met | +0.064 ns | +0.062 ns | +0.059 ns | +0.061 ns | +0.061 ns | +0.043 ns |
+| Power, workload, typical | build and later: at most 21.5 mW | 26.31 mW | 30.34 mW | 19.65 mW | 19.47 mW | 19.26 mW | 18.96 mW |
+| Static IR drop | 3% per rail | 0.064% | 0.065% | 0.040% | 0.043% | 0.043% | 0.063% |
+| Clock slew, tree pins, slow / fast | 150 ps | 253.8 / 101.2 ps, 258 pins listed | 134.8 / 65.0 ps | 137.1 / 63.5 ps | 143.3 / 69.6 ps | 143.3 / 69.6 ps | 135.7 / 71.9 ps |
+| Latency, RTL and netlist | at most 10 cycles | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 |
+| Loop accumulates, least slack | one cycle | +0.602 ns | +0.403 ns | +0.931 ns | +0.812 ns | +0.812 ns | +0.793 ns |
+| Cells synthesized | at most 49,000 | 27,379 | 27,719 | 27,794 | 27,794 | 27,869 | 27,869 |
+| Metal-only change | bounded | 4,844 added, 1,029 removed, 7,237 nets | - | - | - | 0 added, 26 nets of 33 | - |
+| Mutants, branch coverage | 85% and 70%; 90% | 30/30, 19/20; 97.2% | 30/30, 19/20; 97.2% | 30/30, 19/20; 94.7% | 30/30, 19/20; 94.7% | 30/30, 19/20; 94.7% | 30/30, 19/20; 94.7% |
+
+Every configuration was laid out again, or changed again on its start,
+from the repaired netlists (run r50). The repair adds about 1,500 cells,
+so each fresh layout starts about a point higher (the grade at 55.05%, the
+build at 53.69%, the base at 53.94%, the derivative at 72.58%), and the
+layout checks hold each to its new figure. Four fixes were needed on the
+way, each in its configuration's scripts: release 1.2's change grows leaf
+buffers where release 1.1's tree has no room and keeps new registers off
+the leaves of port-facing registers; the ERASED change keys its STATUS
+selects by function and keeps its spares within reach; and the derivative
+buffers a clock gate that drives several leaves.
+
+Release 1.2's change is not signed off. Its 217 new registers hang on
+release 1.1's frozen tree, and sign-off finds 5 register clock pins at up
+to 152.64 ps at the typical corner, over 150 ps; four attempts to place
+them otherwise needed more room in the tree than it has (run r50). The
+row stands in `signoff/pending`, and release 1.2's layout before the
+repair is commit 9545537's.
+
+### Open items of release 1.7
+
+- Release 1.2's change: 5 register clock pins at up to 152.64 ps at the
+  typical corner (sign-off's clock check), and 258 tree pins at 150.2 to
+  253.8 ps at the slow corner, listed in
+  `signoff/clock_slew_open_rre_eco1.tsv`.
+- In the model's short-window sweep (1,500 retries, 497 to 1,100 bits), 2
+  retries whose pass 1 holds one framing still write a pass framed
+  otherwise, at windows of 755 and 774 bits near the edge of the lock
+  range (`signoff/pending`, datasheet 5.7).
+- No bench run has a window with two lines at block lengths of 128 or 256
+  (review row K8), and no case reaches the saturation of KS (K5).
+- A source copy written by a make during a run broke the derivative's
+  first sign-off of this release, as listed in release 1.6 (run r50).
+- The figures of sections 14 to 18 of the datasheet and of the release
+  sections below are those of their own runs, before the repair.
+  Datasheet section 19 gives the repaired layouts'.
 
 ## Release 1.6: the compact derivative, and the ECO's spares by place
 
@@ -34,7 +116,8 @@ unchanged.
 ![Routed layout of the compact derivative](doc/layout_compact.png)
 
 The picture shows the derivative's layout without its fill, drawn by
-`make compact-layout-image` from the layout of commit 9b88a19 (run r45).
+`make compact-layout-image` from its layout with the framing repair (run
+r50, sources of commit bbf44dd).
 
 The chosen floorplan keeps release 1.2's arrangement, the four records in
 the corners with their pins facing the band, against the records stacked
@@ -157,8 +240,9 @@ bench are patches in `eco2/` on top of the build's copy
 ![Routed layout of the ECO](doc/layout_eco2.png)
 
 The picture shows the ECO's layout without its metal fill, drawn by
-`make eco2-layout-image` from the layout of commit 9b4221d (run r40).
-`doc/layout_spare.png` shows the base, which differs only in 22 nets.
+`make eco2-layout-image` from its layout with the framing repair (run r50,
+sources of commit bbf44dd). `doc/layout_spare.png` shows the base, which
+differs only in the change's nets.
 
 Release 1.5 is commit 9b4221d. One `make signoff` from a fresh clone of
 it, with an empty build folder and home, rebuilt release 1.1, the ECO of
@@ -278,7 +362,8 @@ its trunks to the 150 ps limit. Releases 1.1, 1.2 and 1.3 are unchanged.
 ![Routed layout of the low-power build](doc/layout_lp.png)
 
 The picture shows the build's layout without its metal fill, drawn by
-`make lp-layout-image` from the layout of commit dd924bf (run r36).
+`make lp-layout-image` from its layout with the framing repair (run r50,
+sources of commit bbf44dd).
 
 Release 1.4 is commit 3a1fe7a. One `make signoff` from a fresh clone of
 it, with an empty build folder and home, rebuilt release 1.1, the ECO of
@@ -582,7 +667,9 @@ path on any stage's DEF (`CHECK_DESIGN`, `CHECK_SPEF`, `CORE_PERIOD`).
 from the reference model, and `python3 model/lock_range.py` measures the
 timing loop's lock range. `scripts/framing_sweep.py MODEL_DIR` counts the
 retries whose later passes are framed otherwise than pass 1, on `model/`
-or on the patched model in `build/eco/src/model`. An edited copy of
+or on the patched model in `build/eco/src/model`, and `--sweep random` and
+`--sweep random_short` frame every pass block by block over windows at
+random places. An edited copy of
 `rtl/`, `model/` and `tb/` becomes the patches of `eco/` with
 `scripts/eco_patch EDIT_DIR`, and `scripts/eco_frozen.py` writes the
 `[frozen]` table of `signoff/rre_eco1_frozen.toml` from the ECO's reports.
@@ -633,6 +720,7 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `doc/` | datasheet and specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, review findings, layout picture |
 | `rtl/` | SystemVerilog RTL of release 1.1, one module per file, held by the lock |
 | `eco/` | release 1.2's change as patches to the RTL, model and testbench, its make rules, design file and rebuilt registers |
+| `framing/` | the framing repair of release 1.7 as patches to release 1.2's RTL, model and testbench, and `rtl_lp.patch`, its form for the low-power build's RTL |
 | `g133/` | the 133 MHz grade's make rules, layout settings and design file |
 | `lp/`, `spare/`, `eco2/` | the low-power build's, the spare-cell base's and the ERASED change's make rules, settings and patches |
 | `compact/` | the compact derivative's make rules, settings, floorplan script, fill rules and Activ fill |
