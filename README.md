@@ -34,7 +34,12 @@ updates, at the ends of blocks 3 and 4, and keeps the later straight line
 (datasheet section 5.7, run r49). The repair is a patch set of its own,
 `framing/`, applied after release 1.2's patches (`rtl_lp.patch` is its
 form for the low-power build's RTL), so the locked sources stay as they
-are. Release 1.1 keeps no timing and is unchanged.
+are. Release 1.1 keeps no timing and is unchanged; its later passes restart
+as pass 1 did (13 of 72 retries changed framing in run r22). The layouts
+of releases 1.2 to 1.6 as they were signed off before (commits 9545537,
+acdec77, 3a1fe7a, 9b4221d and fbeca03) carry the fault: on them the
+bench's four new retries give framing_shifts 12, and in the model sweep
+below 7 retries whose pass 1 holds are framed otherwise.
 
 In the reference model's block-framed sweep of 2,920 four-pass retries
 with windows of 753 to 4,096 bits at random places, later passes were
