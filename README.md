@@ -99,6 +99,10 @@ repair is commit 9545537's.
   range (`signoff/pending`, datasheet 5.7).
 - No bench run has a window with two lines at block lengths of 128 or 256
   (review row K8), and no case reaches the saturation of KS (K5).
+- The timing unit's multiplier of the line keeps arms for lines whose first
+  block is 3 or 4, from the trial that fitted four lines. The rule fits
+  only the first two, so those arms are never selected; branch coverage
+  shows one of them, and their gates serve no function.
 - A source copy written by a make during a run broke the derivative's
   first sign-off of this release, as listed in release 1.6 (run r50).
 - The figures of sections 14 to 18 of the datasheet and of the release
