@@ -4,7 +4,8 @@
 
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) framing/model.patch framing/rtl.patch framing/tb.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) framing/model.patch framing/rtl.patch framing/tb.patch \
+               latefit/model.patch latefit/rtl.patch latefit/tb.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SIGNOFF := signoff/rre_eco1.toml
 
@@ -16,8 +17,8 @@ ECO_SIGNOFF := signoff/rre_eco1.toml
 
 # The frozen sources, tests and scripts are copied and patched, so that the
 # own scripts run on the patched RTL from the copy's root. The framing
-# repair goes on after release 1.2's patches. The bench cases come from the
-# patched model.
+# repair goes on after release 1.2's patches, and the late line fit on
+# top of it. The bench cases come from the patched model.
 ECO_TREE := design.json rtl model tb tests scripts
 
 eco-sources: $(ECO_SRC)/applied
