@@ -4,7 +4,7 @@
 # =============================================================================
 """Counts the retries whose later passes are framed otherwise than pass 1.
 
-    python3 scripts/framing_sweep.py MODEL_DIR [--sweep design|held] [--jobs 8]
+    python3 scripts/framing_sweep.py MODEL_DIR [--sweep NAME] [--taps 4] [--jobs 8]
 
 MODEL_DIR holds rre_model.py, gen_cases.py and channel.py: model/ for
 release 1.1, build/eco/src/model for release 1.2. Each retry runs four
@@ -31,6 +31,9 @@ block, and by kind: pass 1 holds one offset over the window, or slips
 itself. --expect then counts the retries changed where pass 1 holds. The
 sweep 'random_short' does the same with seeds 20000 to 21499 and windows
 of 497 to 1,100 bits, where pass 1's acquisition takes much of the pass.
+The sweeps 'random_held' (seeds 40000 to 41999) and 'random_short_held'
+(seeds 30000 to 32999) draw the same way from seeds that no rule was
+designed on. --taps sets CANCEL_TAPS, 2 to 4.
 """
 
 import argparse
@@ -53,6 +56,8 @@ RANDOM_PHASES  = 16
 RANDOM_SWEEPS  = {
     "random":       (range(8000, 10920), (753, 4096)),
     "random_short": (range(20000, 21500), (497, 1100)),
+    "random_held":       (range(40000, 42000), (753, 4096)),
+    "random_short_held": (range(30000, 33000), (497, 1100)),
 }
 
 SWEEPS = {
@@ -64,12 +69,14 @@ SWEEPS = {
 }
 
 model = None
+taps = 4
 gen_cases = None
 make_reads = None
 
 
-def load(folder):
-    global model, gen_cases, make_reads
+def load(folder, cancel_taps=4):
+    global model, gen_cases, make_reads, taps
+    taps = cancel_taps
     sys.path.insert(0, os.path.abspath(folder))
     model = importlib.import_module("rre_model")
     gen_cases = importlib.import_module("gen_cases")
@@ -95,7 +102,7 @@ def alignment(bits, reads, start):
 def run_one(job):
     length, offset, phase, seed = job
     reads = make_reads(gen_cases.nominal(offset=offset, phase=phase), seed)
-    result = model.run_retry(reads["records"], {}, 0, length, PASSES - 1, 4)
+    result = model.run_retry(reads["records"], {}, 0, length, PASSES - 1, taps)
     truth = reads["bits"]
     start = LOCK_FROM if length == 4096 else length // 2
     passes = []
@@ -146,7 +153,7 @@ def block_offsets(bits, reads, first, usable):
 def run_random(job):
     seed, offset, phase, first, length = job
     reads = make_reads(gen_cases.nominal(offset=offset, phase=phase), seed)
-    result = model.run_retry(reads["records"], {}, first, length, PASSES - 1, 4)
+    result = model.run_retry(reads["records"], {}, first, length, PASSES - 1, taps)
     usable = length - END_MARGIN if first + length > 4096 - END_MARGIN else length
     return job, [(block_offsets(record["bits"], reads, first, usable), record["skips"], record["stalls"])
                  for record in result["passes"]]
@@ -155,7 +162,7 @@ def run_random(job):
 def random_sweep(arguments):
     seeds, windows = RANDOM_SWEEPS[arguments.sweep]
     jobs = [random_job(seed, windows) for seed in seeds]
-    with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir,)) as pool:
+    with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir, arguments.taps)) as pool:
         rows = pool.map(run_random, jobs, chunksize=4)
 
     counts = {"holds": 0, "holds changed": 0, "holds written changed": 0, "slips": 0, "slips changed": 0}
@@ -199,17 +206,18 @@ def main():
     parser = argparse.ArgumentParser(description="framing of later passes")
     parser.add_argument("model_dir")
     parser.add_argument("--sweep", choices=sorted(SWEEPS) + sorted(RANDOM_SWEEPS), default="design")
+    parser.add_argument("--taps", type=int, choices=(2, 3, 4), default=4, help="CANCEL_TAPS")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--expect", type=int, help="fail unless exactly N retries change framing")
     arguments = parser.parse_args()
 
-    load(arguments.model_dir)
+    load(arguments.model_dir, arguments.taps)
     if arguments.sweep in RANDOM_SWEEPS:
         return random_sweep(arguments)
     lengths, offsets, phases, seeds = SWEEPS[arguments.sweep]
     jobs = [(length, offset, phase, seed) for length in lengths for offset in offsets
             for phase in phases for seed in seeds]
-    with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir,)) as pool:
+    with Pool(arguments.jobs, initializer=load, initargs=(arguments.model_dir, arguments.taps)) as pool:
         rows = pool.map(run_one, jobs, chunksize=1)
 
     changed = 0
