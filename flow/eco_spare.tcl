@@ -133,13 +133,6 @@ proc intersect {lists} {
   return $common
 }
 
-proc only_net {nets what} {
-  if {[llength $nets] != 1} {
-    error "expected one $what net, found [llength $nets]: [lmap net $nets {$net getName}]"
-  }
-  return [lindex $nets 0]
-}
-
 # -----------------------------------------------------------------------------
 # Touched nets
 # -----------------------------------------------------------------------------
@@ -151,13 +144,11 @@ set last_pass   [pin_net {u_control.last_pass$*} Q]
 set reliability [lmap k {0 1 2} {pin_net [format {u_detector.bit_reliability\[%d\]$*} $k] Q}]
 set clear_bit   [pin_net {u_ring.command\[5\]$*} Q]
 
-# The STATUS write select is the one net that the next state of every
-# sticky flag but the first reads. The STATUS read select is the one net that
-# every read of a flag but the second ANDs with the flag.
+# The STATUS write select is the net that the next state of every sticky
+# flag but the first reads, found below by its function. The STATUS read
+# select is the one net that every read of a flag but the second ANDs with
+# the flag.
 set sticky [lmap k {0 1 2 3 4} {only_inst [format {u_regs.sticky\[%d\]$*} $k]}]
-set write_select [only_net [intersect [lmap k {1 2 3 4} {
-  fan_in [[[lindex $sticky $k] findITerm D] getNet]
-}]] "STATUS write select"]
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -270,6 +261,59 @@ proc active_high {net write what} {
   error "$what [$net getName] reads $on on a STATUS access and $off on another"
 }
 
+# Synthesis may drive the flags from several copies of the write select, or
+# AND the address decode with the write in a flag's own gate, so no single
+# net need be common to them. Each net that the next state of flags 1 to 4
+# reads within three gates is keyed by its values over every address, read
+# and write, and a net that is 1 on a STATUS write alone (or 0 on it alone)
+# is the select. Of the nets driven high on the access the one with the
+# fewest loads is taken, else of those driven low.
+set accesses {}
+for {set address 0} {$address < 128} {incr address} {
+  foreach write {0 1} {
+    lappend accesses [access_values $address $write]
+  }
+}
+proc access_key {net accesses} {
+  set key ""
+  foreach values $accesses {
+    if {[catch {net_value $net $values} value]} {
+      return ""
+    }
+    append key $value
+  }
+  return $key
+}
+set select_key [string repeat 0 256]
+set select_key [string replace $select_key 3 3 1]
+set select_low [string map {0 1 1 0} $select_key]
+set key_nets {}
+foreach k {1 2 3 4} {
+  foreach net [fan_in [[[lindex $sticky $k] findITerm D] getNet]] {
+    set key [access_key $net $accesses]
+    if {$key eq $select_key || $key eq $select_low} {
+      if {![dict exists $key_nets $key] || $net ni [dict get $key_nets $key]} {
+        dict lappend key_nets $key $net
+      }
+    }
+  }
+}
+if {[dict exists $key_nets $select_key]} {
+  set chosen_key $select_key
+} elseif {[dict exists $key_nets $select_low]} {
+  set chosen_key $select_low
+} else {
+  error "no net that sticky flags 1 to 4 read is the STATUS write select"
+}
+set write_select ""
+foreach net [dict get $key_nets $chosen_key] {
+  set loads [llength [all_loads $net]]
+  if {$write_select eq "" || $loads < $fewest} {
+    set write_select $net
+    set fewest       $loads
+  }
+}
+puts "ECO: STATUS write select nets [lmap net [dict get $key_nets $chosen_key] {$net getName}]"
 set write_select [active_high $write_select 1 "STATUS write select"]
 set read_select  [active_high $read_select 0 "STATUS read select"]
 
