@@ -164,7 +164,9 @@ proc grow_leaf {nets_name pin inst} {
 # limit, or a new one. A leaf must drive flops, since clock gates have a
 # CLK pin too and hang on the trunk. Every new flop is counted on its leaf
 # at once. Given the leaves' clock arrivals, the latest leaf within 100 um
-# is taken.
+# is taken. A clock leaf with room beyond leaf_reach gives way to a new
+# leaf at the flop where a full leaf's parent has room, since a buf_4 leaf
+# drove flops 720 um away at 263 ps.
 proc nearest_leaf {nets_name pin inst {arrivals {}}} {
   upvar $nets_name nets
   set best ""
@@ -195,6 +197,9 @@ proc nearest_leaf {nets_name pin inst {arrivals {}}} {
   }
   if {[llength $candidates] > 0} {
     return [lindex [lsort -real -decreasing -index 0 $candidates] 0 1]
+  }
+  if {$pin eq "CLK" && $best_score > $::leaf_reach * $::dbu && ![catch {grow_leaf nets $pin $inst} grown]} {
+    return $grown
   }
   return $best
 }
@@ -686,6 +691,7 @@ if {$step eq "place"} {
   # reset and scan enable from the nearest leaves of their buffer trees.
   source $::env(ECO_CONES)
   set ::grown_leaves {}
+  set ::leaf_reach   150
   set ::grown_nets   {}
   set ::port_leaves  [port_leaves]
   set clock_leaves  [tree_nets [[$block findBTerm core_clk] getNet]]

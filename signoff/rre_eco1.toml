@@ -102,17 +102,19 @@ built     = "build/eco/views/rre_fast.lib"
 figure = "bench_max_framing_shifts"
 max    = 0
 
-# The patch's cones hold 4,028 cells and 217 registers, the equalizer row
-# that is rebuilt included, and 15 leaf buffers drive the new registers
-# where every leaf of the clock, reset and scan enable trees is full.
-# Repair may add about 20% to them, which gives 5,100. 1,029 release cells
-# fed only the changed inputs. No release cell moves or changes size.
-# Rerouted are the nets of the added cells (5,100 at most) and of the
-# removed ones (1,029), about 300 nets that gain or lose pins (the cones'
-# input nets, 72 rewired inputs, the clock, reset and scan enable leaves of
-# the new flops and the scan splice), and the neighbours that the router
-# moves on the way: about 500 for release 1.2's 2,780 cells, so about
-# 1,200 for these, 7,600 in all.
+# The bounds were derived for the framing repair's change: cones of 4,028
+# cells and 217 registers, the equalizer row that is rebuilt included, and
+# 15 leaf buffers where every leaf of the clock, reset and scan enable
+# trees is full. Repair may add about 20% to them, which gives 5,100. 1,029
+# release cells fed only the changed inputs. No release cell moves or
+# changes size. Rerouted are the nets of the added cells (5,100 at most)
+# and of the removed ones (1,029), about 300 nets that gain or lose pins
+# (the cones' input nets, 72 rewired inputs, the clock, reset and scan
+# enable leaves of the new flops and the scan splice), and the neighbours
+# that the router moves on the way: about 500 for release 1.2's 2,780
+# cells, so about 1,200 for these, 7,600 in all. The late line fit's change
+# is smaller (2,898 cone cells, 219 registers, 19 leaf buffers), and the
+# bounds are kept.
 [[goal]]
 figure = "cells_added"
 max    = 5100
