@@ -37,6 +37,14 @@ export CTS_SRAM_ARGS = -sink_clustering_max_diameter 200 -buf_list {sg13g2_buf_8
 # to it
 export CLOCK_GATE_ROOTS = 1
 
+# With the late line fit's netlist three clock gates each drove two leaf
+# buffers at 158 to 160 ps at the slow corner (run r52). As in the compact
+# derivative, a gate with several loads over 115 ps at the placement
+# estimate gets a buf_8 of its own next to it, and the tree script repairs
+# trunk buffers over 115 ps, as in the low-power build
+export CLOCK_SLEW_REPAIR = 115
+export POST_CTS_TCL      = $(LAYOUT_ROOT)/compact/clock_tree.tcl
+
 # -----------------------------------------------------------------------------
 # Scan inputs
 # -----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ G133_START_UTILIZATION := 54.7
 # grade's netlist, settings, period and folders.
 G133_LAYOUT_VARS = LAYOUT_DIR=$(G133_LAYOUT) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(G133_SYNTH)/rre.v \
                    LAYOUT_CONFIG=$(G133_CONFIG) CORE_PERIOD=$(G133_PERIOD) \
+                   LAYOUT_EXTRA_INPUTS=$(LAYOUT_ROOT)/compact/clock_tree.tcl \
                    CHECK_START_UTILIZATION=$(G133_START_UTILIZATION)
 G133_CHECK_VARS  = $(G133_LAYOUT_VARS) VIEWS_DIR=$(G133_VIEWS) INTEG_DIR=$(LAYOUT_ROOT)/$(G133_DIR)/integration \
                    DENSITY_DIR=$(LAYOUT_ROOT)/$(G133_DIR)/density FILL_TIMING_DIR=$(LAYOUT_ROOT)/$(G133_DIR)/fill_timing
