@@ -942,12 +942,14 @@ one sample away from pass 1 and its outputs could be framed one bit earlier
 or later. From release 1.2 on, pass 1 keeps a straight line that its phase
 follows over blocks late in the pass, and every later pass starts on that
 line, so the written pass is framed as pass 1 was there. Where nothing is
-kept, a later pass starts exactly as pass 1 did. The rule is specified in
-the "Unzha-RRE read retry engine datasheet", section 5.7, and the output
-stream's section of the "Unzha-RRE interface definition" gives what holds.
-The ports, the registers and the protocols of the interface definition are
+kept, a later pass starts as pass 1 did. The rule is specified in the
+"Unzha-RRE read retry engine datasheet", section 5.7, in its form of
+release 1.8, and the output stream's section of the "Unzha-RRE interface
+definition" gives what holds, including the retries near the edges of the
+lock range whose written pass the rule does not frame as pass 1. The
+ports, the registers and the protocols of the interface definition are
 unchanged, and no bench run frames a later pass otherwise than the first
-(run r50).
+(run r52).
 
 The change was made on the routed and filled layout of release 1.1. The
 table gives what it changed for a top.
@@ -1248,7 +1250,8 @@ The scan inputs of the build drive a buffer at their pins, so the eight
 15.3 Clock gates in the netlist
 -------------------------------
 
-The build's netlist has eleven clock gates more than release 1.2's, each
+The build's netlist has fourteen clock gates more than release 1.2's,
+eleven in the table and three of the timing unit below it, each
 an sg13g2_slgcp_1 whose ``SCE`` pin is ``scan_en``, so every one is open
 in a scan shift. A top that runs its own tests, or that checks the block's
 power with its own activity, should know their enables (datasheet 15.2
@@ -1271,7 +1274,12 @@ Gate (instance ``u_cell`` below) Enable                                       Op
 ================================ ============================================ ===========================
 
 The open shares are those of the power profile of run r36 on the
-workload. The registers behind a gate still load in every cycle in which
+workload. The framing repair and the late line fit (datasheet 5.7 and
+15.2) add three gates of the timing unit that open in pass 1 alone:
+``u_timing.u_means_gate`` at the end of each block, ``u_timing.u_fit_gate``
+in the cycle after it from block 3 on, and ``u_timing.u_kept_gate`` when a
+fit lies straight, each also on a retry start; their shares were not
+measured. The registers behind a gate still load in every cycle in which
 release 1.2's would, and sign-off proves the final netlist equal to the
 build's RTL as for release 1.2.
 

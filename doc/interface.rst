@@ -112,25 +112,33 @@ of ``seq_done``, divided by the number of passes. It is at most 4,200.
 4. Output stream
 ================
 
-Word w of the output record holds bits 8w to 8w+7 of the pass. Where pass
-1 keeps its timing (a window of at least 497 bits whose pass 1 follows a
-straight line over the blocks of plan section 5.7), the written pass starts
-on that line, and bit k of the written pass comes from the same channel bit
-as bit k of pass 1 over the line's blocks and wherever pass 1 holds the
-framing that it had there, unless noise makes a pass slip a cycle (plan
-section 5.7 counts how often). A pass 1 that slips a cycle after the line's
+Word w of the output record holds bits 8w to 8w+7 of the pass. Where pass 1
+keeps its timing (a window of at least 497 bits whose pass 1 follows a
+straight line over blocks of plan section 5.7), the written pass starts on
+the latest such line and holds its slope. Bit k of the written pass then
+comes from the same channel bit as bit k of pass 1 over the line's blocks
+and wherever pass 1 holds the framing that it had there, in every retry of
+the sweeps that the rule was designed on, at 2 and 4 canceller taps. This
+is not assured for every retry: near the edges of the lock range pass 1's
+phase can stray from the line by a quarter of a sample, and the written
+pass then settles a channel bit before or after pass 1 over part or all of
+the window (in sweeps on other seeds, 3 of 4,946 retries whose pass 1 holds
+one framing at 4 taps and 2 of 4,962 at 2 taps, windows of 567 to 1,134
+bits; plan section 5.7). A pass 1 that slips a cycle after the line's
 blocks is framed otherwise after that point, and the written pass keeps the
 framing of the line. Where nothing is kept, the written pass acquires as
-pass 1 did, and its framing can differ from pass 1's. Bit k of the word is
-in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]``
-its reliability code, where 0 marks an erasure. Nibbles past the window's
-last bit are 0. Words are streamed in order, from the first word written,
-while the last pass runs. A word is transferred in a cycle in which
-``out_valid`` and ``out_ready`` are both high. Once ``out_valid`` is high it
-stays high, with ``out_data`` and ``out_last`` held, until the word is
-accepted. ``out_last`` is
-high on the last word of the retry. The output record takes a write every
-eight bits, and the drain reads it in other cycles; a write wins a conflict.
+pass 1 did, and it can be framed a channel bit away from pass 1 over the
+whole window, which release 1.2's requirement that every later pass be
+framed as pass 1 does not allow (2 of those misses). Bit k of the word is
+in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]`` its
+reliability code, where 0 marks an erasure. Nibbles past the window's last
+bit are 0. Words are streamed in order, from the first word written, while
+the last pass runs. A word is transferred in a cycle in which ``out_valid``
+and ``out_ready`` are both high. Once ``out_valid`` is high it stays high,
+with ``out_data`` and ``out_last`` held, until the word is accepted.
+``out_last`` is high on the last word of the retry. The output record takes
+a write every eight bits, and the drain reads it in other cycles; a write
+wins a conflict.
 
 5. Register ring
 ================

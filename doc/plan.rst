@@ -190,10 +190,11 @@ timing error e_t                 12
 integral sum before saturation   19      I + ((e_t <<< 6) >>> ki), exact at ki 0
 net wraps NW                     7       -32 to 32 by update 4,095 (section 5.7)
 excess phase XP                  21      16384 NW + PH
-kept sums S1, S2, S3             31      up to 1,024 values of XP each
-bend S1 - 2 S2 + S3              33
-line 4 S1 - (2j + 1)(S3 - S1)    37      before the shift and saturation
-slope S3 - S1                    32      before the shift and saturation
+block sum                        31      up to 1,024 values of XP
+block mean M                     21      block sum >>> log2 L
+bend M1 - 2 M2 + M3              23
+slope M3 - M1                    22      before the shift and saturation
+line 4h M1 - (2j + 1)(M3 - M1)   26      before the shift and saturation
 kept line KL                     17      -18432 to 34816
 kept integral KS                 14      as I
 ================================ ======= ===========================================
@@ -399,8 +400,8 @@ count.
 5.7 Timing kept from pass 1
 ---------------------------
 
-Pass 1 of a retry keeps a straight line that its phase follows once it has
-locked, and every later pass starts on that line. A later pass therefore
+Pass 1 of a retry keeps a straight line that its phase follows late in the
+pass, and every later pass starts on that line. A later pass therefore
 needs no acquisition, and it is framed as pass 1 was over the blocks that
 gave the line.
 
@@ -417,41 +418,56 @@ where PH(u) is the phase register after update u. XP does not change at a
 wrap, so a slip pending or applied near the blocks does not disturb it.
 
 Pass 1 sums XP over blocks of L = 2^m updates, block k holding updates
-k * L to (k + 1) * L - 1. L is 128, doubled while eight blocks fit in the
-pass, up to 1,024, so that the lines end at update 4L - 1 or 5L - 1, in
-the later part of pass 1. At the end of block k, for k of 3 and 4, blocks k - 2
-to k give a line, with their sums S1, S2 and S3 and j = k - 2:
+k * L to (k + 1) * L - 1, and keeps the mean of each block, M = sum >>> m.
+L is 128, doubled while eight blocks fit in the pass, up to 1,024. At the
+end of every block k from 3 on, pass 1 fits a line through the means of
+blocks j and k and checks it against the mean of block j + h, halfway
+between. Up to block 4 the outer blocks lie two apart (h = 1, j = k - 2);
+from block 5 on they lie four apart (h = 2, j = k - 4), which halves the
+error that the loop's wander puts into the slope. With the three means M1,
+M2 and M3:
 
-   bend = S1 - 2 * S2 + S3
-   KL   = sat((4 * S1 - (2j + 1) * (S3 - S1)) >>> (m + 2), -18432, 34816)
-   KS   = sat(((S3 - S1) >>> (2m - 5)) + 32, -8192, 8191), or 0 when ki is 15
+   bend = M1 - 2 * M2 + M3
+   KL   = sat((4h * M1 - (2j + 1) * (M3 - M1)) >>> (h + 1), -18432, 34816)
+   KS   = sat(((M3 - M1) >>> (m + h - 6)) + 32, -8192, 8191), or 0 when ki is 15
 
-The line lies straight when the absolute bend is at most 4096 * L, that is
+The line lies straight when the absolute bend is at most 4096, that is
 when the middle block mean lies within an eighth of a sample of the line
 through the outer two. KL is the line extended back to the start of the
 pass (at u = -1/2), and KS is its slope in integral units, rounded so that
 the step KS >>> 6 is the slope per update rounded half up below the
 saturation of KS (a slope of 127.5 or more steps 127). A straight line
-replaces the one kept before, so pass 1 keeps the later straight line of
-the two. Both values stay kept until the next retry starts. The following
-table gives L and the updates at which pass 1 fits a line.
+replaces the one kept before, so pass 1 keeps the latest straight line,
+the one nearest its end. Both values stay kept until the next retry
+starts. Since L doubles while eight blocks fit, the last line ends with
+block 6 at the latest, and j is 1 or 2. The following table gives L and
+the updates at which pass 1 fits a line; the first two of each row take
+blocks two apart, the others blocks four apart.
 
-=============== ====== =======================
+=============== ====== ================================
 seq_window_len  L      Lines at updates
-=============== ====== =======================
+=============== ====== ================================
 1 to 496        none   none
 497 to 624      128    511
-625 to 1,008    128    511 and 639
+625 to 752      128    511 and 639
+753 to 880      128    511, 639 and 767
+881 to 1,008    128    511, 639, 767 and 895
 1,009 to 1,264  256    1,023
-1,265 to 2,032  256    1,023 and 1,279
+1,265 to 1,520  256    1,023 and 1,279
+1,521 to 1,776  256    1,023, 1,279 and 1,535
+1,777 to 2,032  256    1,023, 1,279, 1,535 and 1,791
 2,033 to 2,544  512    2,047
-2,545 to 4,080  512    2,047 and 2,559
+2,545 to 3,056  512    2,047 and 2,559
+3,057 to 3,568  512    2,047, 2,559 and 3,071
+3,569 to 4,080  512    2,047, 2,559, 3,071 and 3,583
 4,081 to 4,096  1,024  4,095
-=============== ====== =======================
+=============== ====== ================================
 
-The sums of an update are formed in the cycle after it, and a line two
-cycles after the last update of its block, well before the next pass
-starts. Every later pass of the retry starts as follows:
+The sums of an update are formed in the cycle after it, a block's mean at
+its last update, and a line two cycles later, well before the next pass
+starts. The timing unit holds the sum of the block in progress and the
+means of the last five blocks. Every later pass of the retry starts as
+follows:
 
 * PH takes KL - 16384 with a skip pending if KL > 18432, KL + 16384 with a
   stall pending if KL < -2048, and KL otherwise. The pending slip is
@@ -465,54 +481,73 @@ starts on the line in either case. The start slip may come within 33
 updates of the pass's first wrap, and it is the only exception to the
 spacing of section 5.5. A phase that keeps drifting one way wraps at most
 once every 128 updates (section 5.5), so NW lies within -32 to 32 by update
-4,095, XP fits in 21 bits and a sum of 1,024 of them in 31.
+4,095, XP and a block mean fit in 21 bits and a sum of 1,024 XP in 31.
 
 Nothing is kept when pass 1 makes fewer than 511 updates (seq_window_len
-below 497) or when neither line lies straight. Every later pass of such a
-retry starts exactly as pass 1 did, with PH from PHASE_INIT, no slip
-pending and the integral at 0, and the integral adapts.
+below 497) or when no line lies straight. Every later pass of such a retry
+starts as pass 1 did, with PH from PHASE_INIT, no slip pending and the
+integral at 0, and the integral adapts. Its canceller starts from the
+coefficients that pass 1 adapted, so it acquires otherwise than pass 1 and
+can lock a sample away from it.
 
 A later pass follows the line that pass 1 followed over the line's blocks,
 so it keeps pass 1's framing there unless noise makes it slip a cycle.
-Where pass 1 holds one framing over the whole window, the later passes
-keep it over the whole window, with the exceptions that the sweeps below
-count. A pass 1 that slips a cycle after the blocks of its line (seen only
-near the edges of the lock range) is framed otherwise after that point, and
-the later passes keep the framing of the line.
+Where pass 1 holds one framing over the whole window, the later passes keep
+it over the whole window in every retry of the random sweeps below that the
+rule was designed on, at 2 and 4 canceller taps. This is not assured. Near
+the edges of the lock range, pass 1's block means at the reset TIMING
+stray from a straight line by up to about a quarter of a sample, so a line
+through them can miss pass 1's phase, and a later pass that holds its
+slope then settles a sample away; a later pass of a retry that keeps
+nothing acquires anew. In the held-out sweeps, drawn as the random ones
+from seeds that no rule was designed on, a later pass was framed otherwise
+in 4 of 4,946 retries whose pass 1 holds at 4 taps (the written pass in 3)
+and in 2 of 4,962 at 2 taps (both written), with windows of 567 to 1,134
+bits; two of those keep nothing. A pass 1 that slips a cycle after the
+blocks of its line (seen only near the edges of the lock range) is framed
+otherwise after that point, and the later passes keep the framing of the
+line.
 
-The table compares release 1.2's rule with this one in the reference
-model on four-pass retries at the reset settings (``scripts/framing_sweep.py``,
-run records r22 and r49). The sweeps design, held-out and short are those
-of run record r22, which frame a full window's pass over outputs 1,024 to
-4,031 and a short window's over its second half, and count a retry as
-changed when a later pass is framed otherwise than pass 1. The two random
-sweeps draw an offset within the lock range, one of sixteen phases and a
-window at a random place for each seed, of 753 to 4,096 bits (seeds 8000 to
-10919) or 497 to 1,100 bits (seeds 20000 to 21499). They frame every block
-of 128 outputs and count a retry as changed when a later pass takes another
-offset than pass 1 in a block where pass 1 is at the offset of its last
-block, a slip inside a pass included, split by whether pass 1 holds one
-offset over the window.
+The table compares the rules of releases 1.2 and 1.7 with this one in the
+reference model on four-pass retries at the reset settings
+(``scripts/framing_sweep.py``, run records r22, r49 and r51). The sweeps
+design, held-out and short are those of run record r22, which frame a full
+window's pass over outputs 1,024 to 4,031 and a short window's over its
+second half, and count every retry in which a later pass is framed
+otherwise than pass 1. The random sweeps draw an offset within the lock
+range, one of sixteen phases and a window at a random place for each seed,
+of 753 to 4,096 bits (random, seeds 8000 to 10919; random held-out, 40000
+to 41999) or 497 to 1,100 bits (random short, 20000 to 21499; random short
+held-out, 30000 to 32999). They frame every block of 128 outputs and count
+the retries whose pass 1 holds one offset over the window and whose later
+passes take another offset than pass 1 in a block, a slip inside a pass
+included; the figure in brackets counts those in which the written pass
+does.
 
-================================= ======= ============= ============
-Sweep                             Retries Release 1.2   This rule
-================================= ======= ============= ============
-design                            72      0             0
-held-out                          160     1             1
-short (300 to 1,000 bits)         192     2             2
-random, pass 1 holds              2,885   7             0
-random, pass 1 slips              35      10            2
-random short, pass 1 holds        1,483   5             2
-random short, pass 1 slips        17      6             2
-================================= ======= ============= ============
+================================= ======= =========== =========== =========
+Sweep                             Retries Release 1.2 Release 1.7 This rule
+================================= ======= =========== =========== =========
+design, 4 taps                    72      0           0           0
+held-out, 4 taps                  160     1           1           1
+short (300 to 1,000 bits), 4 taps 192     2           2           2
+random, 4 taps                    2,885   7 (6)       0 (0)       0 (0)
+random short, 4 taps              1,483   5 (5)       2 (2)       0 (0)
+random held-out, 4 taps           1,982   9 (8)       1 (1)       1 (1)
+random short held-out, 4 taps     2,964   7 (5)       5 (4)       3 (2)
+design, 2 taps                    72      1           1           1
+held-out, 2 taps                  160     2           0           0
+short (300 to 1,000 bits), 2 taps 192     4           4           4
+random, 2 taps                    2,894   9 (8)       0 (0)       0 (0)
+random short, 2 taps              1,491   4 (4)       2 (2)       0 (0)
+random held-out, 2 taps           1,989   3 (3)       0 (0)       0 (0)
+random short held-out, 2 taps     2,973   3 (3)       1 (1)       2 (2)
+================================= ======= =========== =========== =========
 
-The changed retry of the held-out sweep is one whose pass 1 slips a cycle
-after its line's blocks, at +1/286, and the two of the short sweep are
-300-bit windows, which keep nothing. The two of the random short sweep
-whose pass 1 holds have windows of 755 and 774 bits near the edge of the
-lock range (+0.0027 and +0.0018 a sample per output), where pass 1 still
-acquires over most of the pass. In the random sweeps the written pass was
-framed as pass 1 in every retry whose pass 1 holds, but those two.
+The changed retries of the design, held-out and short sweeps are those
+whose pass 1 slips a cycle after its line's blocks, at +1/286, and 300-bit
+windows, which keep nothing. Release 1.7's two of the random short sweep
+(seeds 20245 and 20216, bench runs ``frame_pullin`` and ``frame_unkept``)
+are framed as pass 1 by this rule.
 
 6. Equalizer
 ============
@@ -933,13 +968,17 @@ Run            Covers
 ============== ================================================================
 workload       four passes of a full window, throughput and power activity
 offset_p64     offset of +1/64, beyond the loop's range (R3), ``lock_p286``,
-               then three retries framed block by block as below, in which
+               then four retries framed block by block as below, in which
                pass 1 slips a cycle early, follows twice the channel's slope
-               early, or bends too far early (seeds 10571, 10862 and 9764)
+               early, bends too far early (seeds 10571, 10862 and 9764), or
+               bends over blocks 1 to 4 of a 755-bit window (``frame_unkept``,
+               seed 20216, N1)
 offset_m64     offset of -1/64 (R3), then four retries at -1/286 that end
                on passes 1 to 4, each framed block by block against pass 1
-               and the channel's bits (V5), the same for a retry in which
-               pass 1 still settles early (seed 8995), and ``lock_m286``
+               and the channel's bits (V5), the same for retries in which
+               pass 1 still settles early (seed 8995) and still pulls in
+               over blocks 1 to 4 of a 774-bit window (``frame_pullin``,
+               seed 20245, N1), and ``lock_m286``
 wrap           phase held at the wrap point (R3), and second passes that
                start with a skip pending (kept line 18,433) and a stall
                pending (-2,049)
@@ -980,7 +1019,9 @@ offset with the fewest errors within 8 of pass 1's, leaving out the last 64
 outputs where the window ends within 64 samples of the record's end. Every
 later pass must hold pass 1's offset in every block and make at most 1%
 errors at it, and the figure framing_shifts counts the later passes that
-do not.
+do not hold it. ``frame_pullin`` is held to the offset alone: its later
+passes hold it in every block but make 7.6 to 15.9% errors at it, against
+pass 1's 2.8%, in the RTL and in the model alike (review N3).
 
 The adaptation latency is measured by ``scripts/measure_latency``. Two copies
 of the design differ in one target sample, and the script times the sample's
@@ -1175,9 +1216,9 @@ Gate                             Bank                                    Enable 
 ================================ ======================================= ============================================================ =====
 ``u_regs.u_config_gate``         configuration registers                 ``execute & write & ~busy``                                  87
 ``u_control.u_window_gate``      ``window_first``, ``window_len``        ``load`` (``seq_start & ~seq_busy``)                         25
-``u_timing.u_sums_gate``         ``updates``, ``fit_block``, ``sums``,   ``retry_start | excess_valid``                               140
-                                 ``sum_first``
-``u_timing.u_fit_gate``          ``fit_straight``, ``fit_rise``          ``retry_start | fit_start``                                  33
+``u_timing.u_sums_gate``         ``updates``, ``sum_now``                ``retry_start | excess_valid``                               44
+``u_timing.u_means_gate``        ``fit_last``, ``means``                 ``retry_start | (excess_valid & block_end)``                 108
+``u_timing.u_fit_gate``          ``fit_straight``, ``fit_rise``          ``retry_start | fit_start``                                  23
 ``u_timing.u_kept_gate``         ``kept_valid``, ``kept_line``,          ``retry_start | (fit_ready & fit_straight)``                 32
                                  ``kept_slope``
 ``u_ring.u_read_gate``           ``core_read_data``                      ``execute & ~command[23]``                                   16
@@ -1191,9 +1232,9 @@ Gate                             Bank                                    Enable 
 ================================ ======================================= ============================================================ =====
 
 The configuration holds between accepted writes, the window snapshot
-between idle starts, and the timing unit's sums, line fit and kept line
-load only in the cycles after the loop updates of pass 1 and then hold for
-the rest of the retry. The ring's
+between idle starts, and the timing unit's sum, block means, line fit and
+kept line load only in the cycles after the loop updates of pass 1 (the
+means at the ends of its blocks) and then hold for the rest of the retry. The ring's
 read data loads only on a read command. The replay's pass state changes
 only from ``pass_start`` to the end of the pass, since in ``IDLE`` no slot
 issues, takes or reads. A closed capture only clears ``armed``, so its read
@@ -1340,16 +1381,15 @@ total                                        25.26 mW     19.29 mW
 15.5 Branch coverage
 --------------------
 
-The locked runs reach 925 of the build's 934 lines (99.0%) and 415 of its
-438 branches (94.7%), against 414 of 426 branches (97.2%) in release 1.2
-with the framing repair (run r50). Twelve of the 23 missed branches are
-those of release 1.2 with the repair and are not changed by the build:
-nine of release 1.2, and three of the repair, the arm for a line whose
-first block is 3, which the rule never fits (section 5.7), and the two
-saturation arms of KS, which no case reaches. The other eleven are the
-hold arms of ten gated register blocks and the clamp of the take count K
-of section 15.3. None of the eleven can be reached in the ``func`` mode,
-so no case is added for them. No case is removed and no branch is
+The locked runs reach 925 of the build's 933 lines (99.1%) and 419 of its
+442 branches (94.8%), against 415 of 426 branches (97.4%) in release 1.2
+with the late line fit (run r52). Eleven of the 23 missed branches are
+those of release 1.2 with the late line fit and are not changed by the
+build: nine of release 1.2, and the two saturation arms of KS, which no
+case reaches (section 5.7). The other twelve are the hold arms of eleven
+gated register blocks and the clamp of the take count K of section 15.3.
+None of the twelve can be reached in the ``func`` mode, so no case is
+added for them. No case is removed and no branch is
 excluded, so the figure stands as measured.
 
 Each gated block keeps release 1.2's if chain, or the repair's, whose last
@@ -1361,7 +1401,7 @@ where the first arm would only clear an ``armed`` that is already low, and
 it still never overlaps the hold arm's condition.
 
 Only ``scan_en`` opens a gate outside its enable, and in an RTL
-simulation ``scan_en`` high reaches each of the ten hold arms in every
+simulation ``scan_en`` high reaches each of the eleven hold arms in every
 cycle in which the block's enable is low. This is not a functional case,
 because ``scan_en`` is 0 in ``func`` (section 11.1). In the netlist every register
 of these blocks is a scan flop whose scan enable comes from the
@@ -1399,12 +1439,13 @@ rre_output.sv 179    hold arm of ``read_count`` and   ``u_gate_read`` opens on `
 rre_regs.sv 117      hold arm of the configuration    ``u_config_gate`` opens on ``execute & write & ~busy``
                      registers
 rre_ring.sv 171      hold arm of ``core_read_data``   ``u_read_gate`` opens on ``execute & ~command[23]``
-rre_timing.sv 497    hold arm of ``updates``,         ``u_sums_gate`` opens on ``retry_start | excess_valid``
-                     ``fit_block``, ``sums`` and
-                     ``sum_first``
-rre_timing.sv 582    hold arm of ``fit_straight``     ``u_fit_gate`` opens on ``retry_start | fit_start``
+rre_timing.sv 499    hold arm of ``updates`` and      ``u_sums_gate`` opens on ``retry_start | excess_valid``
+                     ``sum_now``
+rre_timing.sv 519    hold arm of ``fit_last`` and     ``u_means_gate`` opens on ``retry_start | (excess_valid &
+                     ``means``                        block_end)``
+rre_timing.sv 600    hold arm of ``fit_straight``     ``u_fit_gate`` opens on ``retry_start | fit_start``
                      and ``fit_rise``
-rre_timing.sv 604    hold arm of ``kept_valid``,      ``u_kept_gate`` opens on ``retry_start | (fit_ready &
+rre_timing.sv 622    hold arm of ``kept_valid``,      ``u_kept_gate`` opens on ``retry_start | (fit_ready &
                      ``kept_line`` and ``kept_slope`` fit_straight)``
 rre_canceller.sv 311 ``count == 3'd7`` arm of         K is the sum of six one-bit flags and is at most 6
                      ``takes``
@@ -1679,10 +1720,13 @@ included. ``make eco2-final`` runs ``flow/eco_spare.tcl`` and then the
 flow's report and GDS steps in ``build/eco2``. The script finds the nets of
 the change by query: the flops ``bit_valid``, ``last_pass`` and
 ``bit_reliability`` of the detector and control, bit 5 of the ring's
-command register, the STATUS write select (the one net that the next state
-of every sticky flag but the first reads), the STATUS read select (the one
-net that the read of every flag but the second ANDs with it) and the D
-input of ``core_read_data[5]``. It stops if any of them is not unique.
+command register, the STATUS write select (a net that the next state of
+a sticky flag but the first reads within three gates and that is 1 on a
+STATUS write alone, over every address read and written, by the cells'
+Liberty functions), the STATUS read select (the one net that the read of
+every flag but the second ANDs with it) and the D input of
+``core_read_data[5]``. It stops if any of them is missing or, but for the
+write select, not unique.
 
 The logic is mapped by hand onto the spare kinds. The set term is an OR2
 and a NOR2 for code 0 and two AND2s for a bit of the written pass. The
@@ -2059,3 +2103,74 @@ over sign-off's 150 ps, so it is not signed off. Keeping the new
 registers within 100 um of their leaves, or at most 6 loads on a leaf of
 size 4 or less, needed more room on the tree's parent nets than they
 have.
+
+20. Late line fit
+=================
+
+20.1 Change
+-----------
+
+The keep rule of section 5.7 in its form of release 1.8 fits pass 1's line
+at the end of every block from block 3 on, through blocks four apart from
+block 5, and keeps the latest straight one, in every configuration that
+keeps pass 1's timing. It changes the timing unit alone and is a patch set
+of its own, applied after the framing repair's, in the low-power build's
+form where the build's patches precede it. The unit keeps the sum of the
+block in progress and the means of the last five blocks, 12 registers more
+than the framing repair's unit, and its fit narrows from 37 to 26 bits;
+synthesis gives about 1,250 fewer cells than with the framing repair
+(26,540 against 27,794 in the low-power build). The line multiplier takes 3
+or 5 times the rise, for first blocks 1 and 2, the only ones that the rule
+selects, from the parity of the last block. The ports, registers and protocols are
+unchanged.
+
+Each configuration was laid out again from its new netlist with its own
+scripts and settings, or changed again on its start in the case of the two
+metal changes (run r52). Three configurations changed their scripts or
+settings. The 133 MHz grade runs the derivative's buffers at clock gates
+with several loads and the low-power build's trunk repair (section 18),
+since three of its gates drove two leaf buffers at up to 160.3 ps at the
+slow corner. Release 1.2's change takes a new clock leaf at a new flop
+whose nearest leaf with room lies beyond 150 um, since a buf_4 leaf 720 um
+away drove two of the means at 263.2 ps; and the ERASED change finds the
+STATUS write select by its function over every access, since on the new
+base no single net drives the write select of every sticky flag (section
+17.5). The layout checks hold each fresh layout to its new starting
+utilization (the grade 54.65%, the build 53.17%, the base 53.42%, the
+derivative 71.81% with 57.28% of its rows). The figures of sections 14 to
+19 are those of their runs before the late line fit.
+
+20.2 Results
+------------
+
+The table gives sign-off's figures and those of the own scripts on each
+layout (run r52). Setup is at the slow corner in ``func`` at the
+configuration's period, hold sign-off's recorded figure, and power the
+workload's at the typical corner.
+
+============================= ============ ============ ============ ============ ============ ============
+Figure                        Release 1.2  Grade        Build        Base         ERASED       Derivative
+============================= ============ ============ ============ ============ ============ ============
+sign-off                      pass         pass         pass         pass         pass         pass
+cells synthesized             26,381       26,728       26,540       26,540       26,719       26,719
+setup, slow, ``func``         +0.527 ns    +0.219 ns    +1.101 ns    +0.943 ns    +0.943 ns    +0.799 ns
+hold                          +0.061 ns    +0.065 ns    +0.083 ns    +0.062 ns    +0.063 ns    +0.042 ns
+power, workload               26.25 mW     30.88 mW     19.36 mW     19.31 mW     19.10 mW     18.93 mW
+static drop                   0.064%       0.138%       0.060%       0.041%       0.041%       0.060%
+wire                          1,551,387 um 1,511,238 um 1,440,808 um 1,459,313 um 1,461,384 um 1,355,129 um
+tree pins, worst slew, slow   234.2 ps     130.8 ps     130.9 ps     140.0 ps     140.0 ps     137.8 ps
+tree pins, worst slew, fast   135.7 ps     60.1 ps      62.4 ps      79.4 ps      79.5 ps      69.0 ps
+flop arrival spread, slow     0.245 ns     0.164 ns     0.147 ns     0.272 ns     0.272 ns     0.469 ns
+loop accumulates, least slack +0.663 ns    +0.272 ns    +1.170 ns    +1.068 ns    +1.068 ns    +0.957 ns
+latency, RTL and netlist      9 and 10     9 and 10     9 and 10     9 and 10     9 and 10     9 and 10
+bench framing shifts          0            0            0            0            0            0
+============================= ============ ============ ============ ============ ============ ============
+
+The flop arrival spread is the own clock report's, max less min over the
+``core_clk`` flops. Release 1.2's change keeps its tree pins over 150 ps at
+the slow corner in ``signoff/clock_slew_open_rre_eco1.tsv`` (134 pins,
+none at the fast corner), and sign-off's clock check at the typical corner
+passes. It adds 3,448 cells (at most 5,100), removes 1,029, moves and
+resizes none, and reroutes 5,457 nets (at most 7,600). The ERASED change
+reroutes 27 nets, of at most 33, and adds, removes, moves and resizes no
+cell.
