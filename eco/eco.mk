@@ -5,7 +5,8 @@
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch)) framing/model.patch framing/rtl.patch framing/tb.patch \
-               latefit/model.patch latefit/rtl.patch latefit/tb.patch
+               latefit/model.patch latefit/rtl.patch latefit/tb.patch \
+               halffit/model.patch halffit/rtl.patch halffit/tb.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SIGNOFF := signoff/rre_eco1.toml
 

@@ -37,11 +37,11 @@ LP_CHECK_VARS  = $(LP_LAYOUT_VARS) VIEWS_DIR=$(LP_VIEWS) INTEG_DIR=$(LAYOUT_ROOT
 # Release 1.2's patched copy is copied again and the build's own patches go
 # on top, so that the frozen sources and eco/ stay as they are. The build's
 # patches were made on release 1.2's timing unit, so the framing repair and
-# the late line fit are taken off the copy's RTL first and go on again in
-# the build's form. The bench, cases and model stay those of release 1.2
+# the late line fit, with the line through the halves, are taken off the
+# copy's RTL first and go on again in the build's form. The bench, cases and model stay those of release 1.2
 # with the repair.
 LP_TREE := design.json rtl model tb tests scripts
-LP_FRAMING := framing/rtl_lp.patch latefit/rtl_lp.patch
+LP_FRAMING := framing/rtl_lp.patch latefit/rtl_lp.patch halffit/rtl_lp.patch
 
 lp-sources: $(LP_SRC)/applied
 
@@ -51,6 +51,7 @@ $(LP_SRC)/inputs.sha256: FORCE
 $(LP_SRC)/applied: $(LP_SRC)/inputs.sha256 $(ECO_SRC)/tests/cases/generated
 	rm -rf $(addprefix $(LP_SRC)/,$(LP_TREE))
 	cp -r $(addprefix $(ECO_SRC)/,$(LP_TREE)) $(LP_SRC)/
+	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_SRC) < halffit/rtl.patch
 	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_SRC) < latefit/rtl.patch
 	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_SRC) < framing/rtl.patch
 	for patch_file in $(LP_PATCHES) $(LP_FRAMING); do \
@@ -103,6 +104,7 @@ LP_GATES_SRC := $(LP_DIR)/gates/src
 $(LP_GATES_SRC)/applied: $(LP_SRC)/applied
 	rm -rf $(LP_GATES_SRC) && mkdir -p $(LP_GATES_SRC)
 	cp -r $(ECO_SRC)/rtl $(LP_GATES_SRC)/
+	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_GATES_SRC) < halffit/rtl.patch
 	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_GATES_SRC) < latefit/rtl.patch
 	patch -R -p1 --no-backup-if-mismatch -s -d $(LP_GATES_SRC) < framing/rtl.patch
 	patch -p1 --no-backup-if-mismatch -s -d $(LP_GATES_SRC) < lp/rtl.patch

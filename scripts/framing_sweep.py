@@ -33,7 +33,10 @@ sweep 'random_short' does the same with seeds 20000 to 21499 and windows
 of 497 to 1,100 bits, where pass 1's acquisition takes much of the pass.
 The sweeps 'random_held' (seeds 40000 to 41999) and 'random_short_held'
 (seeds 30000 to 32999) draw the same way from seeds that no rule was
-designed on. --taps sets CANCEL_TAPS, 2 to 4.
+designed on. 'random_tiny' (seeds 50000 to 51999) and 'random_tiny_held'
+(60000 to 61999) draw windows of 256 to 496 bits, and 'random_mini'
+(70000 to 71999) windows of 128 to 255 bits. --taps sets CANCEL_TAPS, 2
+to 4.
 """
 
 import argparse
@@ -58,6 +61,9 @@ RANDOM_SWEEPS  = {
     "random_short": (range(20000, 21500), (497, 1100)),
     "random_held":       (range(40000, 42000), (753, 4096)),
     "random_short_held": (range(30000, 33000), (497, 1100)),
+    "random_tiny":       (range(50000, 52000), (256, 496)),
+    "random_tiny_held":  (range(60000, 62000), (256, 496)),
+    "random_mini":       (range(70000, 72000), (128, 255)),
 }
 
 SWEEPS = {
