@@ -110,10 +110,15 @@ proc drives_port_leaf {net} {
   return 0
 }
 
-# A new leaf where every leaf is full: a copy of the nearest full leaf's
-# buffer on the same parent net, set at the new cell, so that its flops see
-# about the arrival of that leaf's flops. The parent must have room under
-# the fanout limit.
+# A new leaf where every leaf is full: a copy of a full leaf's buffer on the
+# same parent net, set at the new cell, so that its flops see about the
+# arrival of that leaf's flops. The parent must have room under the fanout
+# limit, and the full leaf is the one whose parent's driver lies nearest
+# the new cell, since the parent's new wire to the copy sets the slew at
+# the copy's input. A buf_16 leaf is copied as a buf_8, which drives the
+# few flops of a new leaf as well: five buf_16 copies on one buf_8 parent,
+# 386 to 680 um away, read up to 244.2 ps at their inputs, and 239.0 ps
+# with the parent nearest the new cell.
 proc grow_leaf {nets_name pin inst} {
   upvar $nets_name nets
   set best ""
@@ -136,7 +141,11 @@ proc grow_leaf {nets_name pin inst} {
     if {$parent eq "NULL" || [llength [loads_of $parent]] >= 8 || [drives_port_leaf $parent]} {
       continue
     }
-    set score [distance [centre [$driver getInst]] [centre $inst]]
+    set parent_driver [driver_of $parent]
+    if {$parent_driver eq ""} {
+      continue
+    }
+    set score [distance [centre [$parent_driver getInst]] [centre $inst]]
     if {$best eq "" || $score < $best_score} {
       set best       [$driver getInst]
       set best_score $score
@@ -146,7 +155,11 @@ proc grow_leaf {nets_name pin inst} {
     error "no leaf with room for [$inst getName]/$pin, and no full leaf whose parent has room"
   }
   set name eco1_leaf_[llength $::grown_leaves]
-  set buffer [odb::dbInst_create $::block [$best getMaster] $name]
+  set master [$best getMaster]
+  if {[$master getName] eq "sg13g2_buf_16"} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType [[[$best findITerm X] getNet] getSigType]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]

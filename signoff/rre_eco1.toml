@@ -113,11 +113,15 @@ max    = 0
 # enable leaves of the new flops and the scan splice), and the neighbours
 # that the router moves on the way: about 500 for release 1.2's 2,780
 # cells, so about 1,200 for these, 7,600 in all. The late line fit's change
-# is smaller (2,898 cone cells, 219 registers, 19 leaf buffers), and the
-# bounds are kept.
+# was smaller (2,898 cone cells, 219 registers, 19 leaf buffers). The line
+# through the halves has cones of 5,196 cells and 234 registers, its
+# multiplier among them, and 20 leaf buffers: with the same 20% for repair
+# the cells added come to 6,300 at most. Its cones replace the same 1,029
+# release cells, and its nets stay within the bound of 7,600, which is
+# kept.
 [[goal]]
 figure = "cells_added"
-max    = 5100
+max    = 6300
 
 [[goal]]
 figure = "cells_removed"
