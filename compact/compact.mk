@@ -13,8 +13,8 @@ COMPACT_CHECKS  := $(LAYOUT_ROOT)/$(COMPACT_DIR)/checks
 
 # Floorplan targets of datasheet section 18.2: starting utilization and row
 # density of the first placement, die area and width to height
-COMPACT_START_UTILIZATION := 71.8
-COMPACT_ROW_DENSITY       := 57.3
+COMPACT_START_UTILIZATION := 73.2
+COMPACT_ROW_DENSITY       := 60.1
 COMPACT_ASPECT_RANGE      := 1.0 2.0
 COMPACT_DIE_AREA_MAX      := 1600000
 

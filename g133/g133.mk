@@ -13,9 +13,9 @@ G133_CONFIG  := $(LAYOUT_ROOT)/g133/config.mk
 G133_VIEWS   := $(LAYOUT_ROOT)/$(G133_DIR)/views
 G133_CHECKS  := $(LAYOUT_ROOT)/$(G133_DIR)/checks
 
-# The grade's netlist with the late line fit fills release 1.2's outline to
-# 54.65% at the first placement, against the 53% that sized it.
-G133_START_UTILIZATION := 54.7
+# The grade's netlist with the line through the halves fills release 1.2's
+# outline to 55.81% at the first placement, against the 53% that sized it.
+G133_START_UTILIZATION := 55.8
 
 # Every layout, view and check target of flow.mk and views.mk runs on the
 # grade's netlist, settings, period and folders.

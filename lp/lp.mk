@@ -17,7 +17,7 @@ LP_CHECKS  := $(LAYOUT_ROOT)/$(LP_DIR)/checks
 
 # The build's netlist fills release 1.2's outline to this share at the first
 # placement, against the 53% that sized it.
-LP_START_UTILIZATION := 53.2
+LP_START_UTILIZATION := 54.3
 
 # Every layout, view and check target of flow.mk and views.mk runs on the
 # build's netlist, settings and folders, at release 1.2's period.

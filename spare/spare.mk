@@ -11,8 +11,8 @@ SPARE_CONFIG  := $(LAYOUT_ROOT)/spare/config.mk
 SPARE_VIEWS   := $(LAYOUT_ROOT)/$(SPARE_DIR)/views
 SPARE_CHECKS  := $(LAYOUT_ROOT)/$(SPARE_DIR)/checks
 
-# The spares add 0.25 points to the build's 53.17% of release 1.2's core
-SPARE_START_UTILIZATION := 53.4
+# The spares add 0.25 points to the build's 54.29% of release 1.2's core
+SPARE_START_UTILIZATION := 54.5
 
 # The base runs the build's netlist, so every layout, view and check target
 # of flow.mk and views.mk runs on it with the base's settings and folders.
