@@ -36,10 +36,10 @@ LP_CHECK_VARS  = $(LP_LAYOUT_VARS) VIEWS_DIR=$(LP_VIEWS) INTEG_DIR=$(LAYOUT_ROOT
 
 # Release 1.2's patched copy is copied again and the build's own patches go
 # on top, so that the frozen sources and eco/ stay as they are. The build's
-# patches were made on release 1.2's timing unit, so the framing repair and
-# the late line fit, with the line through the halves, are taken off the
-# copy's RTL first and go on again in the build's form. The bench, cases and model stay those of release 1.2
-# with the repair.
+# patches were made on release 1.2's timing unit, so the framing repair, the
+# late line fit and the line through the halves are taken off the copy's
+# RTL first and go on again in the build's form. The bench, cases and model
+# stay those of release 1.2 with the repair.
 LP_TREE := design.json rtl model tb tests scripts
 LP_FRAMING := framing/rtl_lp.patch latefit/rtl_lp.patch halffit/rtl_lp.patch
 
