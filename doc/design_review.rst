@@ -43,7 +43,8 @@ pass 1's line over blocks that grow with the pass and keeps the later of
 two straight lines, was reviewed by a reviewer with no part in it, given
 only the requirements and the datasheet, who reported K1 to K8. The late
 line fit of release 1.8, which fits pass 1's line at every block and keeps
-the latest straight one, added N1 to N6 from its measurements. The table
+the latest straight one, added N1 to N6 from its measurements, and the line
+through the halves of release 1.9 added N7 to N13 from its own. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -883,7 +884,7 @@ the test or run that covers it.
        within a quarter sample of pass 1's block means framed one fewer in
        each held-out short sweep, but still missed and would put a clamp
        into the loop cycle (run r51).
-     - Open: the held-out sweeps of run r51, listed in ``signoff/pending``.
+     - Replaced by release 1.9's rule (N7); what stays open is N8.
    * - N3
      - The framing test bounds a later pass to 1% errors at pass 1's offset.
        ``frame_pullin``'s later passes hold that offset in every block but
@@ -894,8 +895,8 @@ the test or run that covers it.
      - medium
      - ``frame_pullin`` runs without the error bound; every other framing
        run keeps it.
-     - Open: the later passes' error rate in that case is listed as a
-       weakness.
+     - Superseded by N9: under release 1.9's rule ``frame_pullin`` is a
+       listed miss, run without the bound like every listed miss.
    * - N4
      - Five block sums of 31 bits added 62 registers, which release 1.2's
        change could not place on release 1.1's frozen clock tree.
@@ -918,3 +919,87 @@ the test or run that covers it.
      - low
      - Corrected.
      - Text only.
+   * - N7
+     - Release 1.8 kept nothing in a window under 497 bits or where no line
+       lay straight, so the later passes acquired anew and could lock a
+       channel bit away from pass 1 over the whole window (seed 30046 at 567
+       bits, seed 50001 at 464; 94 of 1,976 retries of 256 to 496 bits
+       whose pass 1 holds one framing at 4 taps).
+     - high
+     - Pass 1 keeps the line through the means of its phase over the two
+       halves of its last three quarters, in every retry (datasheet 5.7).
+     - Runs ``frame_unfit`` and ``frame_tiny``, which fail on release 1.8's
+       RTL, and the sweeps of run r53 (8 of 1,976 at 4 taps).
+   * - N8
+     - The rule does not assure the framing in short windows. Where pass 1
+       locks late in the window or wanders about its line by a third of a
+       sample or more, the line through its halves misses the phase at the
+       pass's start by over half a sample, and the later passes start a
+       channel bit away over the first blocks. Under 500 bits the halves
+       give the slope no better than a few phase units an update.
+     - high
+     - None taken that does better. A least-squares line over the last
+       three quarters did about as well. Halves that end 16 or 32 updates
+       early, a later pass held within a band of pass 1's recorded phase,
+       and an integral adapting from KS did no better or worse. Keeping
+       release 1.8's line where it lay straight framed seed 20245 as pass 1
+       but two held-out retries otherwise. The mean of that line and the
+       halves' framed 20245 as pass 1 with the held-out short sweep
+       unchanged, but it needs release 1.8's unit beside this one, over 160
+       flops more than release 1.2's change could place (N11), and it was
+       not run on the long sweeps (run r53).
+     - Open: the sweeps of run r53 and the listed misses
+       ``frame_pullin`` and ``frame_hover``, listed in ``signoff/pending``.
+   * - N9
+     - ``frame_pullin`` (seed 20245), which release 1.8 framed as pass 1,
+       is framed otherwise in block 0 of every later pass: pass 1 wanders
+       a third of a sample about its line late in the window, and the
+       halves' slope is 12 phase units an update off. Release 1.8's line
+       through blocks four apart happened to hold it.
+     - medium
+     - None taken; see N8 for the rules that framed it as pass 1 (run
+       r53).
+     - Open: ``frame_pullin`` runs as a listed miss and fails if its
+       framing changes.
+   * - N10
+     - The multiplier's path into the kept line missed setup on release
+       1.2's change by 0.621 ns through the term's shift and then by 0.279
+       ns through the line's saturation.
+     - high
+     - Each term loads the cycle before its step, the line loads into the
+       mean's register, and the kept registers take it saturated a cycle
+       later, two cycles before the next pass starts.
+     - The change's layout, setup +0.254 ns at the slow corner (run r54).
+   * - N11
+     - A term register of 24 flops took release 1.2's change past the room
+       of release 1.1's frozen clock tree: no leaf had room and no full
+       leaf's parent had room.
+     - medium
+     - No term register: each term loads into the register of its result,
+       and the reciprocal's divider counts with a marker bit.
+     - The change's layout and its sign-off (run r54).
+   * - N12
+     - Five buf_16 copies of full leaves, grown for the new flops of
+       release 1.2's change, hung on one buf_8 parent 386 to 680 um away,
+       at up to 244.2 ps at their inputs at the slow corner, over the 234.2
+       ps that release 1.8 held.
+     - high
+     - A new leaf takes the full leaf whose parent's driver lies nearest
+       the new cell, and a buf_16 leaf is copied as a buf_8.
+     - The change's own clock slew check: 82 pins over 150 ps at the slow
+       corner, at most 194.2 ps (run r54).
+   * - N13
+     - Three of the 20 control mutants of release 1.2's change survive the
+       bench, and two of the build's: ``excess_valid`` set at a later
+       pass's start, bit 1 of ``passes_left`` stuck at 1 in its decrement,
+       and the kept registers' load condition inverted.
+     - low
+     - None: each is equivalent. A spurious ``excess_valid`` at a later
+       pass's start moves only the update count and the halves, which no
+       later pass reads. ``passes_left`` goes wrong only from 1, where
+       ``last_pass`` is already taken from the old value and no gap
+       follows. Kept registers that load in every other cycle take the
+       line in the cycle after the keep step, two cycles before the next
+       pass starts.
+     - Reasoned; the mutant rates (85% and 90% of control mutants) meet
+       their limit of 70%.

@@ -940,16 +940,17 @@ The RTL of release 1.2 changes the timing unit alone. In release 1.1 every
 pass of a retry restarted the phase at PHASE_INIT, so a later pass could lock
 one sample away from pass 1 and its outputs could be framed one bit earlier
 or later. From release 1.2 on, pass 1 keeps a straight line that its phase
-follows over blocks late in the pass, and every later pass starts on that
-line, so the written pass is framed as pass 1 was there. Where nothing is
-kept, a later pass starts as pass 1 did. The rule is specified in the
+follows late in the pass, and every later pass starts on that line, so the
+written pass is framed as pass 1 was there. From release 1.9 the line is
+the one through the means of pass 1's phase over the two halves of its
+last three quarters, kept in every retry. The rule is specified in the
 "Unzha-RRE read retry engine datasheet", section 5.7, in its form of
-release 1.8, and the output stream's section of the "Unzha-RRE interface
-definition" gives what holds, including the retries near the edges of the
-lock range whose written pass the rule does not frame as pass 1. The
-ports, the registers and the protocols of the interface definition are
-unchanged, and no bench run frames a later pass otherwise than the first
-(run r52).
+release 1.9, and the output stream's section of the "Unzha-RRE interface
+definition" gives what holds, including the short-window retries whose
+written pass the rule does not frame as pass 1. The ports, the registers
+and the protocols of the interface definition are unchanged, and no bench
+run frames a later pass otherwise than the first but the two listed
+misses of the datasheet's section 13 (run r54).
 
 The change was made on the routed and filled layout of release 1.1. The
 table gives what it changed for a top.
@@ -1274,11 +1275,12 @@ Gate (instance ``u_cell`` below) Enable                                       Op
 ================================ ============================================ ===========================
 
 The open shares are those of the power profile of run r36 on the
-workload. The framing repair and the late line fit (datasheet 5.7 and
-15.2) add three gates of the timing unit that open in pass 1 alone:
-``u_timing.u_means_gate`` at the end of each block, ``u_timing.u_fit_gate``
-in the cycle after it from block 3 on, and ``u_timing.u_kept_gate`` when a
-fit lies straight, each also on a retry start; their shares were not
+workload. The line through the halves (datasheet 5.7 and 15.2) adds four
+gates of the timing unit that open in pass 1 and on a retry start alone:
+``u_timing.u_recip_gate`` for the 16 cycles of the reciprocal's division,
+``u_timing.u_halves_gate`` on the updates of the last three quarters,
+``u_timing.u_half_work_gate`` on the multiplier's steps and
+``u_timing.u_kept_gate`` when the line loads; their shares were not
 measured. The registers behind a gate still load in every cycle in which
 release 1.2's would, and sign-off proves the final netlist equal to the
 build's RTL as for release 1.2.

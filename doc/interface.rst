@@ -112,25 +112,26 @@ of ``seq_done``, divided by the number of passes. It is at most 4,200.
 4. Output stream
 ================
 
-Word w of the output record holds bits 8w to 8w+7 of the pass. Where pass 1
-keeps its timing (a window of at least 497 bits whose pass 1 follows a
-straight line over blocks of plan section 5.7), the written pass starts on
-the latest such line and holds its slope. Bit k of the written pass then
-comes from the same channel bit as bit k of pass 1 over the line's blocks
-and wherever pass 1 holds the framing that it had there, in every retry of
-the sweeps that the rule was designed on, at 2 and 4 canceller taps. This
-is not assured for every retry: near the edges of the lock range pass 1's
-phase can stray from the line by a quarter of a sample, and the written
-pass then settles a channel bit before or after pass 1 over part or all of
-the window (in sweeps on other seeds, 3 of 4,946 retries whose pass 1 holds
-one framing at 4 taps and 2 of 4,962 at 2 taps, windows of 567 to 1,134
-bits; plan section 5.7). A pass 1 that slips a cycle after the line's
-blocks is framed otherwise after that point, and the written pass keeps the
-framing of the line. Where nothing is kept, the written pass acquires as
-pass 1 did, and it can be framed a channel bit away from pass 1 over the
-whole window, which release 1.2's requirement that every later pass be
-framed as pass 1 does not allow (2 of those misses). Bit k of the word is
-in nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]`` its
+Word w of the output record holds bits 8w to 8w+7 of the pass. Pass 1 keeps
+the line through the means of its phase over the two halves of its last
+three quarters (plan section 5.7), in every retry, and the written pass
+starts on that line and holds its slope. Bit k of the written pass then
+comes from the same channel bit as bit k of pass 1 over the whole window
+wherever pass 1 holds one framing, in every retry of the sweeps of windows
+of 753 bits or more, at 2, 3 and 4 canceller taps, on the seeds that the
+rule was made on and on held-out ones alike. This is not assured for
+shorter windows: where pass 1 locks late in the window or wanders about its
+line by a third of a sample or more, the written pass starts a channel bit
+before or after pass 1 and is framed otherwise over some or all of the
+window. Of the sweeps' retries whose pass 1 holds one framing, this happens
+in 2 of 4,447 of 497 to 1,100 bits at 4 taps and 1 of 4,464 at 2 taps, in
+16 of 3,961 of 256 to 496 bits at 4 taps and 13 of 3,973 at 2 taps, and in
+56 of 1,991 of 128 to 255 bits at 4 taps and 58 of 1,986 at 2 taps (plan
+section 5.7 gives 3 taps too), and every such retry misses release 1.2's
+requirement that every later pass be framed as pass 1. A pass 1 that slips
+a cycle after the start of its halves is framed otherwise after that point,
+and the written pass keeps the framing of the line. Bit k of the word is in
+nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]`` its
 reliability code, where 0 marks an erasure. Nibbles past the window's last
 bit are 0. Words are streamed in order, from the first word written, while
 the last pass runs. A word is transferred in a cycle in which ``out_valid``

@@ -64,8 +64,10 @@ r47  clean make signoff, all seven  GDS          +0.559    0.000    +0.092 0    
 r48  release run, compact           GDS          +0.559    0.000    +0.092 0        0     449,714      SIGNOFF PASS, release
 r49  framing repair, model sweeps   model        -         -        -      -        -     -            0 of 2,885 changed, 7 before
 r50  framing repair, six layouts    GDS          +0.151    0.000    +0.043 0        0     501,076      five PASS, release 1.2 open
-r51  late line fit, model sweeps   model        -         -        -      -        -     -            0 of 1,483 short, 3 held out
-r52  late line fit, six layouts    GDS          +0.219    0.000    +0.042 0        0     491,993      SIGNOFF PASS, all six
+r51  late line fit, model sweeps    model        -         -        -      -        -     -            0 of 1,483 short, 3 held out
+r52  late line fit, six layouts     GDS          +0.219    0.000    +0.042 0        0     491,993      SIGNOFF PASS, all six
+r53  line through halves, model     model        -         -        -      -        -     -            8 of 1,976 tiny, 94 before
+r54  line through halves, layouts   GDS          +0.133    0.000    +0.039 0        0     516,311      SIGNOFF PASS, all six
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -89,6 +91,7 @@ r46 is the release run of the ECO of r43. Run r47 signed off all seven
 configurations and gives the derivative's figures. Run r49 is the framing
 repair in the reference model, and r50 its six layouts with sign-off's
 figures, the least slack and the largest area over them. Runs r51 and r52
-are the same for the late line fit. Hold, overflow
+are the same for the late line fit, and r53 and r54 for the line through
+the halves. Hold, overflow
 and DRC are not measured
 before the tree and the router.
