@@ -118,7 +118,31 @@ proc drives_port_leaf {net} {
 # the copy's input. A buf_16 leaf is copied as a buf_8, which drives the
 # few flops of a new leaf as well: five buf_16 copies on one buf_8 parent,
 # 386 to 680 um away, read up to 244.2 ps at their inputs, and 239.0 ps
-# with the parent nearest the new cell.
+# with the parent nearest the new cell. Where a full leaf's parent is full
+# too but its grandparent has room, the parent is copied onto the
+# grandparent at the new cell and the leaf onto that copy, which keeps the
+# depth of the tree; the attach point whose driver lies nearest the new
+# cell is taken of both kinds. With parents alone, the tree near the
+# timing unit ran out of room, new flops hung on leaves with room up to
+# 560 um away, and 140 pins read over 150 ps, up to 243.8 ps.
+proc copy_buffer {model parent_net location} {
+  set name eco1_leaf_[llength $::grown_leaves]
+  set master [$model getMaster]
+  if {[$master getName] eq "sg13g2_buf_16"} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType [[[$model findITerm X] getNet] getSigType]
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$location
+  $buffer setOrient R0
+  $buffer setPlacementStatus PLACED
+  lappend ::grown_leaves $buffer
+  return $net
+}
+
 proc grow_leaf {nets_name pin inst} {
   upvar $nets_name nets
   set best ""
@@ -138,36 +162,44 @@ proc grow_leaf {nets_name pin inst} {
       continue
     }
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {$parent eq "NULL" || [llength [loads_of $parent]] >= 8 || [drives_port_leaf $parent]} {
+    if {$parent eq "NULL" || [drives_port_leaf $parent]} {
       continue
     }
     set parent_driver [driver_of $parent]
     if {$parent_driver eq ""} {
       continue
     }
-    set score [distance [centre [$parent_driver getInst]] [centre $inst]]
+    if {[llength [loads_of $parent]] < 8} {
+      set attach [list [$driver getInst] "" $parent]
+      set score [distance [centre [$parent_driver getInst]] [centre $inst]]
+    } else {
+      if {![is_buffer [$parent_driver getInst]]} {
+        continue
+      }
+      set grand [[[$parent_driver getInst] findITerm A] getNet]
+      if {$grand eq "NULL" || [llength [loads_of $grand]] >= 8 || [drives_port_leaf $grand]} {
+        continue
+      }
+      set grand_driver [driver_of $grand]
+      if {$grand_driver eq ""} {
+        continue
+      }
+      set attach [list [$driver getInst] [$parent_driver getInst] $grand]
+      set score [distance [centre [$grand_driver getInst]] [centre $inst]]
+    }
     if {$best eq "" || $score < $best_score} {
-      set best       [$driver getInst]
+      set best       $attach
       set best_score $score
     }
   }
   if {$best eq ""} {
-    error "no leaf with room for [$inst getName]/$pin, and no full leaf whose parent has room"
+    error "no leaf with room for [$inst getName]/$pin, and no full leaf whose parent or grandparent has room"
   }
-  set name eco1_leaf_[llength $::grown_leaves]
-  set master [$best getMaster]
-  if {[$master getName] eq "sg13g2_buf_16"} {
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign $best leaf parent attach_net
+  if {$parent ne ""} {
+    set attach_net [copy_buffer $parent $attach_net [$inst getLocation]]
   }
-  set buffer [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType [[[$best findITerm X] getNet] getSigType]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm X] connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setOrient R0
-  $buffer setPlacementStatus PLACED
-  lappend ::grown_leaves $buffer
+  set net [copy_buffer $leaf $attach_net [$inst getLocation]]
   dict set ::grown_nets $net 1
   lappend nets $net
   return $net
