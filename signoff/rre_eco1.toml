@@ -114,16 +114,16 @@ max    = 0
 # that the router moves on the way: about 500 for release 1.2's 2,780
 # cells, so about 1,200 for these, 7,600 in all. The late line fit's change
 # was smaller (2,898 cone cells, 219 registers, 19 leaf buffers). The line
-# through the halves has cones of 5,196 cells and 234 registers, its
-# multiplier among them, and 20 leaf buffers: with the same 20% for repair
-# the cells added come to 6,300 at most. Its cones replace the same 1,029
-# release cells. Its first sign-off run counted 8,826 rerouted nets against
-# the bound of 7,600 kept from the framing repair; the same terms with the
-# neighbours in proportion to the added cells (1,200 for 5,100, so 1,500
-# for 6,300) give 6,300 + 1,029 + 300 + 1,500, 9,100 in all.
+# through the halves, with its slope held, has cones of 5,239 cells and 235
+# registers, its multiplier among them, and 27 tree buffers (new leaves,
+# and copies of full parents where no parent had room): with the same 20%
+# for repair the cells added come to 6,314, so 6,400 at most. Its cones
+# replace the same 1,029 release cells. The same terms with the neighbours
+# in proportion to the added cells (1,200 for 5,100, so 1,500 for 6,400)
+# give 6,400 + 1,029 + 300 + 1,500, 9,200 in all.
 [[goal]]
 figure = "cells_added"
-max    = 6300
+max    = 6400
 
 [[goal]]
 figure = "cells_removed"
@@ -139,4 +139,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 9100
+max    = 9200
