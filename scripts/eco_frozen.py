@@ -8,9 +8,9 @@
 
 The ECO adds registers and replaces the release cells that fed only the
 changed registers' inputs. Both are listed under except: the new registers
-by their names without bit and cell suffix, the leaf buffers that the ECO
-adds to the clock, reset and scan enable trees where every leaf is full by
-their common prefix, the replaced cells by name,
+by their names without bit and cell suffix, the tree buffers that the ECO
+adds to the clock, reset and scan enable trees where every leaf, or every
+leaf's parent, is full by their common prefix, the replaced cells by name,
 since their names are generic and a pattern would also cover logic that the
 ECO left alone. The file is committed with the layout that it describes.
 --check fails (exit 1) if the committed file differs from what the reports
@@ -31,7 +31,7 @@ HEADER = """\
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds {registers} registers ({names}) as new core_clk sinks, {leaves} leaf buffers (eco1_leaf_*) beside full leaves of the clock, reset and scan enable trees to drive them, and replaces the {swept} release cells that fed only the changed registers' inputs by the new cones"
+reason = "the ECO adds {registers} registers ({names}) as new core_clk sinks, {leaves} tree buffers (eco1_leaf_*), leaves beside full leaves of the clock, reset and scan enable trees and copies of full parents on their grandparents, to drive them, and replaces the {swept} release cells that fed only the changed registers' inputs by the new cones"
 """
 
 
