@@ -44,7 +44,7 @@ two straight lines, was reviewed by a reviewer with no part in it, given
 only the requirements and the datasheet, who reported K1 to K8. The late
 line fit of release 1.8, which fits pass 1's line at every block and keeps
 the latest straight one, added N1 to N6 from its measurements, and the line
-through the halves of release 1.9 added N7 to N13 from its own. The table
+through the halves of release 1.9 added N7 to N15 from its own. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -831,8 +831,10 @@ the test or run that covers it.
      - KS saturates at 8,191, so a slope of 127.5 or more a step keeps a
        step of 127, not the slope rounded half up.
      - low
-     - Datasheet 5.7 states the exception.
-     - Open: no case reaches the saturation of KS.
+     - The slope is now held within the lock range (N14), so KS lies
+       within -3,635 to 3,698 and its saturation, which nothing could
+       reach, is gone.
+     - ``keep_low`` and ``keep_high`` keep KS at each end of that range.
    * - K6
      - Datasheet 5.7 forms the sums in the cycle after an update, while
        12.6 and 14.4 gave a path from the integral into the sums, which
@@ -948,8 +950,11 @@ the test or run that covers it.
        unchanged, but it needs release 1.8's unit beside this one, over 160
        flops more than release 1.2's change could place (N11), and it was
        not run on the long sweeps (run r53).
-     - Open: the sweeps of run r53 and the listed misses
-       ``frame_pullin`` and ``frame_hover``, listed in ``signoff/pending``.
+     - Open: the sweeps of runs r53 and r55, in which the slope held
+       within the lock range (N14) leaves fewer misses, and the listed miss
+       ``frame_pullin``, listed in ``signoff/pending``. With the channel's
+       own line in place of pass 1's, later passes are still framed
+       otherwise in a few retries under 500 bits (run r55).
    * - N9
      - ``frame_pullin`` (seed 20245), which release 1.8 framed as pass 1,
        is framed otherwise in block 0 of every later pass: pass 1 wanders
@@ -968,7 +973,8 @@ the test or run that covers it.
      - high
      - Each term loads the cycle before its step, the line loads into the
        mean's register, and the kept registers take it saturated a cycle
-       later, two cycles before the next pass starts.
+       later. Since the slope is held in a cycle of its own (N14), that is
+       one cycle before the next pass starts.
      - The change's layout, setup +0.254 ns at the slow corner (run r54).
    * - N11
      - A term register of 24 flops took release 1.2's change past the room
@@ -989,17 +995,48 @@ the test or run that covers it.
      - The change's own clock slew check: 82 pins over 150 ps at the slow
        corner, at most 194.2 ps (run r54).
    * - N13
-     - Three of the 20 control mutants of release 1.2's change survive the
+     - Two of the 20 control mutants of release 1.2's change survive the
        bench, and two of the build's: ``excess_valid`` set at a later
-       pass's start, bit 1 of ``passes_left`` stuck at 1 in its decrement,
-       and the kept registers' load condition inverted.
+       pass's start, and bit 1 of ``passes_left`` stuck at 1 in its
+       decrement. Before the slope was held, a third of release 1.2's
+       change survived too: the kept registers' load condition inverted.
      - low
      - None: each is equivalent. A spurious ``excess_valid`` at a later
        pass's start moves only the update count and the halves, which no
        later pass reads. ``passes_left`` goes wrong only from 1, where
        ``last_pass`` is already taken from the old value and no gap
-       follows. Kept registers that load in every other cycle take the
+       follows. Kept registers that load in every other cycle took the
        line in the cycle after the keep step, two cycles before the next
-       pass starts.
-     - Reasoned; the mutant rates (85% and 90% of control mutants) meet
+       pass started; with the slope held that is the next pass's first
+       cycle, and the bench catches the mutant (run r56).
+     - Reasoned; the mutant rates (90% of control mutants in both) meet
        their limit of 70%.
+   * - N14
+     - In every retry of the random tiny sweep that the line through the
+       halves framed otherwise while pass 1 held (8 of 1,976 at 4 taps),
+       the slope through the halves was 30 to 50 phase units an update
+       steeper than the channel's, and in 7 of them steeper than the lock
+       range allows (57.3 at 1/286): the halves of a short window still
+       hold pass 1's pull-in. ``frame_hover`` (seed 31649) has the same
+       cause.
+     - high
+     - The slope is held within 14,666 (1/286 of a sample an output, in
+       1/256 of a phase unit an update) in a cycle of its own between the
+       slope's step and the line's (datasheet 5.7).
+     - ``frame_hover`` is framed as pass 1 in every block, and ``keep_low``
+       and ``keep_high`` hold the slope at each limit; on the RTL without
+       the hold, ``frame_hover`` and the cases whose slope it holds fail.
+       The sweeps of run r55.
+   * - N15
+     - With the slope held, release 1.2's change found no parent with room
+       in release 1.1's frozen tree for a 22nd new leaf, so new flops hung
+       on leaves with room up to 560 um away: 140 tree pins over 150 ps at
+       the slow corner, up to 243.8 ps, over the 134 pins and 234.2 ps that
+       release 1.8 held.
+     - high
+     - Where a full leaf's parent is full too but its grandparent has
+       room, the parent is copied onto the grandparent at the new flop and
+       the leaf onto that copy, which keeps the tree's depth
+       (``flow/eco_change.tcl``).
+     - The change's own clock slew check: 71 pins over 150 ps, at most
+       187.2 ps (run r56).

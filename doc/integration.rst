@@ -943,14 +943,15 @@ or later. From release 1.2 on, pass 1 keeps a straight line that its phase
 follows late in the pass, and every later pass starts on that line, so the
 written pass is framed as pass 1 was there. From release 1.9 the line is
 the one through the means of pass 1's phase over the two halves of its
-last three quarters, kept in every retry. The rule is specified in the
+last three quarters, at a slope held within the lock range, kept in every
+retry. The rule is specified in the
 "Unzha-RRE read retry engine datasheet", section 5.7, in its form of
 release 1.9, and the output stream's section of the "Unzha-RRE interface
 definition" gives what holds, including the short-window retries whose
 written pass the rule does not frame as pass 1. The ports, the registers
 and the protocols of the interface definition are unchanged, and no bench
-run frames a later pass otherwise than the first but the two listed
-misses of the datasheet's section 13 (run r54).
+run frames a later pass otherwise than the first but the listed miss of
+the datasheet's section 13 (run r56).
 
 The change was made on the routed and filled layout of release 1.1. The
 table gives what it changed for a top.

@@ -114,21 +114,22 @@ of ``seq_done``, divided by the number of passes. It is at most 4,200.
 
 Word w of the output record holds bits 8w to 8w+7 of the pass. Pass 1 keeps
 the line through the means of its phase over the two halves of its last
-three quarters (plan section 5.7), in every retry, and the written pass
-starts on that line and holds its slope. Bit k of the written pass then
-comes from the same channel bit as bit k of pass 1 over the whole window
-wherever pass 1 holds one framing, in every retry of the sweeps of windows
-of 753 bits or more, at 2, 3 and 4 canceller taps, on the seeds that the
-rule was made on and on held-out ones alike. This is not assured for
-shorter windows: where pass 1 locks late in the window or wanders about its
+three quarters, at a slope held within the lock range (plan section 5.7),
+in every retry, and the written pass starts on that line and holds its
+slope. Bit k of the written pass then comes from the same channel bit as
+bit k of pass 1 over the whole window wherever pass 1 holds one framing,
+in every retry of the sweeps of windows of 753 bits or more, at 2, 3 and 4
+canceller taps, and of 497 to 1,100 bits at 2 and 3 taps, on the seeds
+that the rule was made on and on held-out ones alike. This is not assured
+for shorter windows: where pass 1 locks late in the window or wanders about its
 line by a third of a sample or more, the written pass starts a channel bit
 before or after pass 1 and is framed otherwise over some or all of the
 window. Of the sweeps' retries whose pass 1 holds one framing, this happens
-in 2 of 4,447 of 497 to 1,100 bits at 4 taps and 1 of 4,464 at 2 taps, in
-16 of 3,961 of 256 to 496 bits at 4 taps and 13 of 3,973 at 2 taps, and in
-56 of 1,991 of 128 to 255 bits at 4 taps and 58 of 1,986 at 2 taps (plan
-section 5.7 gives 3 taps too), and every such retry misses release 1.2's
-requirement that every later pass be framed as pass 1. A pass 1 that slips
+in 1 of 4,447 of 497 to 1,100 bits at 4 taps and none of 4,464 at 2 taps,
+in 8 of 3,961 of 256 to 496 bits at 4 taps and 8 of 3,973 at 2 taps, and
+in 43 of 1,991 of 128 to 255 bits at 4 taps and 41 of 1,986 at 2 taps
+(plan section 5.7 gives 3 taps too), and every such retry misses release
+1.2's requirement that every later pass be framed as pass 1. A pass 1 that slips
 a cycle after the start of its halves is framed otherwise after that point,
 and the written pass keeps the framing of the line. Bit k of the word is in
 nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]`` its

@@ -400,8 +400,8 @@ count.
 ---------------------------
 
 Pass 1 of a retry keeps the straight line through the means of its phase
-over the two halves of its last three quarters, and every later pass
-starts on that line. A later pass therefore needs no acquisition of its
+over the two halves of its last three quarters, at a slope held within the
+lock range, and every later pass starts on that line. A later pass therefore needs no acquisition of its
 own, and it is framed as pass 1 wherever that line lies within half a
 sample of the phase at which pass 1 locked.
 
@@ -423,21 +423,25 @@ n - H + 1 to n less A. With p = floor(log2 H), R = floor(2^(15 + p) / H)
 and R2 = floor(R * R / 2^15):
 
    mean  = w24(floor(w24(floor(A / 2^p)) * R / 2^15))
-   slope = w24(floor(w24(floor(D * 2^8 / 2^(2p))) * R2 / 2^15))
+   slope = sat(w24(floor(w24(floor(D * 2^8 / 2^(2p))) * R2 / 2^15)), -14666, 14666)
    KL    = sat(mean - floor(slope * (2n - 3H + 1) / 2^9), -18432, 34816)
-   KS    = sat(floor(slope / 4) + 32, -8192, 8191), or 0 when ki is 15
+   KS    = floor(slope / 4) + 32, or 0 when ki is 15
 
 where w24 keeps the low 24 bits as a two's complement value. The mean is
 that of XP over the first half, and the slope the rise between the two
 means per update in 1/256 of a phase unit, so KL is the line through both
 means extended back to the start of the pass (u = 0), and KS its slope in
 integral units, rounded so that the step KS >>> 6 is the slope per update
-rounded half up below the saturation of KS (a slope of 127.5 or more steps
-127). R lies above 2^14 and R2 above 2^13, so the mean is exact to within
-2 phase units and 1 part in 16,000, and the slope to about 1 part in
-4,000. Since a step is at most 128, D lies within 128 H^2 and the mean
-within 2^20 of 0, and no w24 changes a value. Every retry keeps its line; the shortest window
-of 1 bit makes 15 updates and has H = 5.
+rounded half up. The slope is held within 14,666, the lock range's slope
+of 1/286 of a sample an output (section 5.6) in 1/256 of a phase unit an
+update, rounded up: no channel in the range rises faster, and a steeper
+rise between the halves is pass 1 still pulling in over them. KS
+therefore lies within -3,635 to 3,698. R lies above 2^14 and R2 above
+2^13, so the mean is exact to within 2 phase units and 1 part in 16,000,
+and the slope to about 1 part in 4,000. Since a step is at most 128, D
+lies within 128 H^2 and the mean within 2^20 of 0, and no w24 changes a
+value. Every retry keeps its line; the shortest window of 1 bit makes 15
+updates and has H = 5.
 
 The timing unit holds A, D, the line's distance 2n - 3H + 1, R and R2,
 and one multiplier of a 24-bit term by a 16-bit factor. R is worked out by
@@ -445,10 +449,11 @@ restoring division, a bit a cycle for 16 cycles from the retry's start,
 and R2 in the cycle after. The term of the mean, A shifted, loads into the
 mean's register the cycle after the first half's last update is summed,
 and the mean replaces it in the next. The slope's term loads the cycle
-after the last update is summed, the slope replaces it in the next cycle,
-the line replaces the mean in the one after, and KL and KS load saturated
-in the cycle after that, two cycles before the next pass starts. Every
-later pass of the retry starts as follows:
+after the last update is summed, the slope replaces it in the next cycle
+and is held within its limits in the one after, the line replaces the
+mean in the next, and KL, saturated, and KS load in the cycle after that,
+one cycle before the next pass starts. Every later pass of the retry
+starts as follows:
 
 * PH takes KL - 16384 with a skip pending if KL > 18432, KL + 16384 with a
   stall pending if KL < -2048, and KL otherwise. The pending slip is
@@ -471,22 +476,31 @@ there unless noise makes it slip a cycle, and it starts at the phase at
 which pass 1 locked, back by the slope over the pass. Where pass 1 holds
 one framing over the whole window, the later passes keep it over the whole
 window in every retry of the random and random held-out sweeps below, at 2
-and 4 canceller taps. This is not assured for short windows. Where pass 1
-locks late in the pass or wanders about its line by a third of a sample or
-more, the line through its halves misses the phase at the start of the
-pass by more than half a sample, the later passes start a sample away and
-are framed otherwise over the first blocks, until the held slope brings
-them back. In a window of under 500 bits the halves hold too few locked
-updates to give the slope to better than a few phase units per update,
-and at the start of such a pass pass 1 itself often lies near half a
-sample from the phase at which it locks, so that its own first block is
-framed by a few errors. The sweeps below count those retries; a pass 1
-that slips a cycle after the halves' start is framed otherwise after that
-point, and the later passes keep the framing of the line.
+and 4 canceller taps, and of the random short sweeps at 2 and 3 taps. This
+is not assured for short windows. Where pass 1 locks late in the pass or
+wanders about its line by a third of a sample or more, the line through
+its halves misses the phase at the start of the pass by more than half a
+sample, the later passes start a sample away and are framed otherwise over
+the first blocks, until the held slope brings them back. In a window of
+under 500 bits the halves hold too few locked updates to give the slope
+to better than a few phase units per update, and at the start of such a
+pass pass 1 itself often lies near half a sample from the phase at which
+it locks, so that its own first block is framed by a few errors either
+way. Holding the slope within the lock range bounds the worst of those
+slopes, not the rest. With the channel's own line in place of pass 1's
+(its offset and phase, set on pass 1's framing by pass 1's mean phase
+error over its last quarter), later passes are still framed otherwise in
+2 of the 1,976 random tiny retries, 1 of the 1,985 held-out ones and 9 of
+the 1,991 random mini ones at 4 taps (run r55): in windows of a few
+hundred bits even the channel's own line does not frame every retry as
+pass 1. The sweeps below count those
+retries; a pass 1 that slips a cycle after the halves' start is framed
+otherwise after that point, and the later passes keep the framing of the
+line.
 
 The table compares the rules of releases 1.2, 1.7 and 1.8 with this one in
 the reference model on four-pass retries at the reset settings
-(``scripts/framing_sweep.py``, run records r22, r49, r51 and r53). The
+(``scripts/framing_sweep.py``, run records r22, r49, r51 and r55). The
 sweeps design, held-out and short are those of run record r22, which frame
 a full window's pass over outputs 1,024 to 4,031 and a short window's over
 its second half, and count every retry in which a later pass is framed
@@ -501,8 +515,8 @@ or more) and count the retries whose pass 1 holds one offset over the
 window and whose later passes take another offset than pass 1 in a block,
 a slip inside a pass included; the figure in brackets counts those in which
 the written pass does. At 3 taps, run for this rule alone, they count 0 (0)
-in the random and random held-out sweeps, 0 and 1 (1) in the short ones,
-10 (9) and 5 (4) in the tiny ones and 59 (55) in random mini.
+in the random, random held-out and both short sweeps, 8 (8) and 3 (2) in
+the tiny ones and 46 (41) in random mini.
 
 ================================= ======= =========== =========== =========== =========
 Sweep                             Retries Release 1.2 Release 1.7 Release 1.8 This rule
@@ -513,30 +527,32 @@ short (300 to 1,000 bits), 4 taps 192     2           2           2           0
 random, 4 taps                    2,885   7 (6)       0 (0)       0 (0)       0 (0)
 random short, 4 taps              1,483   5 (5)       2 (2)       0 (0)       1 (1)
 random held-out, 4 taps           1,982   9 (8)       1 (1)       1 (1)       0 (0)
-random short held-out, 4 taps     2,964   7 (5)       5 (4)       3 (2)       1 (1)
-random tiny, 4 taps               1,976   94 (76)     94 (76)     94 (76)     8 (6)
-random tiny held-out, 4 taps      1,985   84 (63)     84 (63)     84 (63)     12 (10)
-random mini, 4 taps               1,991   102 (83)    102 (83)    102 (83)    60 (56)
+random short held-out, 4 taps     2,964   7 (5)       5 (4)       3 (2)       0 (0)
+random tiny, 4 taps               1,976   94 (76)     94 (76)     94 (76)     3 (3)
+random tiny held-out, 4 taps      1,985   84 (63)     84 (63)     84 (63)     6 (5)
+random mini, 4 taps               1,991   102 (83)    102 (83)    102 (83)    47 (43)
 design, 2 taps                    72      1           1           1           1
 held-out, 2 taps                  160     2           0           0           0
 short (300 to 1,000 bits), 2 taps 192     4           4           4           0
 random, 2 taps                    2,894   9 (8)       0 (0)       0 (0)       0 (0)
 random short, 2 taps              1,491   4 (4)       2 (2)       0 (0)       0 (0)
 random held-out, 2 taps           1,989   3 (3)       0 (0)       0 (0)       0 (0)
-random short held-out, 2 taps     2,973   3 (3)       1 (1)       2 (2)       1 (1)
-random tiny, 2 taps               1,986   81 (69)     81 (69)     81 (69)     5 (5)
-random tiny held-out, 2 taps      1,987   68 (59)     68 (59)     68 (59)     9 (8)
-random mini, 2 taps               1,986   68 (60)     68 (60)     68 (60)     63 (58)
+random short held-out, 2 taps     2,973   3 (3)       1 (1)       2 (2)       0 (0)
+random tiny, 2 taps               1,986   81 (69)     81 (69)     81 (69)     3 (3)
+random tiny held-out, 2 taps      1,987   68 (59)     68 (59)     68 (59)     6 (5)
+random mini, 2 taps               1,986   68 (60)     68 (60)     68 (60)     44 (41)
 ================================= ======= =========== =========== =========== =========
 
-The retries of this rule that are framed otherwise at 4 taps in the short
-sweeps are seeds 20245 (random short, ``frame_pullin``), whose pass 1
-wanders a third of a sample about its line late in the window, and 31649
-(random short held-out, ``frame_hover``), whose pass 1 lies half a sample
-from its lock over most of the window; both start a sample away and are
-framed otherwise over their first one or two blocks. Release 1.8's held-out
-misses 30046 (``frame_unfit``), 32129 and 41675, and the 256 to 496-bit
-retry of seed 50001 (``frame_tiny``), are framed as pass 1 by this rule.
+The one retry of this rule that is framed otherwise in the short sweeps
+is seed 20245 at 4 taps (random short, ``frame_pullin``), whose pass 1
+wanders a third of a sample about its line late in the window; the later
+passes start a sample away and are framed otherwise over block 0. Seed
+31649 (random short held-out, ``frame_hover``), whose pass 1 lies half a
+sample from its lock over most of the window, rises between the halves
+faster than the lock range allows and is framed as pass 1 with the slope
+held. Release 1.8's held-out misses 30046 (``frame_unfit``), 32129 and
+41675, and the 256 to 496-bit retry of seed 50001 (``frame_tiny``), are
+framed as pass 1 by this rule.
 
 6. Equalizer
 ============
@@ -950,7 +966,7 @@ output words and coefficient readbacks with the reference model's cases in
 ``tests/cases``. Release 1.2's testbench and cases come from the patches in
 ``eco/``, and the table gives its runs. Every run that makes passes prints
 ``FIGURE framing_shifts`` with the number of passes framed otherwise than
-pass 1, outside the two listed misses below.
+pass 1, outside the listed miss below.
 
 ============== ================================================================
 Run            Covers
@@ -964,7 +980,7 @@ offset_p64     offset of +1/64, beyond the loop's range (R3), ``lock_p286``,
                20216, N1), bends over the whole of a 567-bit window
                (``frame_unfit``, seed 30046, N7), and lies half a sample
                from its lock over most of a 737-bit window (``frame_hover``,
-               seed 31649, a listed miss, N7)
+               seed 31649, N14)
 offset_m64     offset of -1/64 (R3), then four retries at -1/286 that end
                on passes 1 to 4, each framed block by block against pass 1
                and the channel's bits (V5), the same for retries in which
@@ -980,11 +996,12 @@ full_p128      +1/128, ``out_ready`` low through the last pass, then a window
                ending at sample 4,095 while the loop skips (R2), a swinging
                timing at ki 0 with 42 skips in a pass of 4,170 cycles (V4)
                and the integral read on its top rail (V7), a 497-bit window
-               at the record's end, and a kept line saturated low
+               at the record's end, and a kept line saturated low with the
+               slope held low (a full window at -1/140)
 full_m128      -1/128, as above (R2), the swing at ki 1 with the integral
                read on its bottom rail (V7), a 496-bit window at the
-               record's end, a kept line saturated high, and TIMING 0x0001
-               at -1/128
+               record's end, a kept line saturated high with the slope held
+               high (a full window at +1/160), and TIMING 0x0001 at -1/128
 resets         each reset alone and both, in mid-traffic, at minimum length,
                with an access in the first cycle after; resets in scan mode
                (R4, R5), and a retry right after one cut by a core reset in
@@ -1011,12 +1028,13 @@ outputs, the last one of 32 or more, takes the offset with the fewest
 errors within 8 of pass 1's, leaving out the last 64 outputs where the
 window ends within 64 samples of the record's end. Every later pass must
 hold pass 1's offset in every block and make at most 1% errors at it, and
-the figure framing_shifts counts the later passes that do not hold it. Two
-runs are listed misses of section 5.7: every later pass of ``frame_pullin``
-must be framed otherwise in block 0 alone and every later pass of
-``frame_hover`` in blocks 0 and 1 alone, without the error bound; each such
-pass prints ``MISS``, is not counted in framing_shifts, and fails the run
-if its blocks differ from the listed ones.
+the figure framing_shifts counts the later passes that do not hold it.
+``frame_hover`` runs without the error bound: its pass 1 makes 23 errors
+in 737 outputs, and its later passes 12 to 16. One run is a listed miss of
+section 5.7: every later pass of ``frame_pullin`` must be framed otherwise
+in block 0 alone, without the error bound; each such pass prints ``MISS``,
+is not counted in framing_shifts, and fails the run if its blocks differ
+from the listed ones.
 
 The adaptation latency is measured by ``scripts/measure_latency``. Two copies
 of the design differ in one target sample, and the script times the sample's
@@ -1380,12 +1398,11 @@ total                                        25.26 mW     19.29 mW
 15.5 Branch coverage
 --------------------
 
-The locked runs reach 99.2% of the build's lines and 426 of its 451
-branches (94.5%), against 428 of 439 branches (97.5%) in release 1.2 with
-the line through the halves (run r54). Eleven of the 25 missed branches are
-those of release 1.2 with the line through the halves and are not changed
-by the build: nine of release 1.2, and the two saturation arms of KS, which
-no case reaches (section 5.7). The other fourteen are the hold arms of
+The locked runs reach 99.6% of the build's lines and 429 of its 452
+branches (94.9%), against 431 of 440 branches (98.0%) in release 1.2 with
+the line through the halves and its slope held (run r56). Nine of the 23
+missed branches are those of release 1.2 and are not changed by the
+build. The other fourteen are the hold arms of
 twelve gated register blocks, the arm of the halves' block in which an
 update lies in neither half, and the clamp of the take count K of section
 15.3. None of the fourteen can be reached in the ``func`` mode, so no case
@@ -1443,15 +1460,15 @@ rre_regs.sv 117      hold arm of the configuration    ``u_config_gate`` opens on
                      registers
 rre_ring.sv 171      hold arm of ``core_read_data``   ``u_read_gate`` opens on ``execute & ~command[23]``
 rre_timing.sv 462    hold arm of ``updates``          ``u_sums_gate`` opens on ``retry_start | excess_valid``
-rre_timing.sv 560    hold arm of ``recip_shift``,     ``u_recip_gate`` opens on ``retry_start | recip_busy``
+rre_timing.sv 565    hold arm of ``recip_shift``,     ``u_recip_gate`` opens on ``retry_start | recip_busy``
                      ``recip_rem`` and
                      ``half_distance``
-rre_timing.sv 587    hold arm of ``half_sum`` and     ``u_halves_gate`` opens on ``retry_start | (excess_valid &
+rre_timing.sv 592    hold arm of ``half_sum`` and     ``u_halves_gate`` opens on ``retry_start | (excess_valid &
                      ``half_rise_sum``                (half_in_a | half_in_b))``
-rre_timing.sv 591    update in neither half           as above: the gate is closed for such an update
-rre_timing.sv 705    hold arm of ``recip_square``,    ``u_half_work_gate`` opens on ``retry_start`` and on the
+rre_timing.sv 596    update in neither half           as above: the gate is closed for such an update
+rre_timing.sv 720    hold arm of ``recip_square``,    ``u_half_work_gate`` opens on ``retry_start`` and on the
                      ``half_mean`` and ``half_slope`` loads and steps of the multiplier before the last
-rre_timing.sv 741    hold arm of ``kept_valid``,      ``u_kept_gate`` opens on ``retry_start | half_keep_step``
+rre_timing.sv 757    hold arm of ``kept_valid``,      ``u_kept_gate`` opens on ``retry_start | half_keep_step``
                      ``kept_line`` and ``kept_slope``
 rre_canceller.sv 311 ``count == 3'd7`` arm of         K is the sum of six one-bit flags and is at most 6
                      ``takes``
@@ -2190,35 +2207,43 @@ cell.
 
 The keep rule of section 5.7 in its form of release 1.9 keeps, in every
 retry, the line through the means of pass 1's phase over the two halves of
-its last three quarters, in place of release 1.8's latest straight line
-through block means, in every configuration that keeps pass 1's timing.
+its last three quarters, at a slope held within the lock range, in place
+of release 1.8's latest straight line through block means, in every
+configuration that keeps pass 1's timing.
 It changes the timing unit alone and is a patch set of its own, applied
 after the late line fit's, in the low-power build's form where the build's
 patches precede it. The unit drops the block sum, the five block means,
 the bend check and the line arms, and holds the two halves' sums, the
 line's distance, the reciprocal and its divider, and one multiplier of a
-24-bit term by a 16-bit factor with the registers of its results: 15
-registers more than release 1.8's unit in release 1.2's change (234
-against 219 new registers), and about 2,250 more cells (28,623 against
-26,381 synthesized for the change). The ports, registers and protocols are
-unchanged.
+24-bit term by a 16-bit factor with the registers of its results, and
+holds the slope within its limits in a cycle of its own: 16 registers more
+than release 1.8's unit in release 1.2's change (235 against 219 new
+registers), and about 2,250 more cells (28,623 against 26,381 synthesized
+for the change). KS's saturation is gone, since the held slope cannot
+reach it. The ports, registers and protocols are unchanged.
 
 Each configuration was laid out again from its new netlist with its own
 scripts and settings, or changed again on its start in the case of the two
-metal changes (run r54). Release 1.2's change needed three fixes (design
-review N10 to N12): each multiplier term loads into the register of its
-own result, since a term register of 24 flops passed the room of release
-1.1's frozen clock tree; the line loads into the mean's register and the
-kept registers take it saturated a cycle later, since the path through the
-term's shift and then the saturation missed setup by 0.621 and 0.279 ns;
-and a new clock leaf is a buf_8 copy of the full leaf whose parent lies
-nearest, since five buf_16 copies on one buf_8 parent 386 to 680 um away
-read up to 244.2 ps at the slow corner. The change's bounds on added cells
-and rerouted nets follow its cones by their old terms, 6,300 and 9,100.
+metal changes (run r54, and again with the slope held in run r56).
+Release 1.2's change needed four fixes (design
+review N10 to N12 and N15): each multiplier term loads into the register
+of its own result, since a term register of 24 flops passed the room of
+release 1.1's frozen clock tree; the line loads into the mean's register
+and the kept registers take it saturated a cycle later, since the path
+through the term's shift and then the saturation missed setup by 0.621
+and 0.279 ns; a new clock leaf is a buf_8 copy of the full leaf whose
+parent lies nearest, since five buf_16 copies on one buf_8 parent 386 to
+680 um away read up to 244.2 ps at the slow corner; and where the leaves'
+parents are full, a parent is copied onto its grandparent at the new
+flop and the leaf onto that copy, since with the slope held the tree ran
+out of parents with room and new flops hung on leaves up to 560 um away,
+at up to 243.8 ps. The change's bounds on added cells and rerouted nets
+follow its cones by their old terms, 6,400 and 9,200.
 The derivative's Metal2 and Metal3 fill come nearer the wires (section
 18.8), since with its denser netlist they fell under the kit's 35%. The
-layout checks hold each fresh layout to its new starting utilization (the grade 55.81%, the build
-54.29%, the base 54.54%, the derivative 73.16% with 60.10% of its rows).
+layout checks hold each fresh layout to its new starting utilization (the
+grade 55.91%, the build 54.25%, the base 54.50%, the derivative 73.27%
+with 60.32% of its rows).
 The figures of sections 14 to 20 are those of their runs before the line
 through the halves.
 
@@ -2226,7 +2251,7 @@ through the halves.
 ------------
 
 The table gives sign-off's figures and those of the own scripts on each
-layout (run r54). Setup is at the slow corner in ``func`` at the
+layout (run r56). Setup is at the slow corner in ``func`` at the
 configuration's period, hold sign-off's recorded figure, and power the
 workload's at the typical corner.
 
@@ -2234,28 +2259,28 @@ workload's at the typical corner.
 Figure                        Release 1.2  Grade        Build        Base         ERASED       Derivative
 ============================= ============ ============ ============ ============ ============ ============
 sign-off                      pass         pass         pass         pass         pass         pass
-cells synthesized             28,618       29,102       28,982       28,982       28,872       28,872
-setup, slow, ``func``         +0.133 ns    +0.243 ns    +0.979 ns    +0.972 ns    +0.972 ns    +0.522 ns
-hold                          +0.073 ns    +0.040 ns    +0.086 ns    +0.064 ns    +0.064 ns    +0.039 ns
-power, workload               26.29 mW     30.81 mW     19.45 mW     19.77 mW     19.56 mW     19.08 mW
-static drop                   0.064%       0.054%       0.064%       0.052%       0.051%       0.074%
-wire                          1,662,869 um 1,608,298 um 1,523,460 um 1,554,697 um 1,556,943 um 1,438,749 um
-tree pins, worst slew, slow   194.2 ps     131.2 ps     134.2 ps     146.2 ps     146.2 ps     135.3 ps
-tree pins, worst slew, fast   101.6 ps     70.3 ps      67.9 ps      83.9 ps      83.9 ps      70.8 ps
-flop arrival spread, slow     0.248 ns     0.117 ns     0.168 ns     0.439 ns     0.439 ns     0.326 ns
-loop accumulates, least slack +0.813 ns    +0.362 ns    +1.005 ns    +1.063 ns    +1.063 ns    +0.762 ns
+cells synthesized             28,618       29,264       29,000       29,000       29,052       29,052
+setup, slow, ``func``         +0.247 ns    +0.192 ns    +0.837 ns    +0.750 ns    +0.750 ns    +0.705 ns
+hold                          +0.086 ns    +0.082 ns    +0.069 ns    +0.064 ns    +0.064 ns    +0.063 ns
+power, workload               26.29 mW     30.44 mW     19.54 mW     19.37 mW     19.16 mW     19.07 mW
+static drop                   0.063%       0.062%       0.033%       0.042%       0.042%       0.057%
+wire                          1,668,661 um 1,583,350 um 1,554,368 um 1,542,981 um 1,545,122 um 1,445,160 um
+tree pins, worst slew, slow   187.2 ps     131.2 ps     134.1 ps     137.1 ps     137.1 ps     143.1 ps
+tree pins, worst slew, fast   102.3 ps     81.2 ps      67.7 ps      72.6 ps      72.7 ps      76.1 ps
+flop arrival spread, slow     0.204 ns     0.131 ns     0.187 ns     0.174 ns     0.174 ns     0.208 ns
+loop accumulates, least slack +0.623 ns    +0.436 ns    +0.911 ns    +0.844 ns    +0.843 ns    +0.883 ns
 latency, RTL and netlist      9 and 10     9 and 10     9 and 10     9 and 10     9 and 10     9 and 10
 bench framing shifts          0            0            0            0            0            0
 ============================= ============ ============ ============ ============ ============ ============
 
 The flop arrival spread is the own clock report's, max less min over the
 ``core_clk`` flops. Release 1.2's change keeps its tree pins over 150 ps at
-the slow corner in ``signoff/clock_slew_open_rre_eco1.tsv`` (82 pins, none
+the slow corner in ``signoff/clock_slew_open_rre_eco1.tsv`` (71 pins, none
 at the fast corner), and sign-off's clock check at the typical corner
-passes. It adds 6,258 cells (at most 6,300), removes 1,029, moves and
-resizes none, and reroutes 8,826 nets (at most 9,100). The ERASED change
-reroutes 26 nets, of at most 33, and adds, removes, moves and resizes no
+passes. It adds 6,305 cells (at most 6,400), removes 1,029, moves and
+resizes none, and reroutes 8,980 nets (at most 9,200). The ERASED change
+reroutes 27 nets, of at most 33, and adds, removes, moves and resizes no
 cell. In every configuration the bench frames every later pass as pass 1
-but those of the two listed misses of section 13, 30 of 30 mutants and 17
-(release 1.2's RTL) or 18 (the build's) of 20 control mutants are caught,
-and the survivors are equivalent (design review N13).
+but those of the listed miss of section 13, 30 of 30 mutants and 18 of 20
+control mutants are caught, and the survivors are equivalent (design
+review N13).

@@ -68,6 +68,8 @@ r51  late line fit, model sweeps    model        -         -        -      -    
 r52  late line fit, six layouts     GDS          +0.219    0.000    +0.042 0        0     491,993      SIGNOFF PASS, all six
 r53  line through halves, model     model        -         -        -      -        -     -            8 of 1,976 tiny, 94 before
 r54  line through halves, layouts   GDS          +0.133    0.000    +0.039 0        0     516,311      SIGNOFF PASS, all six
+r55  slope held, model sweeps       model        -         -        -      -        -     -            3 of 1,976 tiny, 8 before
+r56  slope held, six layouts        GDS          +0.192    0.000    +0.063 0        0     517,804      SIGNOFF PASS, all six
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -91,7 +93,7 @@ r46 is the release run of the ECO of r43. Run r47 signed off all seven
 configurations and gives the derivative's figures. Run r49 is the framing
 repair in the reference model, and r50 its six layouts with sign-off's
 figures, the least slack and the largest area over them. Runs r51 and r52
-are the same for the late line fit, and r53 and r54 for the line through
-the halves. Hold, overflow
+are the same for the late line fit, r53 and r54 for the line through the
+halves, and r55 and r56 for its slope held within the lock range. Hold, overflow
 and DRC are not measured
 before the tree and the router.

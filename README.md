@@ -15,14 +15,15 @@ same function in a smaller outline of its own, 1.595 mm2. Release 1.7
 repairs the framing of the passes after pass 1 in every configuration
 from release 1.2 on and lays them out again, release 1.8 moves pass 1's
 line to the end of the pass for short windows, and release 1.9 keeps the
-line through the halves of pass 1's last three quarters in every retry;
-each lays the configurations out once more.
+line through the halves of pass 1's last three quarters, at a slope held
+within the lock range, in every retry; each lays the configurations out
+once more.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows the 133 MHz grade's layout with the line through the
-halves, without its metal fill (run r54, sources of commit 969662e), drawn
-by `make g133-layout-image`.
+halves and its slope held, without its metal fill (run r56, sources of
+commit 73a792b), drawn by `make g133-layout-image`.
 
 ## Release 1.9: the line through the halves of pass 1
 
@@ -34,115 +35,127 @@ pass 1's block means and nothing in a window under 497 bits or where no
 line lay straight; the later passes of such a retry acquired anew and could
 lock a channel bit away from pass 1 over the whole window (seeds 30046 and
 50001), and a line through pass 1's pull-in gave them a false slope (seed
-31649, which this release does not repair either). Pass 1 now sums its excess phase over the two halves of its last
+31649). Pass 1 now sums its excess phase over the two halves of its last
 2H updates, H = floor(3n / 8), and keeps the line through both means in
 every retry, whatever the window's length (datasheet section 5.7, run
-r53). The timing unit divides by H with a reciprocal worked out a bit a
-cycle from the retry's start and one multiplier of a 24-bit term by a
-16-bit factor, and release 1.8's block means, bend check and line arms are
-gone. The change is a patch set of its own, `halffit/`, applied after
-`latefit/` (`rtl_lp.patch` is its form for the low-power build's RTL), so
-the locked sources stay as they are. Release 1.1 keeps no timing and is
+r53). The slope is held within the lock range, 1/286 of a sample an
+output, since a steeper rise between the halves is pass 1 still pulling
+in (run r55). The timing unit divides by H with a reciprocal worked out a
+bit a cycle from the retry's start and one multiplier of a 24-bit term by
+a 16-bit factor, holds the slope in a cycle of its own, and release 1.8's
+block means, bend check and line arms are gone, as is KS's saturation,
+which the held slope cannot reach. The change is a patch set of its own,
+`halffit/`, applied after `latefit/` (`rtl_lp.patch` is its form for the
+low-power build's RTL), so the locked sources stay as they are. Release 1.1 keeps no timing and is
 unchanged.
 
 In the reference model's block-framed sweeps, no retry whose pass 1 holds
-one framing writes a pass framed otherwise in the random and random
+one framing has a later pass framed otherwise in the random and random
 held-out sweeps (4,867 retries of 753 to 4,096 bits at 4 taps, 4,883 at 2
-taps, 4,871 at 3 taps). Shorter windows are not assured: the written pass is framed
-otherwise in 2 of 4,447 retries of 497 to 1,100 bits at 4 taps and 1 of
-4,464 at 2 taps (release 1.8: 2 and 2), in 16 of 3,961 retries of 256 to
-496 bits at 4 taps and 13 of 3,973 at 2 taps (release 1.8: 139 and 128),
-and in 56 of 1,991 retries of 128 to 255 bits at 4 taps and 58 of 1,986 at
-2 taps (release 1.8: 83 and 60). The written pass makes fewer errors than
-release 1.1's in every sweep, and fewer than release 1.8's but in three
-held-out sweeps, where it makes up to 2.8% more (run r53). The bench runs
-seeds 30046 (`frame_unfit`) and 50001 (`frame_tiny`) block by block
-against pass 1 and the channel's bits;
-on release 1.8's RTL their later passes are framed otherwise in every
-block, and on this release's they are framed as pass 1 and match the model
-word for word in every configuration. Seed 31649 (`frame_hover`) and seed
-20245 (`frame_pullin`, which release 1.8 framed as pass 1) are listed
-misses, framed otherwise in blocks 0 and 1 and in block 0.
+taps, 4,871 at 3 taps), nor in the random short and random short
+held-out sweeps at 2 and 3 taps (4,464 and 4,456 retries of 497 to 1,100
+bits). Shorter windows are not assured: the written pass is framed
+otherwise in 1 of 4,447 retries of 497 to 1,100 bits at 4 taps (release
+1.8: 2), in 8 of 3,961 retries of 256 to 496 bits at 4 taps and 8 of
+3,973 at 2 taps (release 1.8: 139 and 128), and in 43 of 1,991 retries of
+128 to 255 bits at 4 taps and 41 of 1,986 at 2 taps (release 1.8: 83 and
+60). Even with the channel's own line in place of pass 1's, a later pass
+is framed otherwise in 3 of the 3,961 retries of 256 to 496 bits at 4 taps
+(run r55). The written pass makes fewer errors than release 1.1's in every sweep,
+and fewer than release 1.8's but in three held-out sweeps, where it makes
+up to 2.8% more (run r55). The bench runs seeds 30046 (`frame_unfit`),
+31649 (`frame_hover`) and 50001 (`frame_tiny`) block by block against
+pass 1 and the channel's bits; on release 1.8's RTL their later passes
+are framed otherwise, and on this release's they are framed as pass 1 in
+every block and match the model word for word in every configuration.
+Seed 20245 (`frame_pullin`, which release 1.8 framed as pass 1) is a
+listed miss, framed otherwise in block 0.
 
 The table gives the targets against the figures of the layouts with the
-line through the halves, from sign-off and the own scripts (run r54).
-Every layout rebuilds from the sources of commit 969662e; later commits
-change documents and records only.
+line through the halves and its slope held, from sign-off and the own
+scripts (run r56). Every layout rebuilds from the sources of commit
+73a792b; later commits change documents and records only.
 
 | Target | Specification | 1.2 change | 1.3 grade | 1.4 build | 1.5 base | 1.5 ERASED | 1.6 derivative |
 |---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
-| Framing, bench | 0 shifts | 0, 2 listed misses | 0, 2 listed misses | 0, 2 listed misses | 0, 2 listed misses | 0, 2 listed misses | 0, 2 listed misses |
-| Setup, slow, extracted | met (8.47 ns; grade 7.5 ns) | +0.133 ns | +0.243 ns | +0.979 ns | +0.972 ns | +0.972 ns | +0.522 ns |
-| Hold | met | +0.073 ns | +0.040 ns | +0.086 ns | +0.064 ns | +0.064 ns | +0.039 ns |
-| Power, workload, typical | build and later: at most 21.5 mW | 26.29 mW | 30.81 mW | 19.45 mW | 19.77 mW | 19.56 mW | 19.08 mW |
-| Static IR drop | 3% per rail | 0.064% | 0.054% | 0.064% | 0.052% | 0.051% | 0.074% |
-| Clock slew, tree pins, slow / fast | 150 ps | 194.2 / 101.6 ps, 82 pins listed | 131.2 / 70.3 ps | 134.2 / 67.9 ps | 146.2 / 83.9 ps | 146.2 / 83.9 ps | 135.3 / 70.8 ps |
+| Framing, bench | 0 shifts | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss |
+| Setup, slow, extracted | met (8.47 ns; grade 7.5 ns) | +0.247 ns | +0.192 ns | +0.837 ns | +0.750 ns | +0.750 ns | +0.705 ns |
+| Hold | met | +0.086 ns | +0.082 ns | +0.069 ns | +0.064 ns | +0.064 ns | +0.063 ns |
+| Power, workload, typical | build and later: at most 21.5 mW | 26.29 mW | 30.44 mW | 19.54 mW | 19.37 mW | 19.16 mW | 19.07 mW |
+| Static IR drop | 3% per rail | 0.063% | 0.062% | 0.033% | 0.042% | 0.042% | 0.057% |
+| Clock slew, tree pins, slow / fast | 150 ps | 187.2 / 102.3 ps, 71 pins listed | 131.2 / 81.2 ps | 134.1 / 67.7 ps | 137.1 / 72.6 ps | 137.1 / 72.7 ps | 143.1 / 76.1 ps |
 | Latency, RTL and netlist | at most 10 cycles | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 | 9 and 10 |
-| Loop accumulates, least slack | one cycle | +0.813 ns | +0.362 ns | +1.005 ns | +1.063 ns | +1.063 ns | +0.762 ns |
-| Cells synthesized | at most 49,000 | 28,618 | 29,102 | 28,982 | 28,982 | 28,872 | 28,872 |
-| Metal-only change | bounded | 6,258 added, 1,029 removed, 8,826 nets | - | - | - | 0 added, 26 nets of 33 | - |
-| Mutants, branch coverage | 85% and 70%; 90% | 30/30, 17/20; 97.5% | 30/30, 17/20; 97.5% | 30/30, 18/20; 94.5% | 30/30, 18/20; 94.5% | 30/30, 18/20; 94.5% | 30/30, 18/20; 94.5% |
+| Loop accumulates, least slack | one cycle | +0.623 ns | +0.436 ns | +0.911 ns | +0.844 ns | +0.843 ns | +0.883 ns |
+| Cells synthesized | at most 49,000 | 28,618 | 29,264 | 29,000 | 29,000 | 29,052 | 29,052 |
+| Metal-only change | bounded | 6,305 added, 1,029 removed, 8,980 nets | - | - | - | 0 added, 27 nets of 33 | - |
+| Mutants, branch coverage | 85% and 70%; 90% | 30/30, 18/20; 98.0% | 30/30, 18/20; 98.0% | 30/30, 18/20; 94.9% | 30/30, 18/20; 94.9% | 30/30, 18/20; 94.9% | 30/30, 18/20; 94.9% |
 
 Every configuration was laid out again, or changed again on its start, from
 the new netlists with release 1.8's scripts and settings but for the fixes
-of release 1.2's change below and the derivative's fill (run r54, datasheet
-section 21). The derivative's Metal2 and Metal3 fill now keep 0.45 um from
-other shapes, and its Metal2 fill 0.45 um from other fill, since with the
-denser netlist they fell under the kit's 35% of the die (datasheet section
-18.8). The netlists have 2,150 to 2,450 more cells than release 1.8's, and
-the layout checks hold the higher starting utilizations (55.81% for the
-grade, 54.29% for the build, 54.54% for the base, 73.16% with 60.10% of the
-rows for the derivative). No script or patch of an earlier layout became
-unneeded.
+of release 1.2's change below and the derivative's fill (runs r54 and
+r56, datasheet section 21). The derivative's Metal2 and Metal3 fill now
+keep 0.45 um from other shapes, and its Metal2 fill 0.45 um from other
+fill, since with the denser netlist they fell under the kit's 35% of the
+die (datasheet section 18.8). The netlists have 2,230 to 2,540 more cells
+than release 1.8's, and the layout checks hold the higher starting
+utilizations (55.91% for the grade, 54.25% for the build, 54.50% for the
+base, 73.27% with 60.32% of the rows for the derivative). No script or patch of an earlier
+layout became unneeded.
 
-Release 1.2's change is signed off again. Its cones grow to 5,196 cells
-and 234 registers, and three fixes were needed on release 1.1's frozen
-tree (design review N10 to N12): each multiplier term loads into the
-register of its own result, since a 24-flop term register passed the
+Release 1.2's change is signed off again. Its cones grow to 5,239 cells
+and 235 registers, and four fixes were needed on release 1.1's frozen
+tree (design review N10 to N12 and N15): each multiplier term loads into
+the register of its own result, since a 24-flop term register passed the
 tree's room; the line and its saturation take cycles of their own, since
 the multiplier's path into the kept line missed setup by up to 0.621 ns;
-and a new clock leaf is a buf_8 copy of the full leaf whose parent lies
+a new clock leaf is a buf_8 copy of the full leaf whose parent lies
 nearest, since five buf_16 copies on one buf_8 parent read up to 244.2 ps
-at the slow corner. The slow corner now has 82 tree pins over 150 ps, at
-most 194.2 ps against release 1.8's 134 at up to 234.2 ps, each held to
-its figure in `signoff/clock_slew_open_rre_eco1.tsv`. The bounds on the
-cells that the change adds and the nets that it reroutes follow its cones
-by the same terms as before, 6,300 and 9,100; its first sign-off run
-failed the kept bound of 7,600 nets with 8,826. Its LEF now differs from release 1.1's in the
-antenna figures of `scan_mode`, whose net the change routes again.
+at the slow corner; and where the leaves' parents are full, a parent is
+copied onto its grandparent at the new flop, since with the slope held
+the tree ran out of parents with room and new flops hung on leaves up to
+560 um away, at up to 243.8 ps. The slow corner now has 71 tree pins over
+150 ps, at most 187.2 ps against release 1.8's 134 at up to 234.2 ps,
+each held to its figure in `signoff/clock_slew_open_rre_eco1.tsv`. The
+bounds on the cells that the change adds and the nets that it reroutes
+follow its cones by the same terms as before, 6,400 and 9,200 (6,300 and
+9,100 before the slope was held). Its LEF differs from release 1.1's in
+the antenna figures of `scan_mode`, whose net the change routes again.
 
 ### Open items of release 1.9
 
-- Framing not assured for windows under 753 bits (datasheet 5.7,
-  `signoff/pending`): of the model's retries whose pass 1 holds one
-  framing, a later pass is framed otherwise in 2 of 4,447 at 497 to 1,100
-  bits and 4 taps (the written pass in 2), 1 of 4,464 at 2 taps, 20 of
-  3,961 at 256 to 496 bits and 4 taps (16), 14 of 3,973 at 2 taps (13),
-  and 60 of 1,991 and 63 of 1,986 at 128 to 255 bits (56 and 58). Where
-  pass 1 locks late or wanders about its line by a third of a sample or
-  more, the line through its halves misses the start by over half a
-  sample; under 500 bits the halves give the slope no better than a few
-  phase units an update. Windows under 128 bits were not swept. A
-  least-squares line, earlier ends, a band about pass 1's phase, an
-  adapting integral and release 1.8's line where straight did as well or
-  worse; the mean of release 1.8's line and the halves' did better on the
-  short sweeps but needs release 1.8's unit beside this one, over 160
-  flops more than release 1.2's change can place (run r53, review N8).
-- `frame_pullin` (seed 20245), framed as pass 1 by release 1.8, and
-  `frame_hover` (seed 31649) are listed misses of the bench: every later
-  pass is framed otherwise in block 0, and in blocks 0 and 1; each prints
-  `MISS`, is not counted in framing_shifts, and fails the run if its
-  framing changes (review N9). They run without the framing test's 1%
-  error bound, which every other framing run keeps.
-- Three control mutants of release 1.2's change and two of the build's
+- Framing not assured for windows under 753 bits at 4 taps and under 497
+  bits at 2 and 3 (datasheet 5.7, `signoff/pending`): of the model's
+  retries whose pass 1 holds one framing, a later pass is framed
+  otherwise in 1 of 4,447 at 497 to 1,100 bits and 4 taps (the written
+  pass in 1), 9 of 3,961 at 256 to 496 bits and 4 taps (8), 9 of 3,973 at
+  2 taps (8), and 47 of 1,991 and 44 of 1,986 at 128 to 255 bits (43 and
+  41). Where pass 1 locks late or wanders about its line by a third of a
+  sample or more, the line through its halves misses the start by over
+  half a sample; under 500 bits the halves give the slope no better than a
+  few phase units an update. With the channel's own line, a later pass is
+  still framed otherwise in 3 of the 3,961 retries of 256 to 496 bits at
+  4 taps, so even that line does not frame every such retry as pass 1
+  (run r55). Windows
+  under 128 bits were not swept. A least-squares line, earlier ends, a
+  band about pass 1's phase, pass 1's phase replayed, an adapting integral
+  and release 1.8's line where straight did as well or worse; the mean of
+  release 1.8's line and the halves' did better on the short sweeps but
+  needs release 1.8's unit beside this one, over 160 flops more than
+  release 1.2's change can place (runs r53 and r55, review N8).
+- `frame_pullin` (seed 20245), framed as pass 1 by release 1.8, is a
+  listed miss of the bench: every later pass is framed otherwise in block
+  0; it prints `MISS`, is not counted in framing_shifts, and fails the run
+  if its framing changes (review N9). It runs without the framing test's
+  1% error bound, as does `frame_hover`, whose pass 1 makes 23 errors in
+  737 outputs and its later passes 12 to 16.
+- Two control mutants of release 1.2's change and two of the build's
   survive; each is equivalent by the reasoning of review N13, and no test
-  can reach them. The rates, 85% and 90%, meet the limit of 70%.
-- Release 1.2's change: 82 tree pins at 150.3 to 194.2 ps at the slow
+  can reach them. The rates, 90% in both, meet the limit of 70%.
+- Release 1.2's change: 71 tree pins at 150.3 to 187.2 ps at the slow
   corner on release 1.1's frozen tree, held in
   `signoff/clock_slew_open_rre_eco1.tsv` (sign-off's own clock check, at
   the typical corner, passes).
-- No case reaches the saturation of KS (review row K5).
 - A source copy written by a make during a run can break a configuration's
   sign-off, as listed in release 1.6; the rules of `make signoff` stand.
 
@@ -358,8 +371,8 @@ unchanged.
 ![Routed layout of the compact derivative](doc/layout_compact.png)
 
 The picture shows the derivative's layout without its fill, drawn by
-`make compact-layout-image` from its layout with the late line fit (run
-r52, sources of commit 6d942f9).
+`make compact-layout-image` from its layout with the line through the
+halves and its slope held (run r56, sources of commit 73a792b).
 
 The chosen floorplan keeps release 1.2's arrangement, the four records in
 the corners with their pins facing the band, against the records stacked
@@ -482,8 +495,9 @@ bench are patches in `eco2/` on top of the build's copy
 ![Routed layout of the ECO](doc/layout_eco2.png)
 
 The picture shows the ECO's layout without its metal fill, drawn by
-`make eco2-layout-image` from its layout with the late line fit (run r52,
-sources of commit 6d942f9). `doc/layout_spare.png` shows the base, which
+`make eco2-layout-image` from its layout with the line through the halves
+and its slope held (run r56, sources of commit 73a792b).
+`doc/layout_spare.png` shows the base, which
 differs only in the change's nets.
 
 Release 1.5 is commit 9b4221d. One `make signoff` from a fresh clone of
@@ -604,8 +618,8 @@ its trunks to the 150 ps limit. Releases 1.1, 1.2 and 1.3 are unchanged.
 ![Routed layout of the low-power build](doc/layout_lp.png)
 
 The picture shows the build's layout without its metal fill, drawn by
-`make lp-layout-image` from its layout with the late line fit (run r52,
-sources of commit 6d942f9).
+`make lp-layout-image` from its layout with the line through the halves
+and its slope held (run r56, sources of commit 73a792b).
 
 Release 1.4 is commit 3a1fe7a. One `make signoff` from a fresh clone of
 it, with an empty build folder and home, rebuilt release 1.1, the ECO of
