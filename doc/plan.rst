@@ -493,10 +493,9 @@ error over its last quarter), later passes are still framed otherwise in
 2 of the 1,976 random tiny retries, 1 of the 1,985 held-out ones and 9 of
 the 1,991 random mini ones at 4 taps (run r55): in windows of a few
 hundred bits even the channel's own line does not frame every retry as
-pass 1. The sweeps below count those
-retries; a pass 1 that slips a cycle after the halves' start is framed
-otherwise after that point, and the later passes keep the framing of the
-line.
+pass 1. The sweeps below count those retries; a pass 1 that slips a cycle
+after the halves' start is framed otherwise after that point, and the
+later passes keep the framing of the line.
 
 The table compares the rules of releases 1.2, 1.7 and 1.8 with this one in
 the reference model on four-pass retries at the reset settings
