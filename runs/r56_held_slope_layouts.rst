@@ -113,3 +113,8 @@ condition, which survived in run r54, is caught by ``workload``
 The frozen tables of release 1.2's change were written once more after
 these runs, by ``scripts/eco_frozen.py`` with a reason that names the
 parents it copies; their except list is the same.
+
+CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
+commit cb7691f with an empty home in 20.5 minutes (EXIT 0), and on a clean
+clone of commit 3d7d03d in 23.1 minutes while the derivative's sign-off
+ran beside it.

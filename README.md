@@ -839,8 +839,8 @@ height, starting utilization, row density, pins, macros and chains, the
 check's bad inputs and the floorplan bounds' (`make
 compact-floorplan-bad`), the spare report on the placed database, the
 equivalence of its placed netlist and `signoff run --early`
-(`make compact-ci`). It took 16 minutes on a clean clone of commit
-969662e.
+(`make compact-ci`). It took 20.5 minutes on a clean clone of commit
+cb7691f, with an empty home.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
 seven configurations: release 1.1 (`signoff/rre.toml`), the ECO of
