@@ -8,7 +8,8 @@ otherwise than pass 1 when they start on the channel's own line.
     python3 scripts/framing_oracle.py MODEL_DIR --sweep random_tiny [--taps 4] [--jobs 8]
 
 MODEL_DIR is as for framing_sweep.py, whose sweeps, block framing and
-counting this script takes. Pass 1 runs as the model runs it. The line
+counting this script takes, with the count of the framing rule of
+interface section 4. Pass 1 runs as the model runs it. The line
 that it keeps is then replaced by one that no later pass can know: the
 channel's phase at each update, worked from its offset and the sample
 times of the record, set on pass 1's framing by pass 1's mean phase error
@@ -63,11 +64,15 @@ def run_oracle(job):
     usable = length - sweep.END_MARGIN if first + length > 4096 - sweep.END_MARGIN else length
     frames = [[frame[0] for frame in sweep.block_offsets(result["bits"], reads, first, usable)]
               for result in results]
+    if not frames[0]:
+        return seed, False, False, "unframed", False, False
     held = frames[0][-1]
     holds = all(lag == held for lag in frames[0])
     changed = any(any(later[block] != held for block in range(len(later)) if frames[0][block] == held)
                   for later in frames[1:])
-    return seed, holds, changed
+    kind, broken = sweep.rule_check([sweep.rule_frames(result["bits"], reads, first, length)
+                                     for result in results], length)
+    return seed, holds, changed, kind, any(broken), bool(broken[-1])
 
 
 def main():
@@ -86,6 +91,11 @@ def main():
     changed = [row[0] for row in holds if row[2]]
     print("retries %d: pass 1 holds its offset in %d, changed on the channel's own line %d: %s"
           % (len(rows), len(holds), len(changed), " ".join(map(str, changed)) or "none"))
+    for kind in ("holds", "slips"):
+        broken = [row for row in rows if row[3] == kind and row[4]]
+        print("framing rule, blocks of %d, pass 1 %s: broken on the channel's own line in %d (written pass %d): %s"
+              % (sweep.RULE_BLOCK, kind, len(broken), sum(row[5] for row in broken),
+                 " ".join(str(row[0]) for row in broken) or "none"))
     return 0
 
 

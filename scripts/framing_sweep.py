@@ -35,8 +35,17 @@ The sweeps 'random_held' (seeds 40000 to 41999) and 'random_short_held'
 (seeds 30000 to 32999) draw the same way from seeds that no rule was
 designed on. 'random_tiny' (seeds 50000 to 51999) and 'random_tiny_held'
 (60000 to 61999) draw windows of 256 to 496 bits, and 'random_mini'
-(70000 to 71999) windows of 128 to 255 bits. --taps sets CANCEL_TAPS, 2
-to 4.
+(70000 to 71999) windows of 128 to 255 bits, and 'random_micro' (80000
+to 81999) windows of 32 to 127 bits. --taps sets CANCEL_TAPS, 2 to 4.
+
+The random sweeps also count the retries that break the framing rule of
+interface section 4, framed in blocks of 64 outputs, or over the whole
+window where it holds under 128 outputs. A block is checked where pass 1
+takes one offset in it and in the blocks on either side; every later pass
+must take pass 1's offset there, or, after a slip of pass 1 that comes
+after the start of its halves (output n - 2H, datasheet section 5.7),
+pass 1's offset at that start. Windows under 32 outputs are not framed,
+since so few bits do not fix an alignment among 33.
 """
 
 import argparse
@@ -64,7 +73,13 @@ RANDOM_SWEEPS  = {
     "random_tiny":       (range(50000, 52000), (256, 496)),
     "random_tiny_held":  (range(60000, 62000), (256, 496)),
     "random_mini":       (range(70000, 72000), (128, 255)),
+    "random_micro":      (range(80000, 82000), (32, 127)),
 }
+
+# Framing rule of interface section 4, in blocks of 64 outputs; a window
+# under 128 outputs is one block
+RULE_BLOCK    = 64
+RULE_WHOLE    = 128
 
 SWEEPS = {
     "design": ((4096,), (-1 / 286, 0.0, 1 / 286), tuple(k / 8 for k in range(8)), (101, 102, 103)),
@@ -132,15 +147,15 @@ def random_job(seed, windows):
     return seed, offset, phase, first, length
 
 
-def block_offsets(bits, reads, first, usable):
+def block_offsets(bits, reads, first, usable, block=BLOCK):
     """Offset, errors and size of each block, the offset nearest the block
     before on a tie."""
     truth = reads["bits"]
     estimate = int(reads["times"][first]) - 5
     frames = []
     previous = estimate
-    for start in range(0, usable, BLOCK):
-        part = bits[start:min(start + BLOCK, usable)]
+    for start in range(0, usable, block):
+        part = bits[start:min(start + block, usable)]
         if len(part) < BLOCK_SHORTEST:
             break
         best = None
@@ -161,8 +176,55 @@ def run_random(job):
     reads = make_reads(gen_cases.nominal(offset=offset, phase=phase), seed)
     result = model.run_retry(reads["records"], {}, first, length, PASSES - 1, taps)
     usable = length - END_MARGIN if first + length > 4096 - END_MARGIN else length
-    return job, [(block_offsets(record["bits"], reads, first, usable), record["skips"], record["stalls"])
+    return job, [(block_offsets(record["bits"], reads, first, usable), record["skips"], record["stalls"],
+                  rule_frames(record["bits"], reads, first, length))
                  for record in result["passes"]]
+
+
+def rule_frames(bits, reads, first, length):
+    """Offsets of the blocks of the framing rule."""
+    usable = length - END_MARGIN if first + length > 4096 - END_MARGIN else length
+    return [frame[0] for frame in block_offsets(bits, reads, first, usable,
+                                                RULE_BLOCK if usable >= RULE_WHOLE else max(usable, 1))]
+
+
+def rule_check(frames, length):
+    """Whether pass 1 holds one offset, and the blocks in which each later
+    pass breaks the framing rule. frames holds the block offsets of every
+    pass, pass 1 first."""
+    pass_one = frames[0]
+    if not pass_one:
+        return "unframed", [[] for _ in frames[1:]]
+    kind = "holds" if all(lag == pass_one[0] for lag in pass_one) else "slips"
+    updates = length + 14
+    span = updates - 2 * ((3 * updates) >> 3)
+    span_block = span // RULE_BLOCK if len(pass_one) > 1 else 0
+    return kind, [rule_breaks(pass_one, later, span_block) for later in frames[1:]]
+
+
+def rule_breaks(pass_one, later, span_block):
+    """Blocks of 64 in which a later pass breaks the framing rule.
+
+    A block is checked where pass 1 takes the same offset in it and in the
+    blocks on either side, so the blocks at each of pass 1's own slips are
+    not. A checked block must take pass 1's offset there; after a slip of
+    pass 1 that comes after the start of its halves, it may instead take
+    pass 1's offset at the halves' start.
+    """
+    breaks = []
+    kept = pass_one[min(span_block, len(pass_one) - 1)]
+    slipped_late = False
+    for block, lag in enumerate(pass_one):
+        if block > span_block and lag != pass_one[block - 1]:
+            slipped_late = True
+        if block > 0 and pass_one[block - 1] != lag:
+            continue
+        if block + 1 < len(pass_one) and pass_one[block + 1] != lag:
+            continue
+        if later[block] == lag or (slipped_late and later[block] == kept):
+            continue
+        breaks.append(block)
+    return breaks
 
 
 def random_sweep(arguments):
@@ -172,15 +234,28 @@ def random_sweep(arguments):
         rows = pool.map(run_random, jobs, chunksize=4)
 
     counts = {"holds": 0, "holds changed": 0, "holds written changed": 0, "slips": 0, "slips changed": 0}
+    rule = {"holds": [0, 0], "slips": [0, 0]}
+    rule_seeds = []
     errors = [0, 0]
     print("%-5s %-9s %-6s %-11s %-8s %-24s %s" % ("seed", "offset", "phase", "window", "pass 1",
                                                  "later offsets", "skips/stalls"))
+    unframed = 0
     for (seed, offset, phase, first, length), passes in rows:
+        if not passes[0][0]:
+            unframed += 1
+            continue
         pass_one = [frame[0] for frame in passes[0][0]]
         held = pass_one[-1]
         holds = all(lag == held for lag in pass_one)
         changed = [any(frames[block][0] != held for block in range(len(frames)) if pass_one[block] == held)
-                   for frames, _, _ in passes[1:]]
+                   for frames, _, _, _ in passes[1:]]
+        rule_kind, broken = rule_check([frames for _, _, _, frames in passes], length)
+        if any(broken):
+            rule[rule_kind][0] += 1
+            rule[rule_kind][1] += bool(broken[-1])
+            rule_seeds.append("%d (%s, %d+%d, blocks %s)" % (
+                seed, rule_kind, first, length,
+                " ".join(",".join(str(block) for block in blocks) or "-" for blocks in broken)))
         kind = "holds" if holds else "slips"
         counts[kind] += 1
         counts[kind + " changed"] += any(changed)
@@ -192,13 +267,20 @@ def random_sweep(arguments):
             print("%-5d %+.6f %.4f %4d+%-6d %-8s %-24s %s" % (
                 seed, offset, phase, first, length, kind,
                 " ".join("%d-%d" % (min(frame[0] for frame in frames), max(frame[0] for frame in frames))
-                         for frames, _, _ in passes[1:]),
-                " ".join("%d/%d" % (skips, stalls) for _, skips, stalls in passes)))
+                         for frames, _, _, _ in passes[1:]),
+                " ".join("%d/%d" % (skips, stalls) for _, skips, stalls, _ in passes)))
 
     print("retries %d: pass 1 holds its offset in %d, changed %d (written pass %d); pass 1 slips in %d, "
           "changed %d" % (len(rows), counts["holds"], counts["holds changed"], counts["holds written changed"],
                           counts["slips"], counts["slips changed"]))
+    if unframed:
+        print("not framed: %d retries keep under %d outputs after the last %d of the record are left out"
+              % (unframed, BLOCK_SHORTEST, END_MARGIN))
     print("written pass: %d errors at its block offsets in %d bits" % tuple(errors))
+    for line in rule_seeds:
+        print("rule broken: seed %s" % line)
+    print("framing rule, blocks of %d: broken where pass 1 holds %d (written pass %d), where pass 1 slips %d "
+          "(written pass %d)" % (RULE_BLOCK, rule["holds"][0], rule["holds"][1], rule["slips"][0], rule["slips"][1]))
     if arguments.expect is not None:
         if counts["holds changed"] != arguments.expect:
             print("FAIL: %d retries changed framing where pass 1 holds, %d expected"
