@@ -6,7 +6,8 @@ ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch)) framing/model.patch framing/rtl.patch framing/tb.patch \
                latefit/model.patch latefit/rtl.patch latefit/tb.patch \
-               halffit/model.patch halffit/rtl.patch halffit/tb.patch
+               halffit/model.patch halffit/rtl.patch halffit/tb.patch \
+               framerule/model.patch framerule/tb.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SIGNOFF := signoff/rre_eco1.toml
 
@@ -18,8 +19,10 @@ ECO_SIGNOFF := signoff/rre_eco1.toml
 
 # The frozen sources, tests and scripts are copied and patched, so that the
 # own scripts run on the patched RTL from the copy's root. The framing
-# repair goes on after release 1.2's patches, and the late line fit on
-# top of it. The bench cases come from the patched model.
+# repair goes on after release 1.2's patches, the late line fit and the
+# line through the halves on top of it, and the bench's block-by-block
+# check of the framing rule last. The bench cases come from the patched
+# model.
 ECO_TREE := design.json rtl model tb tests scripts
 
 eco-sources: $(ECO_SRC)/applied
