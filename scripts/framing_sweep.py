@@ -234,7 +234,7 @@ def random_sweep(arguments):
         rows = pool.map(run_random, jobs, chunksize=4)
 
     counts = {"holds": 0, "holds changed": 0, "holds written changed": 0, "slips": 0, "slips changed": 0}
-    rule = {"holds": [0, 0], "slips": [0, 0]}
+    rule = {"holds": [0, 0, 0], "slips": [0, 0, 0], "unframed": [0, 0, 0]}
     rule_seeds = []
     errors = [0, 0]
     print("%-5s %-9s %-6s %-11s %-8s %-24s %s" % ("seed", "offset", "phase", "window", "pass 1",
@@ -250,6 +250,7 @@ def random_sweep(arguments):
         changed = [any(frames[block][0] != held for block in range(len(frames)) if pass_one[block] == held)
                    for frames, _, _, _ in passes[1:]]
         rule_kind, broken = rule_check([frames for _, _, _, frames in passes], length)
+        rule[rule_kind][2] += 1
         if any(broken):
             rule[rule_kind][0] += 1
             rule[rule_kind][1] += bool(broken[-1])
@@ -279,8 +280,9 @@ def random_sweep(arguments):
     print("written pass: %d errors at its block offsets in %d bits" % tuple(errors))
     for line in rule_seeds:
         print("rule broken: seed %s" % line)
-    print("framing rule, blocks of %d: broken where pass 1 holds %d (written pass %d), where pass 1 slips %d "
-          "(written pass %d)" % (RULE_BLOCK, rule["holds"][0], rule["holds"][1], rule["slips"][0], rule["slips"][1]))
+    print("framing rule, blocks of %d: pass 1 holds in %d, broken in %d (written pass %d); pass 1 slips in %d, "
+          "broken in %d (written pass %d)" % (RULE_BLOCK, rule["holds"][2], rule["holds"][0], rule["holds"][1],
+                                              rule["slips"][2], rule["slips"][0], rule["slips"][1]))
     if arguments.expect is not None:
         if counts["holds changed"] != arguments.expect:
             print("FAIL: %d retries changed framing where pass 1 holds, %d expected"
