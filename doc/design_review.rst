@@ -43,8 +43,9 @@ pass 1's line over blocks that grow with the pass and keeps the later of
 two straight lines, was reviewed by a reviewer with no part in it, given
 only the requirements and the datasheet, who reported K1 to K8. The late
 line fit of release 1.8, which fits pass 1's line at every block and keeps
-the latest straight one, added N1 to N6 from its measurements, and the line
-through the halves of release 1.9 added N7 to N15 from its own. The table
+the latest straight one, added N1 to N6 from its measurements, the line
+through the halves of release 1.9 added N7 to N15 from its own, and the
+framing rule checked block by block added N16 and N17. The table
 gives each failing case, its severity, the fix or the reason for none, and
 the test or run that covers it.
 
@@ -950,11 +951,15 @@ the test or run that covers it.
        unchanged, but it needs release 1.8's unit beside this one, over 160
        flops more than release 1.2's change could place (N11), and it was
        not run on the long sweeps (run r53).
-     - Open: the sweeps of runs r53 and r55, in which the slope held
-       within the lock range (N14) leaves fewer misses, and the listed miss
-       ``frame_pullin``, listed in ``signoff/pending``. With the channel's
-       own line in place of pass 1's, later passes are still framed
-       otherwise in a few retries under 500 bits (run r55).
+     - Open, with N17: by the framing rule in blocks of 64, the written
+       pass is framed otherwise where pass 1 holds one framing in 1 of
+       1,450 random short retries, 1 of 2,897 short held-out, 4 of 1,913
+       tiny, 4 of 1,935 tiny held-out, 45 of 1,919 mini (128 to 255 bits)
+       and 87 of 1,978 micro (32 to 127 bits) at 4 taps (run r57), and the
+       listed misses ``frame_pullin`` and ``frame_wander`` stand in the
+       bench (``signoff/pending``). Neither the channel's own line nor
+       pass 1's own sampling points meet the rule under 500 bits (run
+       r57).
    * - N9
      - ``frame_pullin`` (seed 20245), which release 1.8 framed as pass 1,
        is framed otherwise in block 0 of every later pass: pass 1 wanders
@@ -965,7 +970,8 @@ the test or run that covers it.
      - None taken; see N8 for the rules that framed it as pass 1 (run
        r53).
      - Open: ``frame_pullin`` runs as a listed miss and fails if its
-       framing changes.
+       framing changes; by the framing rule in blocks of 64, every later
+       pass breaks it in block 0 and pass 4 in block 11 too (run r57).
    * - N10
      - The multiplier's path into the kept line missed setup on release
        1.2's change by 0.621 ns through the term's shift and then by 0.279
@@ -1040,3 +1046,41 @@ the test or run that covers it.
        (``flow/eco_change.tcl``).
      - The change's own clock slew check: 71 pins over 150 ps, at most
        187.2 ps (run r56).
+   * - N16
+     - The bench and the sweeps compared a later pass only with pass 1's
+       offset over its reference span, in blocks of 128, and the sweeps
+       only in blocks where pass 1 lay at its last offset. A pass 1 that
+       slips a cycle was never compared block by block, so a later pass
+       framed a bit away from it before or after the slip passed.
+     - high
+     - The bench and the model's case generator frame every pass in
+       blocks of 64 and check the framing rule of interface 4 in each
+       (patch set ``framerule/``), and ``scripts/framing_sweep.py`` counts
+       the same rule.
+     - Runs ``frame_slip``, ``frame_before``, ``frame_inside``,
+       ``frame_wander`` and ``frame_pullin``, listed misses that fail if
+       their blocks change; the bench without ``frame_before``'s listing
+       fails (run r57). The sweeps of run r57.
+   * - N17
+     - The line through the halves does not carry a slip of pass 1. Where
+       pass 1 slips a cycle while it acquires, before its halves, the
+       later passes hold the line's framing from the start, a channel bit
+       away from pass 1 over the blocks before the slip: 20 of the 109
+       random retries whose pass 1 slips at 4 taps, 11 of 53 held-out,
+       12 of 50 short and 21 of 103 short held-out (run r57). Where pass
+       1 slips inside its halves, the slope carries the slipped sample
+       spread over H updates and the later passes may settle on a third
+       framing (seed 165 at +1/333).
+     - high
+     - None. No line can follow a slip of pass 1 that it does not know
+       of: the channel's own line breaks the rule in as many such
+       retries. Later passes at pass 1's own slot kinds and phases break
+       it in 3 of the 109, but also in 56 of the 2,811 retries whose pass
+       1 holds, since the adapted coefficients frame a block otherwise
+       where pass 1 acquires near half a sample. Keeping pass 1's phase
+       at every 64th update of a full window would take 65 values of 21
+       bits, 1,365 flops, where a term register of 24 already passed the
+       room of release 1.2's frozen tree (N11).
+     - Open: the listed misses ``frame_slip``, ``frame_before`` and
+       ``frame_inside`` and the sweeps of run r57, listed in
+       ``signoff/pending``.

@@ -947,11 +947,12 @@ last three quarters, at a slope held within the lock range, kept in every
 retry. The rule is specified in the
 "Unzha-RRE read retry engine datasheet", section 5.7, in its form of
 release 1.9, and the output stream's section of the "Unzha-RRE interface
-definition" gives what holds, including the short-window retries whose
-written pass the rule does not frame as pass 1. The ports, the registers
-and the protocols of the interface definition are unchanged, and no bench
-run frames a later pass otherwise than the first but the listed miss of
-the datasheet's section 13 (run r56).
+definition" gives the framing rule and where it holds, including the
+retries whose written pass is framed otherwise than pass 1: short
+windows, and a pass 1 that slips a cycle before or inside its halves.
+The ports, the registers and the protocols of the interface definition
+are unchanged, and no bench run breaks the framing rule but the five
+listed misses of the datasheet's section 13 (run r58).
 
 The change was made on the routed and filled layout of release 1.1. The
 table gives what it changed for a top.

@@ -116,24 +116,33 @@ Word w of the output record holds bits 8w to 8w+7 of the pass. Pass 1 keeps
 the line through the means of its phase over the two halves of its last
 three quarters, at a slope held within the lock range (plan section 5.7),
 in every retry, and the written pass starts on that line and holds its
-slope. Bit k of the written pass then comes from the same channel bit as
-bit k of pass 1 over the whole window wherever pass 1 holds one framing,
-in every retry of the sweeps of windows of 753 bits or more, at 2, 3 and 4
-canceller taps, and of 497 to 1,100 bits at 2 and 3 taps, on the seeds
-that the rule was made on and on held-out ones alike. This is not assured
-for shorter windows: where pass 1 locks late in the window or wanders about its
-line by a third of a sample or more, the written pass starts a channel bit
-before or after pass 1 and is framed otherwise over some or all of the
-window. Of the sweeps' retries whose pass 1 holds one framing, this happens
-in 1 of 4,447 of 497 to 1,100 bits at 4 taps and none of 4,464 at 2 taps,
-in 8 of 3,961 of 256 to 496 bits at 4 taps and 8 of 3,973 at 2 taps, and
-in 43 of 1,991 of 128 to 255 bits at 4 taps and 41 of 1,986 at 2 taps
-(plan section 5.7 gives 3 taps too), and every such retry misses release
-1.2's requirement that every later pass be framed as pass 1. A pass 1 that slips
-a cycle after the start of its halves is framed otherwise after that point,
-and the written pass keeps the framing of the line. Bit k of the word is in
-nibble k: ``out_data[4k]`` is the bit and ``out_data[4k+3:4k+1]`` its
-reliability code, where 0 marks an erasure. Nibbles past the window's last
+slope. The framing rule is that, in every block of 64 bits in which pass 1
+holds one framing, bit k of the written pass comes from the same channel
+bit as bit k of pass 1; past a slip of pass 1 that comes after the start
+of its halves, it may instead keep the framing of the line, which is pass
+1's before the slip. The written pass does not keep this rule in every
+retry (plan section 5.7, run r57), and every retry that breaks it misses
+release 1.2's requirement that every later pass be framed as pass 1:
+
+* Where pass 1 holds one framing over the whole window, the written pass
+  keeps it in every retry of the model's sweeps of 753 bits or more, at 2,
+  3 and 4 canceller taps. It breaks the rule in 2 of 4,347 retries of 497
+  to 1,100 bits at 4 taps, none of 4,373 at 2 and 1 of 4,362 at 3; in 8
+  of 3,848 of 256 to 496 bits at 4 taps, 11 of 3,864 at 2 and 8 of 3,859
+  at 3; in 45, 34 and 45 of about 1,920 of 128 to 255 bits; and in 87,
+  70 and 82 of 1,978 of 32 to 127 bits.
+* Where pass 1 slips a cycle while it acquires, before its halves start,
+  the written pass keeps the line's framing from its first bit, a channel
+  bit away from pass 1 over the blocks before the slip. Of the retries
+  whose pass 1 slips, nearly all of them of this kind, the written pass
+  breaks the rule in 31 of 162 of 753 bits or more at 4 taps (21 of 147
+  at 2 taps, 25 of 158 at 3), and in 33 of 153 of 497 to 1,100 bits (18
+  of 127, 21 of 138).
+* Where pass 1 slips a cycle inside its halves, the written pass may be
+  framed a bit or more away from pass 1 on both sides of the slip.
+
+Bit k of the word is in nibble k: ``out_data[4k]`` is the bit and
+``out_data[4k+3:4k+1]`` its reliability code, where 0 marks an erasure. Nibbles past the window's last
 bit are 0. Words are streamed in order, from the first word written, while
 the last pass runs. A word is transferred in a cycle in which ``out_valid``
 and ``out_ready`` are both high. Once ``out_valid`` is high it stays high,

@@ -471,31 +471,53 @@ update 4,095, XP fits in 21 bits, A in 32 and D in 33.
 
 The halves leave out pass 1's first quarter, where it acquires, and give
 every retry a line, however short its window. A later pass follows the
-line that pass 1 followed over the halves, so it keeps pass 1's framing
-there unless noise makes it slip a cycle, and it starts at the phase at
-which pass 1 locked, back by the slope over the pass. Where pass 1 holds
-one framing over the whole window, the later passes keep it over the whole
-window in every retry of the random and random held-out sweeps below, at 2
-and 4 canceller taps, and of the random short sweeps at 2 and 3 taps. This
-is not assured for short windows. Where pass 1 locks late in the pass or
-wanders about its line by a third of a sample or more, the line through
-its halves misses the phase at the start of the pass by more than half a
-sample, the later passes start a sample away and are framed otherwise over
-the first blocks, until the held slope brings them back. In a window of
-under 500 bits the halves hold too few locked updates to give the slope
-to better than a few phase units per update, and at the start of such a
-pass pass 1 itself often lies near half a sample from the phase at which
-it locks, so that its own first block is framed by a few errors either
-way. Holding the slope within the lock range bounds the worst of those
-slopes, not the rest. With the channel's own line in place of pass 1's
+line that pass 1 followed over the halves, so it keeps the framing that
+pass 1 holds there unless noise makes it slip a cycle, and it starts at
+the phase at which pass 1 locked, back by the slope over the pass.
+
+The framing rule of interface section 4 asks that, in every block of 64
+outputs in which pass 1 holds one framing (as in the blocks on either
+side), the written pass take pass 1's framing, and after a slip of pass 1
+past the block in which its halves start, it may instead keep pass 1's
+framing there, the line's. This rule meets it in every retry whose pass 1
+holds one framing in the random and random held-out sweeps at 2, 3 and 4
+taps, but not in three kinds of retry (run r57, table below):
+
+* Pass 1 slips a cycle while it acquires, before its halves start. The
+  line carries pass 1's framing after the slip, and the later passes hold
+  it from the start, a channel bit away from pass 1 over the blocks before
+  the slip (``frame_slip``, ``frame_before``). This is the most common
+  kind in windows of 497 bits or more.
+* Pass 1 slips a cycle inside its halves. Their means straddle the slip,
+  the slope carries the slipped sample spread over H updates, and the
+  later passes may settle on a third framing (``frame_inside``, seed 165
+  at +1/333).
+* Short windows whose pass 1 holds one framing. Where pass 1 locks late in
+  the pass or wanders about its line by a third of a sample or more, the
+  line through its halves misses the phase at the start of the pass by
+  more than half a sample, and the later passes are framed otherwise over
+  the first blocks, or drift a bit off in a block (``frame_wander``). In a
+  window of under 500 bits the halves hold too few locked updates to give
+  the slope to better than a few phase units per update, and at the start
+  of such a pass pass 1 itself often lies near half a sample from the
+  phase at which it locks, so that its own first blocks are framed by a
+  few errors either way. Holding the slope within the lock range bounds
+  the worst of those slopes, not the rest.
+
+No line can follow a slip of pass 1 that it does not know of, and in
+short windows neither the channel's own line nor pass 1's own sampling
+points meet the rule. With the channel's own line in place of pass 1's
 (its offset and phase, set on pass 1's framing by pass 1's mean phase
-error over its last quarter), later passes are still framed otherwise in
-2 of the 1,976 random tiny retries, 1 of the 1,985 held-out ones and 9 of
-the 1,991 random mini ones at 4 taps (run r55): in windows of a few
-hundred bits even the channel's own line does not frame every retry as
-pass 1. The sweeps below count those retries; a pass 1 that slips a cycle
-after the halves' start is framed otherwise after that point, and the
-later passes keep the framing of the line.
+error over its last quarter, ``scripts/framing_oracle.py``), the later
+passes break the rule in as many retries whose pass 1 slips, and, where
+pass 1 holds, in 1 of 1,913 random tiny retries, 5 of 1,919 random mini
+ones and 54 of 1,978 of 32 to 127 bits at 4 taps. With every later pass
+at pass 1's own slot kinds and phases (``scripts/framing_replay.py``),
+only 3 of the 109 random retries whose pass 1 slips break it at 4 taps,
+but 56 of the 2,811 whose pass 1 holds do, and 36 of 1,913 random tiny
+ones: where pass 1 acquires near half a sample, the coefficients that the
+later passes reuse frame such a block otherwise at the same sampling
+points (run r57).
 
 The table compares the rules of releases 1.2, 1.7 and 1.8 with this one in
 the reference model on four-pass retries at the reset settings
@@ -552,6 +574,28 @@ faster than the lock range allows and is framed as pass 1 with the slope
 held. Release 1.8's held-out misses 30046 (``frame_unfit``), 32129 and
 41675, and the 256 to 496-bit retry of seed 50001 (``frame_tiny``), are
 framed as pass 1 by this rule.
+
+The next table counts the framing rule of interface section 4 on the
+same model and seeds (``scripts/framing_sweep.py``, run r57), with every
+pass framed in blocks of 64 outputs, or over the whole window under 128.
+For each sweep and canceller taps it gives the retries that break the
+rule, the written pass in brackets, of those whose pass 1 holds one
+framing and of those whose pass 1 slips. The sweep of 32 to 127 bits draws
+seeds 80000 to 81999; 22 of its windows end so near the record's end that
+fewer than 32 outputs are framed, and they are not counted.
+
+============================= ============ ================ ============== ================ ============== ================ ==============
+Sweep                         Bits         4 taps, holds    4 taps, slips  2 taps, holds    2 taps, slips  3 taps, holds    3 taps, slips
+============================= ============ ================ ============== ================ ============== ================ ==============
+random                        753 to 4,096 0 (0) of 2,811   20 (20) of 109 0 (0) of 2,825   12 (12) of 95  0 (0) of 2,817   14 (14) of 103
+random held-out               753 to 4,096 0 (0) of 1,947   11 (11) of 53  0 (0) of 1,948   9 (9) of 52    0 (0) of 1,945   11 (11) of 55
+random short                  497 to 1,100 1 (1) of 1,450   12 (12) of 50  0 (0) of 1,461   5 (5) of 39    0 (0) of 1,459   5 (5) of 41
+random short held-out         497 to 1,100 1 (1) of 2,897   21 (21) of 103 0 (0) of 2,912   13 (13) of 88  1 (1) of 2,903   16 (16) of 97
+random tiny                   256 to 496   4 (4) of 1,913   6 (6) of 87    5 (5) of 1,928   3 (3) of 72    5 (5) of 1,925   3 (3) of 75
+random tiny held-out          256 to 496   4 (4) of 1,935   6 (6) of 65    6 (6) of 1,936   6 (6) of 64    5 (3) of 1,934   5 (5) of 66
+random mini                   128 to 255   52 (45) of 1,919 0 (0) of 81    40 (34) of 1,923 1 (1) of 77    48 (45) of 1,922 0 (0) of 78
+random micro                  32 to 127    97 (87) of 1,978 none slip      74 (70) of 1,978 none slip      88 (82) of 1,978 none slip
+============================= ============ ================ ============== ================ ============== ================ ==============
 
 6. Equalizer
 ============
@@ -964,8 +1008,8 @@ The testbench (``tb/rre_tb.sv``) drives the ports only and compares the
 output words and coefficient readbacks with the reference model's cases in
 ``tests/cases``. Release 1.2's testbench and cases come from the patches in
 ``eco/``, and the table gives its runs. Every run that makes passes prints
-``FIGURE framing_shifts`` with the number of passes framed otherwise than
-pass 1, outside the listed miss below.
+``FIGURE framing_shifts`` with the number of later passes that break the
+framing rule, outside the listed misses below.
 
 ============== ================================================================
 Run            Covers
@@ -973,19 +1017,23 @@ Run            Covers
 workload       four passes of a full window, throughput and power activity
 offset_p64     offset of +1/64, beyond the loop's range (R3), ``lock_p286``,
                then retries framed block by block as below, in which pass 1
-               slips a cycle early, follows twice the channel's slope early,
-               bends too far early (seeds 10571, 10862 and 9764), bends over
-               blocks 1 to 4 of a 755-bit window (``frame_unkept``, seed
-               20216, N1), bends over the whole of a 567-bit window
-               (``frame_unfit``, seed 30046, N7), and lies half a sample
-               from its lock over most of a 737-bit window (``frame_hover``,
-               seed 31649, N14)
+               follows twice the channel's slope early, bends too far early
+               (seeds 10862 and 9764), bends over blocks 1 to 4 of a
+               755-bit window (``frame_unkept``, seed 20216, N1), bends over
+               the whole of a 567-bit window (``frame_unfit``, seed 30046,
+               N7), and lies half a sample from its lock over most of a
+               737-bit window (``frame_hover``, seed 31649, N14); and four
+               listed misses (N16): pass 1 slips a cycle before its halves
+               (``frame_slip``, seed 10571, and ``frame_before``, seed
+               8631) and inside them (``frame_inside``, seed 165), and the
+               later passes of a 476-bit window drift a bit off over block
+               3 (``frame_wander``, seed 51914)
 offset_m64     offset of -1/64 (R3), then four retries at -1/286 that end
                on passes 1 to 4, each framed block by block against pass 1
                and the channel's bits (V5), the same for retries in which
                pass 1 still settles early (seed 8995), still pulls in over
                blocks 1 to 4 of a 774-bit window and wanders late in it
-               (``frame_pullin``, seed 20245, a listed miss, N1 and N7), and
+               (``frame_pullin``, seed 20245, a listed miss, N9), and
                acquires over much of a 464-bit window (``frame_tiny``, seed
                50001, N7), and ``lock_m286``
 wrap           phase held at the wrap point (R3), and second passes that
@@ -1021,19 +1069,26 @@ norm           four noisy passes, coefficient norm held (S1)
 A framing check runs the same retry once for each seq_passes, so that pass
 p is the written pass of the retry that ends on it. A pass that holds its
 framing keeps one offset from output index to channel bit index, since its
-slips give one output for each channel bit. Pass 1's offset is the one with
-the fewest errors over the second half of the window. Each block of 128
-outputs, the last one of 32 or more, takes the offset with the fewest
-errors within 8 of pass 1's, leaving out the last 64 outputs where the
-window ends within 64 samples of the record's end. Every later pass must
-hold pass 1's offset in every block and make at most 1% errors at it, and
-the figure framing_shifts counts the later passes that do not hold it.
+slips give one output for each channel bit. Pass 1's reference offset is
+the one with the fewest errors over the second half of the window. Each
+block of 64 outputs, the last one of 32 or more, takes the offset with the
+fewest errors within 8 of the reference, leaving out the last 64 outputs
+where the window ends within 64 samples of the record's end. Every later
+pass must keep the framing rule of section 5.7 in every block: where pass
+1 takes one offset in a block and in the blocks on either side, the later
+pass takes that offset, or, past a slip of pass 1 in a block after the
+one in which its halves start (output n - 2H), pass 1's offset in that
+block. It must also make at most 1% errors at the reference offset, and
+the figure framing_shifts counts the later passes that break the rule.
 ``frame_hover`` runs without the error bound: its pass 1 makes 23 errors
-in 737 outputs, and its later passes 12 to 16. One run is a listed miss of
-section 5.7: every later pass of ``frame_pullin`` must be framed otherwise
-in block 0 alone, without the error bound; each such pass prints ``MISS``,
-is not counted in framing_shifts, and fails the run if its blocks differ
-from the listed ones.
+in 737 outputs, and its later passes 12 to 16. Five runs are listed
+misses of section 5.7, each run without the error bound: every later pass
+of ``frame_pullin`` must break the rule in block 0 alone, and pass 4 in
+block 11 as well; of ``frame_slip`` in blocks 0 to 3; of
+``frame_before`` in blocks 0 to 8; of ``frame_inside`` in every block
+but 35 and 36, where pass 1 slips; and of ``frame_wander`` in block 3.
+Each such pass prints ``MISS``, is not counted in framing_shifts, and
+fails the run if its blocks differ from the listed ones.
 
 The adaptation latency is measured by ``scripts/measure_latency``. Two copies
 of the design differ in one target sample, and the script times the sample's

@@ -70,6 +70,10 @@ r53  line through halves, model     model        -         -        -      -    
 r54  line through halves, layouts   GDS          +0.133    0.000    +0.039 0        0     516,311      SIGNOFF PASS, all six
 r55  slope held, model sweeps       model        -         -        -      -        -     -            3 of 1,976 tiny, 8 before
 r56  slope held, six layouts        GDS          +0.192    0.000    +0.063 0        0     517,804      SIGNOFF PASS, all six
+r57  framing rule, block by block   model        -         -        -      -        -     -            rule broken, 5 bench misses
+r58  framing rule, six sign-offs    GDS          +0.192    0.000    +0.063 0        0     517,804      SIGNOFF PASS, all six
+r59  six sign-offs, new machine     GDS          +0.192    0.000    +0.063 0        0     517,804      SIGNOFF PASS, all six
+r60  later passes realigned, study  model        -         -        -      -        -     -            slips mostly mended
 ==== ============================== ============ ========= ======== ====== ======== ===== ============ =============================
 
 Area is the standard-cell area (r01 before scan, r06 with scan flops
@@ -94,6 +98,10 @@ configurations and gives the derivative's figures. Run r49 is the framing
 repair in the reference model, and r50 its six layouts with sign-off's
 figures, the least slack and the largest area over them. Runs r51 and r52
 are the same for the late line fit, r53 and r54 for the line through the
-halves, and r55 and r56 for its slope held within the lock range. Hold, overflow
-and DRC are not measured
+halves, and r55 and r56 for its slope held within the lock range. Run
+r57 counts the framing rule block by block in the model and the bench,
+and r58 signs off the six layouts of r56 again with that bench; r59
+rebuilds them on a new machine and signs them off once more. Run r60
+measures in the model how far a realignment of the later passes to pass
+1's bits would keep the rule. Hold, overflow and DRC are not measured
 before the tree and the router.

@@ -49,37 +49,61 @@ which the held slope cannot reach. The change is a patch set of its own,
 low-power build's RTL), so the locked sources stay as they are. Release 1.1 keeps no timing and is
 unchanged.
 
-In the reference model's block-framed sweeps, no retry whose pass 1 holds
-one framing has a later pass framed otherwise in the random and random
-held-out sweeps (4,867 retries of 753 to 4,096 bits at 4 taps, 4,883 at 2
-taps, 4,871 at 3 taps), nor in the random short and random short
-held-out sweeps at 2 and 3 taps (4,464 and 4,456 retries of 497 to 1,100
-bits). Shorter windows are not assured: the written pass is framed
-otherwise in 1 of 4,447 retries of 497 to 1,100 bits at 4 taps (release
-1.8: 2), in 8 of 3,961 retries of 256 to 496 bits at 4 taps and 8 of
-3,973 at 2 taps (release 1.8: 139 and 128), and in 43 of 1,991 retries of
-128 to 255 bits at 4 taps and 41 of 1,986 at 2 taps (release 1.8: 83 and
-60). Even with the channel's own line in place of pass 1's, a later pass
-is framed otherwise in 3 of the 3,961 retries of 256 to 496 bits at 4 taps
-(run r55). The written pass makes fewer errors than release 1.1's in every sweep,
-and fewer than release 1.8's but in three held-out sweeps, where it makes
-up to 2.8% more (run r55). The bench runs seeds 30046 (`frame_unfit`),
+The framing rule of interface section 4 asks that, in every block of 64
+bits in which pass 1 holds one framing, the written pass take pass 1's
+framing, and after a slip of pass 1 past the start of its halves, at
+most keep the line's. The bench now checks it block by block in every
+framing run, and the model's sweeps count it (patch set `framerule/`,
+`scripts/framing_sweep.py`, run r57). Where pass 1 holds one framing
+over the whole window, the written pass keeps it in every retry of 753
+bits or more at 2, 3 and 4 taps, and breaks the rule in 2 of 4,347
+retries of 497 to 1,100 bits at 4 taps (none at 2, 1 at 3), 8 of 3,848
+of 256 to 496 bits (11 and 8), 45 of 1,919 of 128 to 255 bits (34 and
+45) and 87 of 1,978 of 32 to 127 bits (70 and 82). Where pass 1 slips a
+cycle while it acquires, before its halves, the line carries its framing
+after the slip and the written pass holds it from its first bit: of the
+retries whose pass 1 slips, the written pass breaks the rule in 31 of 162
+of 753 bits or more at 4 taps (21 of 147 at 2, 25 of 158 at 3) and 33
+of 153 of 497 to 1,100 bits (18 and 21). Where pass 1 slips inside its
+halves, the slope carries the slip and the written pass may take a third
+framing (seed 165). Neither the channel's own line nor later passes at
+pass 1's own sampling points keep the rule in every retry (run r57). The
+written pass makes fewer errors than release 1.1's in every sweep, and
+fewer than release 1.8's but in three held-out sweeps, where it makes up
+to 2.8% more (run r55). The bench runs seeds 30046 (`frame_unfit`),
 31649 (`frame_hover`) and 50001 (`frame_tiny`) block by block against
 pass 1 and the channel's bits; on release 1.8's RTL their later passes
-are framed otherwise, and on this release's they are framed as pass 1 in
-every block and match the model word for word in every configuration.
-Seed 20245 (`frame_pullin`, which release 1.8 framed as pass 1) is a
-listed miss, framed otherwise in block 0.
+are framed otherwise, and on this release's they keep the rule in every
+block and match the model word for word in every configuration. Five
+runs are listed misses of the rule: `frame_pullin` (seed 20245, which
+release 1.8 framed as pass 1), `frame_wander` (seed 51914, 476 bits),
+`frame_slip` and `frame_before` (seeds 10571 and 8631, pass 1 slips
+before its halves) and `frame_inside` (seed 165, inside them).
 
-The table gives the targets against the figures of the layouts with the
-line through the halves and its slope held, from sign-off and the own
-scripts (run r56). Every layout rebuilds from the sources of commit
-73a792b; later commits change documents and records only.
+The table gives the targets against the figures of the last finished
+layouts, those of run r56 (sources of commit 73a792b), from sign-off and
+the own scripts with the bench that checks the framing rule. Run r58
+signed them off with that bench at commit 20fe835, and run r59 again at
+commit a8aceb3 on a new machine, where `make signoff-layouts` rebuilt
+every layout from an empty build folder and each came out byte for byte
+as in run r56. No commit after 73a792b changes the RTL, an RTL patch or a
+layout script or setting:
+
+- f133f82, 2746584 and a8aceb3 change or add the framing scripts
+  (`scripts/framing_sweep.py`, `framing_replay.py`, `framing_search.py`),
+  which neither the build nor sign-off runs.
+- 20fe835 adds the patch set `framerule/` to every configuration that
+  takes release 1.2's change: the case generator and `framing.py` of the
+  model, and the bench's block-by-block check of the framing rule with
+  its five listed misses.
+- The commits after a8aceb3 change documents and run records, and add
+  `scripts/framing_realign.py`, a study that neither the build nor
+  sign-off runs (run r60).
 
 | Target | Specification | 1.2 change | 1.3 grade | 1.4 build | 1.5 base | 1.5 ERASED | 1.6 derivative |
 |---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
-| Framing, bench | 0 shifts | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss | 0, 1 listed miss |
+| Framing, bench | 0 shifts | 0, 5 listed misses | 0, 5 listed misses | 0, 5 listed misses | 0, 5 listed misses | 0, 5 listed misses | 0, 5 listed misses |
 | Setup, slow, extracted | met (8.47 ns; grade 7.5 ns) | +0.247 ns | +0.192 ns | +0.837 ns | +0.750 ns | +0.750 ns | +0.705 ns |
 | Hold | met | +0.086 ns | +0.082 ns | +0.069 ns | +0.064 ns | +0.064 ns | +0.063 ns |
 | Power, workload, typical | build and later: at most 21.5 mW | 26.29 mW | 30.44 mW | 19.54 mW | 19.37 mW | 19.16 mW | 19.07 mW |
@@ -124,31 +148,44 @@ the antenna figures of `scan_mode`, whose net the change routes again.
 
 ### Open items of release 1.9
 
-- Framing not assured for windows under 753 bits at 4 taps and under 497
-  bits at 2 and 3 (datasheet 5.7, `signoff/pending`): of the model's
-  retries whose pass 1 holds one framing, a later pass is framed
-  otherwise in 1 of 4,447 at 497 to 1,100 bits and 4 taps (the written
-  pass in 1), 9 of 3,961 at 256 to 496 bits and 4 taps (8), 9 of 3,973 at
-  2 taps (8), and 47 of 1,991 and 44 of 1,986 at 128 to 255 bits (43 and
-  41). Where pass 1 locks late or wanders about its line by a third of a
-  sample or more, the line through its halves misses the start by over
-  half a sample; under 500 bits the halves give the slope no better than a
-  few phase units an update. With the channel's own line, a later pass is
-  still framed otherwise in 3 of the 3,961 retries of 256 to 496 bits at
-  4 taps, so even that line does not frame every such retry as pass 1
-  (run r55). Windows
-  under 128 bits were not swept. A least-squares line, earlier ends, a
-  band about pass 1's phase, pass 1's phase replayed, an adapting integral
-  and release 1.8's line where straight did as well or worse; the mean of
-  release 1.8's line and the halves' did better on the short sweeps but
-  needs release 1.8's unit beside this one, over 160 flops more than
-  release 1.2's change can place (runs r53 and r55, review N8).
-- `frame_pullin` (seed 20245), framed as pass 1 by release 1.8, is a
-  listed miss of the bench: every later pass is framed otherwise in block
-  0; it prints `MISS`, is not counted in framing_shifts, and fails the run
-  if its framing changes (review N9). It runs without the framing test's
-  1% error bound, as does `frame_hover`, whose pass 1 makes 23 errors in
-  737 outputs and its later passes 12 to 16.
+- The framing rule is not kept in every retry (datasheet 5.7, interface
+  4, `signoff/pending` rows framing_short_windows and
+  framing_pass1_slips, review N8 and N17; figures above, run r57). Where
+  pass 1 slips a cycle while it acquires, the written pass holds the
+  line's framing from its first bit, and no line can carry such a slip;
+  where it slips inside its halves, the slope carries the slip. In short
+  windows where pass 1 locks late or wanders about its line by a third of
+  a sample or more, the line misses the start by over half a sample, and
+  under 500 bits the halves give the slope no better than a few phase
+  units an update. The channel's own line keeps the rule no better where
+  pass 1 slips, and later passes at pass 1's own sampling points follow
+  its slips but break the rule in 56 of 2,811 long retries whose pass 1
+  holds, since the reused coefficients frame a block otherwise where
+  pass 1 acquires near half a sample (run r57). A least-squares line,
+  earlier ends, a band about pass 1's phase, pass 1's phase replayed, an
+  adapting integral and release 1.8's line where straight did as well or
+  worse (runs r53 and r55). Keeping pass 1's phase every 64 updates would
+  take some 1,365 flops, far past the room of release 1.2's frozen tree.
+- Five bench runs are listed misses of the framing rule, in every
+  configuration that takes release 1.2's change. Each prints `MISS`, is
+  not counted in framing_shifts, runs without the framing test's 1% error
+  bound, and fails the run if the blocks that break the rule change
+  (review N9, N16, N17). Each runs four passes, and passes 2, 3 and 4 each
+  break the rule:
+  - `frame_pullin` (seed 20245, 774 bits): block 0 in every later pass,
+    and block 11 in pass 4 too.
+  - `frame_slip` (seed 10571, 3,428 bits): blocks 0 to 3; pass 1 slips a
+    cycle before its halves.
+  - `frame_before` (seed 8631, 2,728 bits): blocks 0 to 8; pass 1 slips
+    a cycle before its halves.
+  - `frame_wander` (seed 51914, 476 bits, from the random tiny sweep):
+    block 3.
+  - `frame_inside` (seed 165, 3,973 bits): blocks 0 to 61 but 35 and 36;
+    pass 1 slips a cycle inside its halves.
+
+  `frame_hover` (seed 31649) keeps the rule in every block but runs
+  without the bound too: its pass 1 makes 23 errors in 737 outputs and
+  its later passes 12 to 16.
 - Two control mutants of release 1.2's change and two of the build's
   survive; each is equivalent by the reasoning of review N13, and no test
   can reach them. The rates, 90% in both, meet the limit of 70%.
@@ -981,6 +1018,7 @@ the step each runs, in `tools/README.rst`; every call to them is in `tools/`.
 | `framing/` | the framing repair of release 1.7 as patches to release 1.2's RTL, model and testbench, and `rtl_lp.patch`, its form for the low-power build's RTL |
 | `latefit/` | the late line fit of release 1.8 as patches on top of `framing/`, and `rtl_lp.patch`, its form for the low-power build's RTL |
 | `halffit/` | the line through the halves of release 1.9 as patches on top of `latefit/`, and `rtl_lp.patch`, its form for the low-power build's RTL |
+| `framerule/` | the framing rule checked block by block, as patches to the model's case generator and the testbench on top of `halffit/` |
 | `g133/` | the 133 MHz grade's make rules, layout settings and design file |
 | `lp/`, `spare/`, `eco2/` | the low-power build's, the spare-cell base's and the ERASED change's make rules, settings and patches |
 | `compact/` | the compact derivative's make rules, settings, floorplan script, fill rules and Activ fill |
