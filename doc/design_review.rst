@@ -1084,3 +1084,20 @@ the test or run that covers it.
      - Open: the listed misses ``frame_slip``, ``frame_before`` and
        ``frame_inside`` and the sweeps of run r57, listed in
        ``signoff/pending``.
+   * - N18
+     - A mend of N17 that no start line needs: each later pass realigned
+       at the output, block by block, to pass 1's bits, by a shift of one
+       bit either way where that agrees with pass 1 far better. In the
+       model it keeps the rule in 50 of the 76 retries of 256 bits or
+       more whose pass 1 slips and that break it at 4 taps (38 of 48 at
+       2, 35 of 54 at 3), ``frame_slip`` and ``frame_before`` included,
+       breaks it in none that kept it, and leaves the short windows of
+       N8 as they are (run r60).
+     - high
+     - None yet. The RTL would need a block of the later pass's bits and
+       reliabilities before the block's shift is known, and pass 1's bits
+       kept in the output record: 264 flops or more in flops, against the
+       room of release 1.2's frozen tree (N11), or a rewrite of each
+       shifted block through the record's one port.
+     - Open: not in the model or the RTL; ``scripts/framing_realign.py``
+       and run r60.

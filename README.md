@@ -166,6 +166,16 @@ the antenna figures of `scan_mode`, whose net the change routes again.
   adapting integral and release 1.8's line where straight did as well or
   worse (runs r53 and r55). Keeping pass 1's phase every 64 updates would
   take some 1,365 flops, far past the room of release 1.2's frozen tree.
+  In the model, realigning each later pass block by block to pass 1's
+  bits, by a shift of one bit either way, keeps the rule in 50 of the 76
+  retries of 256 bits or more whose pass 1 slips and that break it at 4
+  taps (38 of 48 at 2, 35 of 54 at 3), `frame_slip` and `frame_before`
+  among them, breaks it in none that kept it, and leaves the short
+  windows as they are (`scripts/framing_realign.py`, run r60, review
+  N18). It is not in the model or the RTL: it needs a block of the later
+  pass's bits before the block's shift is known, 264 flops or more
+  against the room of release 1.2's frozen tree, or a rewrite of each
+  block through the output record's one port.
 - Five bench runs are listed misses of the framing rule, in every
   configuration that takes release 1.2's change. Each prints `MISS`, is
   not counted in framing_shifts, runs without the framing test's 1% error
