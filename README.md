@@ -886,8 +886,9 @@ height, starting utilization, row density, pins, macros and chains, the
 check's bad inputs and the floorplan bounds' (`make
 compact-floorplan-bad`), the spare report on the placed database, the
 equivalence of its placed netlist and `signoff run --early`
-(`make compact-ci`). It took 20.5 minutes on a clean clone of commit
-cb7691f, with an empty home.
+(`make compact-ci`). It passed in 15.9 minutes on a clean clone of
+commit 391effa, with an empty home; later commits change only the
+README.
 
 `make signoff` rebuilds everything from a clean checkout and signs off the
 seven configurations: release 1.1 (`signoff/rre.toml`), the ECO of
